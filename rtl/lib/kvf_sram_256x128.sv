@@ -1,0 +1,20 @@
+// Wrapper of the 256x128 single-port SRAM macro
+module kvf_sram_256x128 (
+  input  logic         clk,
+  input  logic         en,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
