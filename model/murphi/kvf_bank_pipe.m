@@ -1,0 +1,538 @@
+-- Ashford-KVF bank pipeline B0 to B5, one rule firing per core_clk cycle
+
+const
+  LOOKUPS : 4;
+  REGS : 2;
+  CAPACITY : 2;
+  LINES : 2;
+  RES_LATENCY : 3;
+  RELEASE_GAP : 4;
+  REPLAY_WAIT : 2;
+
+  -- Seeded faults, set by the make fragment: 1 drops the B2..B4 match
+  -- update, 2 lets the replay engine and the retry list read a reference
+  -- before B5 has written its slot.
+  FAULT : 0;
+
+type
+  Lookup : 0..LOOKUPS-1;
+  Sequence : 0..LOOKUPS;
+  Reg : 0..REGS-1;
+  Line : 0..LINES-1;
+  Stage : 0..5;
+  ResStage : 1..RES_LATENCY;
+
+  Place : enum { Idle, InPipe, Parked, Listed, Done, Released, Complete };
+  SlotData : enum { Empty, Request, Result };
+  Kind : enum { Bubble, Fresh, Retry, Replay, Write };
+  RegState : enum { Free, Waiting, Filled, Writing, Replaying };
+  Reference : enum { NoRef, Unwritten, Written };
+
+  LookupRecord : record
+    place : Place;
+    line : Line;
+    age : 0..RELEASE_GAP;
+    slot : SlotData;
+    retried : boolean;
+    done_sent : boolean;
+  end;
+
+  -- Fresh and Retry carry hit, match and stale. Retry also carries its
+  -- reserved register in reg, Write the register whose fill it writes.
+  Entry : record
+    kind : Kind;
+    id : Lookup;
+    line : Line;
+    hit : boolean;
+    parks : boolean;
+    reg : Reg;
+    match : array [Reg] of boolean;
+    stale : array [Reg] of boolean;
+  end;
+
+  MergeRegister : record
+    state : RegState;
+    line : Line;
+    refs : array [Lookup] of Reference;
+    reserved : boolean;
+    miss_out : boolean;
+  end;
+
+  RetryEntry : record
+    id : Lookup;
+    written : boolean;
+  end;
+
+  ResponseStage : record
+    valid : boolean;
+    id : Lookup;
+  end;
+
+var
+  lookups : array [Lookup] of LookupRecord;
+  next_admit : Sequence;
+  next_release : Sequence;
+  next_response : Sequence;
+
+  pipe : array [Stage] of Entry;
+  regs : array [Reg] of MergeRegister;
+  last_alloc_valid : boolean;
+  last_alloc : Reg;
+
+  retry : array [Lookup] of RetryEntry;
+  retry_count : 0..LOOKUPS;
+
+  cache : array [Line] of boolean;
+
+  replay_wait : 0..REPLAY_WAIT;
+  stat_replay_wait : boolean;
+
+  response : array [ResStage] of ResponseStage;
+
+-- helpers
+
+function live(r : Reg) : boolean;
+begin
+  return regs[r].state != Free;
+end;
+
+function reg_count(r : Reg) : 0..LOOKUPS;
+var n : 0..LOOKUPS;
+begin
+  n := 0;
+  for l : Lookup do
+    if regs[r].refs[l] != NoRef then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function readable(x : Reference) : boolean;
+begin
+  if FAULT = 2 then return x != NoRef; end;
+  return x = Written;
+end;
+
+function is_lookup(e : Entry) : boolean;
+begin
+  return e.kind = Fresh | e.kind = Retry;
+end;
+
+procedure clear_entry(var e : Entry);
+begin
+  undefine e;
+  e.kind := Bubble;
+end;
+
+procedure new_lookup_entry(var e : Entry; k : Kind; l : Lookup);
+begin
+  undefine e;
+  e.kind := k;
+  e.id := l;
+  e.line := lookups[l].line;
+  for r : Reg do
+    e.match[r] := false;
+    e.stale[r] := false;
+  end;
+end;
+
+procedure free_register(r : Reg);
+begin
+  undefine regs[r];
+  regs[r].state := Free;
+  regs[r].reserved := false;
+  regs[r].miss_out := false;
+  for l : Lookup do regs[r].refs[l] := NoRef; end;
+  for s : Stage do
+    if is_lookup(pipe[s]) then
+      pipe[s].match[r] := false;
+      pipe[s].stale[r] := false;
+    end;
+  end;
+end;
+
+procedure send_done(l : Lookup);
+begin
+  assert lookups[l].place = InPipe "done for a lookup not in the pipeline";
+  assert !lookups[l].done_sent "second done for one slot";
+  lookups[l].done_sent := true;
+  lookups[l].place := Done;
+  lookups[l].age := 0;
+end;
+
+-- B4 merge or allocate
+
+procedure decide(var e : Entry);
+var merged : boolean;
+var target : Reg;
+var found : boolean;
+begin
+  merged := false;
+  for r : Reg do
+    if !merged & e.match[r] & live(r) & reg_count(r) < CAPACITY then
+      merged := true;
+      target := r;
+    end;
+  end;
+
+  if merged then
+    regs[target].refs[e.id] := Unwritten;
+    lookups[e.id].place := Parked;
+    if e.kind = Retry then regs[e.reg].reserved := false; end;
+  else
+    found := false;
+    if e.kind = Retry then
+      found := true;
+      target := e.reg;
+      assert regs[target].state = Free & regs[target].reserved "reserved register lost";
+    else
+      for r : Reg do
+        if !found & regs[r].state = Free & !regs[r].reserved then
+          found := true;
+          target := r;
+        end;
+      end;
+    end;
+
+    if found then
+      -- exactly one miss per page unless a register of that page is full
+      for r : Reg do
+        assert !(live(r) & regs[r].line = e.line & reg_count(r) < CAPACITY)
+          "second miss for a page whose register has room";
+      end;
+      regs[target].state := Waiting;
+      regs[target].line := e.line;
+      regs[target].reserved := false;
+      regs[target].refs[e.id] := Unwritten;
+      regs[target].miss_out := true;
+      last_alloc_valid := true;
+      last_alloc := target;
+      lookups[e.id].place := Parked;
+    else
+      assert !lookups[e.id].retried "retry sent back to the list";
+      retry[retry_count].id := e.id;
+      retry[retry_count].written := false;
+      retry_count := retry_count + 1;
+      lookups[e.id].place := Listed;
+    end;
+  end;
+  e.parks := true;
+end;
+
+-- one core_clk cycle
+
+procedure cycle(admit_line : 0..LINES; fill_reg : 0..REGS; release : boolean);
+var port_busy : boolean;
+var b0 : Entry;
+var b0_taken : boolean;
+var alloc_before : boolean;
+var head : Lookup;
+var replay_pending : boolean;
+var picked : boolean;
+var pick_reg : Reg;
+var pick_id : Lookup;
+var free_found : boolean;
+var free_reg : Reg;
+var any_stale : boolean;
+begin
+  clear_entry(b0);
+  b0_taken := false;
+  port_busy := false;
+  alloc_before := last_alloc_valid;
+  last_alloc_valid := false;
+
+  -- response path, fixed latency after the release
+  if response[RES_LATENCY].valid then
+    assert response[RES_LATENCY].id = next_response "queue results out of order";
+    assert lookups[response[RES_LATENCY].id].place = Released "result without release";
+    undefine lookups[response[RES_LATENCY].id];
+    lookups[response[RES_LATENCY].id].place := Complete;
+    next_response := next_response + 1;
+  end;
+  for k := RES_LATENCY to 2 by -1 do
+    response[k] := response[k - 1];
+  end;
+  undefine response[1];
+  response[1].valid := false;
+
+  -- release wins the slot read port
+  if release then
+    head := next_release;
+    assert lookups[head].slot = Result "release read a slot without its result";
+    lookups[head].place := Released;
+    undefine lookups[head].age;
+    response[1].valid := true;
+    response[1].id := head;
+    next_release := next_release + 1;
+    port_busy := true;
+  end;
+
+  -- B1 cache read and merge compare
+  if is_lookup(pipe[1]) then
+    pipe[1].hit := cache[pipe[1].line];
+    for r : Reg do
+      pipe[1].match[r] := live(r) & regs[r].line = pipe[1].line;
+    end;
+  end;
+
+  -- B1 fill write bubble
+  if pipe[1].kind = Write then
+    cache[regs[pipe[1].reg].line] := true;
+    for s := 2 to 4 do
+      if is_lookup(pipe[s]) then pipe[s].stale[pipe[1].reg] := true; end;
+    end;
+    regs[pipe[1].reg].state := Replaying;
+  end;
+
+  -- B2..B4 compare with last cycle's allocation
+  if FAULT != 1 & alloc_before then
+    for s := 2 to 4 do
+      if is_lookup(pipe[s]) & regs[last_alloc].line = pipe[s].line then
+        pipe[s].match[last_alloc] := true;
+      end;
+    end;
+  end;
+
+  -- B3 done for hits and replays
+  if (is_lookup(pipe[3]) & pipe[3].hit) | pipe[3].kind = Replay then
+    send_done(pipe[3].id);
+  end;
+
+  -- B4 loop
+  if is_lookup(pipe[4]) then
+    if pipe[4].hit then
+      if pipe[4].kind = Retry then regs[pipe[4].reg].reserved := false; end;
+      pipe[4].parks := false;
+    else
+      decide(pipe[4]);
+    end;
+  end;
+
+  -- slot and register reads, which see the slot before this cycle's write
+
+  -- fill write needs only a B0 bubble
+  for r : Reg do
+    if !b0_taken & regs[r].state = Filled then
+      b0_taken := true;
+      b0.kind := Write;
+      b0.reg := r;
+      regs[r].state := Writing;
+    end;
+  end;
+
+  -- replay engine
+  picked := false;
+  for r : Reg do
+    for l : Lookup do
+      if !picked & regs[r].state = Replaying & readable(regs[r].refs[l]) then
+        picked := true;
+        pick_reg := r;
+        pick_id := l;
+      end;
+    end;
+  end;
+  replay_pending := picked;
+  if picked & !port_busy & !b0_taken then
+    assert lookups[pick_id].slot = Request "replay read a slot before its lookup was written";
+    assert regs[pick_reg].line = lookups[pick_id].line "replay took another page's fill";
+    regs[pick_reg].refs[pick_id] := NoRef;
+    lookups[pick_id].place := InPipe;
+    b0.kind := Replay;
+    b0.id := pick_id;
+    b0.line := regs[pick_reg].line;
+    b0_taken := true;
+    port_busy := true;
+    replay_pending := false;
+    replay_wait := 0;
+  end;
+
+  -- stat_replay_wait counts cycles a release took the port from a replay
+  if !replay_pending then
+    replay_wait := 0;
+  elsif release & replay_wait < REPLAY_WAIT then
+    replay_wait := replay_wait + 1;
+  end;
+  stat_replay_wait := replay_wait = REPLAY_WAIT;
+
+  -- retry list, with a register reserved until the retry passes B4
+  free_found := false;
+  for r : Reg do
+    if !free_found & regs[r].state = Free & !regs[r].reserved then
+      free_found := true;
+      free_reg := r;
+    end;
+  end;
+  if retry_count > 0 & free_found & !port_busy & !b0_taken
+     & (FAULT = 2 | retry[0].written) then
+    assert lookups[retry[0].id].slot = Request "retry read a slot before its lookup was written";
+    new_lookup_entry(b0, Retry, retry[0].id);
+    b0.reg := free_reg;
+    regs[free_reg].reserved := true;
+    lookups[retry[0].id].place := InPipe;
+    lookups[retry[0].id].retried := true;
+    for k := 0 to LOOKUPS - 2 do
+      if k + 1 < retry_count then retry[k] := retry[k + 1]; end;
+    end;
+    undefine retry[retry_count - 1];
+    retry_count := retry_count - 1;
+    b0_taken := true;
+    port_busy := true;
+  end;
+
+  -- B0 admits only into a cycle nobody else took
+  if admit_line < LINES & !b0_taken then
+    lookups[next_admit].place := InPipe;
+    lookups[next_admit].line := admit_line;
+    lookups[next_admit].slot := Empty;
+    lookups[next_admit].retried := false;
+    lookups[next_admit].done_sent := false;
+    new_lookup_entry(b0, Fresh, next_admit);
+    next_admit := next_admit + 1;
+    b0_taken := true;
+  end;
+
+  -- B5 slot write
+  if pipe[5].kind = Replay then
+    lookups[pipe[5].id].slot := Result;
+  elsif is_lookup(pipe[5]) then
+    if pipe[5].parks then
+      lookups[pipe[5].id].slot := Request;
+      for r : Reg do
+        if regs[r].refs[pipe[5].id] = Unwritten then regs[r].refs[pipe[5].id] := Written; end;
+      end;
+      for k : Lookup do
+        if k < retry_count then
+          if retry[k].id = pipe[5].id then retry[k].written := true; end;
+        end;
+      end;
+    else
+      lookups[pipe[5].id].slot := Result;
+    end;
+  end;
+
+  -- shift
+  for s := 5 to 1 by -1 do
+    pipe[s] := pipe[s - 1];
+  end;
+  pipe[0] := b0;
+  if pipe[2].kind = Write then clear_entry(pipe[2]); end;
+
+  -- fill taken at once
+  if fill_reg < REGS then
+    regs[fill_reg].state := Filled;
+    regs[fill_reg].miss_out := false;
+  end;
+
+  -- register frees once replayed and no earlier cache reader is left before B4
+  for r : Reg do
+    if regs[r].state = Replaying & reg_count(r) = 0 then
+      any_stale := false;
+      for s := 2 to 4 do
+        if is_lookup(pipe[s]) then
+          if pipe[s].stale[r] then any_stale := true; end;
+        end;
+      end;
+      if !any_stale then free_register(r); end;
+    end;
+  end;
+
+  -- done ages toward the earliest release
+  for l : Lookup do
+    if lookups[l].place = Done & lookups[l].age < RELEASE_GAP then
+      lookups[l].age := lookups[l].age + 1;
+    end;
+  end;
+end;
+
+function can_release() : boolean;
+begin
+  if next_release = LOOKUPS | stat_replay_wait then return false; end;
+  return lookups[next_release].place = Done & lookups[next_release].age = RELEASE_GAP;
+end;
+
+startstate "reset"
+begin
+  for l : Lookup do
+    undefine lookups[l];
+    lookups[l].place := Idle;
+  end;
+  next_admit := 0;
+  next_release := 0;
+  next_response := 0;
+  for s : Stage do clear_entry(pipe[s]); end;
+  for r : Reg do
+    undefine regs[r];
+    regs[r].state := Free;
+    regs[r].reserved := false;
+    regs[r].miss_out := false;
+    for l : Lookup do regs[r].refs[l] := NoRef; end;
+  end;
+  last_alloc_valid := false;
+  undefine last_alloc;
+  undefine retry;
+  retry_count := 0;
+  for n : Line do cache[n] := false; end;
+  replay_wait := 0;
+  stat_replay_wait := false;
+  for k : ResStage do
+    undefine response[k];
+    response[k].valid := false;
+  end;
+end;
+
+ruleset admit_line : 0..LINES do
+ruleset fill_reg : 0..REGS do
+ruleset release : boolean do
+  rule "cycle"
+    (admit_line = LINES | next_admit < LOOKUPS)
+    & (fill_reg = REGS | regs[fill_reg].miss_out)
+    & (!release | can_release())
+  ==>
+  begin
+    cycle(admit_line, fill_reg, release);
+  end;
+end;
+end;
+end;
+
+-- ownership
+
+invariant "every parked lookup has exactly one reference"
+  forall l : Lookup do
+    (lookups[l].place = Parked) =
+      (exists r : Reg do regs[r].refs[l] != NoRef end)
+  end;
+
+invariant "a lookup is referenced by at most one register"
+  forall l : Lookup do
+    forall r : Reg do
+      forall q : Reg do
+        (r != q) -> !(regs[r].refs[l] != NoRef & regs[q].refs[l] != NoRef)
+      end
+    end
+  end;
+
+invariant "every listed lookup is on the retry list once"
+  forall l : Lookup do
+    (lookups[l].place = Listed) =
+      (exists k : Lookup do k < retry_count & retry[k].id = l end)
+  end;
+
+invariant "every lookup in the pipeline is in a stage"
+  forall l : Lookup do
+    (lookups[l].place = InPipe) ->
+      (exists s : Stage do
+         (pipe[s].kind = Fresh | pipe[s].kind = Retry | pipe[s].kind = Replay)
+         & pipe[s].id = l
+       end)
+  end;
+
+invariant "register within its capacity"
+  forall r : Reg do reg_count(r) <= CAPACITY end;
+
+invariant "only free registers are reserved"
+  forall r : Reg do regs[r].reserved -> regs[r].state = Free end;
+
+-- deadlock
+
+liveness "every lookup completes"
+  forall l : Lookup do lookups[l].place = Complete end;
