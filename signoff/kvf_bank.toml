@@ -1,0 +1,44 @@
+# Ashford-KVF bank partition, as implemented
+include = "signoff/kvf_bank.limits.toml"
+name = "kvf_bank-$rev"
+design = "designs/kvf_bank.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/synth/kvf_bank-$rev/synth.v"
+def = "build/kvf_bank-$rev/final.def"
+gds = "build/kvf_bank-$rev/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvf_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvf_bank.shift.sdc"]
+
+# SRAM macros of the kit, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls that the tester holds for the whole of each mode"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by placement; the RTL ties scan_out low"

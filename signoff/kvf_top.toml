@@ -1,0 +1,65 @@
+# Ashford-KVF top level, as implemented
+include = "signoff/kvf_top.limits.toml"
+name = "kvf_top-$rev"
+design = "designs/kvf_top.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/synth/kvf_top-$rev/synth.v"
+def = "build/kvf_top-$rev/final.def"
+gds = "build/kvf_top-$rev/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvf_top.shift.sdc"]
+
+# The hardened bank, as its own level writes it
+[[macro]]
+name = "kvf_bank"
+lef = "build/kvf_bank-$rev/kvf_bank.lef"
+gds = "build/kvf_bank-$rev/final.gds"
+lib = { slow = "build/kvf_bank-$rev/kvf_bank_SS.lib", typical = "build/kvf_bank-$rev/kvf_bank_TT.lib", fast = "build/kvf_bank-$rev/kvf_bank_FF.lib" }
+report = "build/signoff/kvf_bank-$rev/report.json"
+
+# SRAM macros inside each bank, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset pins past their synchronisers, and the tester holds them while it shifts"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls that the tester holds for the whole of each mode"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by placement; the RTL ties scan_out low"
