@@ -1,0 +1,26 @@
+# Tools of the flow and their commands; the other make fragments reach them only through these variables
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+SYNTH_THREADS ?= 3
+
+# Commands
+SIMULATE = $(SIMULATOR) sim
+EQUIVALENCE_CHECK = $(EQUIVALENCE) --config
+ROUTER_EXE := $(shell command -v $(ROUTER))
+
+# Synthesis of each level at the slow corner, from the checkout's RTL
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_RTL := $(wildcard rtl/*.sv rtl/*/*.sv)
+
+.PHONY: synth synth-kvf_bank synth-kvf_top
+synth: synth-kvf_bank synth-kvf_top
+synth-kvf_bank: $(SYNTH_DIR)/kvf_bank-$(REV)/synth.v
+synth-kvf_top: $(SYNTH_DIR)/kvf_top-$(REV)/synth.v
+
+$(SYNTH_DIR)/%-$(REV)/synth.v: tools/synth.tcl constraints/%.sdc constraints/%.func.sdc $(SYNTH_RTL)
+	mkdir -p $(@D)
+	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
