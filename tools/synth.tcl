@@ -23,6 +23,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+if {$level eq "kvf_top"} {
+    set_reset_inputs {core_rst_n fabric_rst_n}
+} else {
+    set_reset_inputs core_rst_n
+}
 
 # Sources
 set files [concat rtl/kvf_pkg.sv [lsort [glob -nocomplain rtl/lib/*.sv]] [lsort [glob -nocomplain rtl/bank/*.sv]]]
