@@ -1,7 +1,9 @@
 # Ashford-KVF bank partition, functional mode
 
 set core_period 833
-set test_value 0
+if {![info exists test_value]} {
+    set test_value 0
+}
 
 # Every bank port faces a top register across the die: a clock-to-output of about 90 ps (DFFHQNx2, RVT, SS),
 # about 250 ps of buffered channel wire (some 500 um at 50 ps per 100 um, an estimate before layout) and up to

@@ -1,4 +1,4 @@
-# Ashford-KVF bank partition, read by kvf_bank.func.sdc and kvf_bank.shift.sdc after they set the mode's period and budget (ps, fF)
+# Ashford-KVF bank partition, read by each mode's file after it sets the period and budget (ps, fF)
 
 # Clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -7,8 +7,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
 # The tester holds scan_en and test_mode for the whole mode: low in functional mode, high during scan shift.
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+# The layout leaves them free, so that its repair also sees the shift paths.
+if {$test_value ne "free"} {
+    set_case_analysis $test_value [get_ports scan_en]
+    set_case_analysis $test_value [get_ports test_mode]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

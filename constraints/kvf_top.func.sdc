@@ -3,7 +3,9 @@
 set core_period 833
 set fabric_period 1250
 set fabric_setup_uncertainty 35
-set test_value 0
+if {![info exists test_value]} {
+    set test_value 0
+}
 
 # Port budgets
 set link_budget 375

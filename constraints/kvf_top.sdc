@@ -1,4 +1,4 @@
-# Ashford-KVF top level, read by kvf_top.func.sdc and kvf_top.shift.sdc after they set the mode's periods and budgets (ps, fF)
+# Ashford-KVF top level, read by each mode's file after it sets the periods and budgets (ps, fF)
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -9,8 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
 # Test controls
 # The tester holds scan_en and test_mode for the whole mode: low in functional mode, high during scan shift.
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+# The layout leaves them free, so that its repair also sees the shift paths.
+if {$test_value ne "free"} {
+    set_case_analysis $test_value [get_ports scan_en]
+    set_case_analysis $test_value [get_ports test_mode]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
