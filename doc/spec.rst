@@ -1,0 +1,548 @@
+=========================
+Ashford-KVF specification
+=========================
+
+Ashford-KVF validates memory keys for the 800G RDMA NIC. Three clients
+(gather, placement, atomic) send lookups, and each gets back a 48-bit
+physical address or a fault, in order within its queue. Eight identical bank
+partitions each cache key contexts and 4 KB translations, merge misses in
+flip-flop merge registers, and park lookups and results in a slot memory.
+The top spreads lookups over the banks by key, sequences each of the 32
+queues, releases results in order, sends misses to the host-table fetch
+engine over one fill interface and holds the AHB-Lite registers. The block is
+built in ASAP7 and signed off at SS (0.63 V, 100 C), with hold also at FF.
+
+What the ports and registers do is specified in the document Ashford-KVF
+interface, and this text does not repeat it. Here we describe how the block
+is built to do it.
+
+Levels and names
+================
+
+==========================  ===========================================================
+item                        name
+==========================  ===========================================================
+top module and level        ``kvf_top``
+partition                   ``kvf_bank``, instances ``u_bank0`` to ``u_bank7``, written
+                            out, each with the default ``MERGE_REGS`` = 16
+clocks                      ``core_clk`` 0.833 ns, ``fabric_clk`` 1.25 ns, asynchronous
+resets                      ``core_rst_n``, ``fabric_rst_n``
+modes                       ``func`` (scan_en = 0, test_mode = 0), ``shift``
+                            (scan_en = 1, test_mode = 1, both clocks at 10 ns)
+revisions                   ``base``, and ``p2m`` with 2 MB pages
+sign-off configurations     one for each level, with ``rev`` set to ``base`` or ``p2m``
+==========================  ===========================================================
+
+Units
+=====
+
+Top
+---
+
+The top is a set of small units in the channels between the banks.
+
+Client ingress
+  A two-entry skid buffer on each client link. ``X_req_ready`` is its
+  registered "not full" flag.
+
+Queue sequencer
+  An eight-deep window for each queue. Each cycle it takes the head of
+  every client's skid buffer, checks the queue's window and the bank's
+  drop-off FIFO, and gives up to three lookups a sequence number, in client
+  order when they share a queue. It keeps the client, the client's tag and
+  the bank for each sequence number, so none of them crosses the die.
+
+Request path
+  The three client buses run along the south channel to a drop-off slice
+  for each bank. The slice holds a four-entry FIFO that takes up to three
+  lookups a cycle and gives the bank one.
+
+Completion collector and release scheduler
+  The collector keeps a done bit for each of the 256 slots. Each cycle the
+  scheduler picks, for each client, one queue whose head is done and belongs
+  to that client, and sends its release to the bank. At most one release
+  reaches a bank in a cycle, and a bank that raised ``stat_replay_wait`` gets
+  none in the next cycle. A window entry frees when its release is issued.
+  A release is issued only against a free entry in that client's response
+  FIFO, so no result is lost while ``X_rsp_ready`` is low.
+
+Response path
+  Results come back from the banks a fixed time after their release and go
+  onto that client's response bus in the row channel.
+
+Miss arbiter and fill dispatch
+  The arbiter takes the eight banks' misses round robin onto the miss
+  channel. A bit for each of the 256 tags is set when a miss leaves on the
+  miss channel and cleared when its fill is taken. The dispatch sends a fill
+  to bank ``fill_tag[7:5]`` as register ``fill_tag[4:0]`` when the tag's bit
+  is set, and drops it otherwise.
+
+AHB bridge and register file
+  The bridge's fabric half takes the AHB-Lite transfers and passes each one
+  to the core half by a four-phase request and acknowledge, with address,
+  write data and read data held in flops while the request is up. The core
+  half holds the registers, broadcasts PD writes on every bank's ``cfg_``
+  port and sends deregistrations on ``inv_``.
+
+Resets, clock gates and scan
+  ``kvf_reset_sync`` for each reset, ``kvf_sync`` for each bit that crosses
+  between the clocks, ``kvf_clock_gate`` on the wide register groups, and
+  the scan ports. Chain ``4*b + c`` of the top's ``scan_in`` feeds bank b's
+  chain c, and chain 32 is the top's own.
+
+Bank
+----
+
+The bank holds three memories, each behind a wrapper.
+
+=================================  ===================  ===============================  =================
+instance                           macro                contents                         ports
+=================================  ===================  ===============================  =================
+``u_ctx_ram``                      fakeram_256x128      key contexts, direct mapped      one read-write
+``u_xlt_ram0``, ``u_xlt_ram1``     fakeram_256x64       translation ways                 one read-write
+``u_slot_rf0`` to ``u_slot_rf3``   fakeregfile_128x64   256 slots of 128 bits            one read, one write
+=================================  ===================  ===============================  =================
+
+Read data appears the cycle after the address, and a read of an address
+written in the same cycle returns the old word. The slot memory is two
+address halves by two 64-bit halves. ``queue[4]`` picks the address half,
+and ``{queue[3:0], seq}`` is the address inside it.
+
+Pipeline
+========
+
+A lookup passes six stages in the bank. The pipeline never stalls behind B0,
+so B0 is the only place where a lookup waits, and where the bank makes room
+for its own work (fill writes, retries, replays and deregistration).
+
+=====  =====  =========================================================================
+cycle  stage  work
+=====  =====  =========================================================================
+1      B0     input register, index check
+2      B1     context read at set ``index[10:3]``, merge-register compare against every
+              register
+3      B2     context tag and variant check, ``rpage``, translation read of both ways
+              at set ``rpage[7:0] ^ index[10:3]``, match vector updated
+4      B3     way compare and select, rights, domain, bounds, crossing and region
+              checks, done register loaded for a hit or a fault, match vector updated
+5      B4     final merge match or allocation (the one-cycle loop), ``done_valid`` out
+6      B5     result composed and written to the slot memory, or the lookup parked
+=====  =====  =========================================================================
+
+A hit is in its slot at the end of the sixth cycle after it enters the bank,
+which the eight-deep window needs. Done leaves from B3's register because B4
+and B5 have fixed latency, and the top's release cannot reach the bank until
+four cycles after done (Ashford-KVF interface, section The bank
+partition). The protection domain for the check in B3 comes from the bank's
+own 32-entry table, indexed by ``queue``, and so does the domain of every
+replay and retry.
+
+Entry formats
+=============
+
+The key format and the key context entry (128 bits) are those of the
+Ashford-KVF interface (sections Key format and Key context format). The
+context cache stores the context exactly as the fill delivers it, at set
+``index[10:3]``. The other entries are internal.
+
+=====================  ========  ==============================================================
+entry                  bits      fields
+=====================  ========  ==============================================================
+translation            64        [35:0] frame, [47:36] rpage[19:8], [62:48] key id
+                                 ``index[17:3]``, [63] valid
+parked lookup (slot)   122       va 64, len 32, access 3, ``index[17:3]`` 15, variant 8
+result (slot)          52        pa 48, fault 4
+merge register         about     key ``{index[17:3], variant}`` 23, page 52, eight slot
+                       320       references of 8 bits with their valid bits, state, the fill
+                                 (status 2, context 128, frame 36, page_2m 1)
+=====================  ========  ==============================================================
+
+A translation is written at set ``rpage[7:0] ^ index[10:3]`` of the way that
+the bank's victim bit names, and the victim bit toggles on every translation
+write. Folding the context set into the set index spreads the first pages of
+different keys over the sets. The region page on 21 bits, with bit 20 as a
+fault, keeps the tag unique for every page of a region (a 4 GB region spans
+at most 2^20 + 1 pages), and the fill writes a translation only for a page
+with ``rpage[20]`` clear that overlaps the region. So a cached translation
+always belongs to one page of one key.
+
+Hit and release loop
+====================
+
+A queue streams at 8/L lookups a cycle, where L is the number of cycles from
+the sequencer giving a lookup its window entry to that entry being given
+again. The table follows one hit from the pins with no conflicts. The cycles
+are derived from the units above with one register for each step, and with
+two registers after the scheduler's release register, which take the release
+across the die and give the four cycles between done and release that the
+bank needs. The right-hand column is filled from the top's RTL and the
+one-queue bench run.
+
+=====  ======================================================================  ==========
+cycle  step                                                                    RTL
+=====  ======================================================================  ==========
+0      ``X_req_valid`` and ``X_req_ready`` high, lookup into the skid buffer   --
+1      sequencer gives the window entry (L counts from here)                   --
+2      request bus to the drop-off slice, FIFO write                           --
+3      FIFO head on ``req_``, the bank takes it                                --
+4      B0                                                                      --
+5      B1                                                                      --
+6      B2                                                                      --
+7      B3, done register loaded                                                --
+8      B4, ``done_valid`` at the bank's port, done bit set in the collector    --
+9      B5 writes the slot, the scheduler issues the release, entry freed       --
+10     sequencer gives the freed entry to the next lookup (L = 9)              --
+11     release on its way across the die                                       --
+12     ``rel_valid`` at the bank's port (done + 4)                             --
+15     ``res_valid`` at the bank's port (release + 3)                          --
+=====  ======================================================================  ==========
+
+With L = 9 one queue streams at 8/9 = 0.89 lookups a cycle, and three
+clients, each on a queue of its own, give 2.67 a cycle in all. L = 8, and
+one lookup a cycle per queue, needs the sequencer to reuse an entry in the
+cycle in which its release is issued. Responses reach the client's pins a few cycles after
+``res_valid``, which does not change L.
+
+The sustained rate of three lookups a cycle (keys spread so that each
+cycle's three lookups reach three banks, four queues per client) needs only
+that each bank takes one lookup a cycle and that every queue stays below its
+window, which 8/9 a cycle does with four queues per client. With the bank
+drawn at random, two of a cycle's three lookups meet in one bank in 34% of
+cycles (1 - 8*7*6/8^3 = 0.34), and the drop-off FIFO's three writes a cycle
+and four entries absorb them.
+
+Misses
+======
+
+Merge registers
+---------------
+
+Each bank has ``MERGE_REGS`` (16) merge registers in flops, each in one of
+the states free, waiting, filled-replaying, with a cancelled flag. Each
+lookup compares its key and page with every register in B1 and carries the
+match vector to B4. In B2, B3 and B4 it is also compared with the register
+allocated in that cycle, and the bits of registers freed meanwhile are
+cleared, so it sees every miss ahead of it. Only the final match and the
+allocate encode stay in the B4 loop. A register matches when it holds the
+key and page, is not cancelled and has fewer than eight references. A lookup
+that finds no match allocates the lowest free register that is not reserved,
+and the bank queues one miss for it.
+
+For example, lookups A, B and C of one cold page in three consecutive
+cycles: A allocates R0 in its B4. B, one cycle behind, sees R0's allocation
+in its own B3 compare and merges in B4. C, two cycles behind, sees it in its
+B2 compare. One miss goes out.
+
+A register keeps its fill once it arrives. It frees when every lookup parked
+on it has been replayed and every lookup that read the caches before the
+fill's write has passed B4 (such a lookup missed on stale data and merges
+into the filled register).
+
+Retry list
+----------
+
+Admission never depends on how many registers are busy, so hits keep
+flowing at any ``MERGE_REGS``. A miss that finds no match and no free
+register parks in its slot, and its slot reference goes on the retry list, a
+FIFO in flops deep enough for every slot (256 references of 8 bits). While
+the list is not empty and a register is free, the oldest retry is read back
+from its slot and re-enters at B1, and B0 admits nothing in that cycle. The
+register is reserved for it until it has passed B4, so a new lookup cannot
+take it first. A retried lookup carries its own key id and variant from the
+slot, and its domain from the bank's table.
+
+Fills and replays
+-----------------
+
+A fill is taken by its register at once. The bank writes the context and the
+translation (under the conditions of Ashford-KVF interface, section Misses
+and fills) in one B0 bubble. The replay engine then reads each parked
+lookup from the slot memory in cycles that no release takes, checks it against the fill's context and
+frame, and sends its result down the pipeline in a B0 bubble, through B3
+(done) to B5 (slot write), like a hit. Releases win the slot memory's read
+port. A replay that has waited 16 cycles for it raises
+``stat_replay_wait``, and the scheduler skips that bank for one cycle. A
+cancelled register's fill writes no cache, and its replays complete with
+KEY_INVALID.
+
+Cache clear and deregistration
+==============================
+
+The caches' valid bits live in the macros, which hold random bits after
+power-up and after scan. After every core reset each bank writes zero to
+all 256 context entries and, in parallel, to both translation ways, which
+takes 256 cycles, and then raises ``stat_ready``. The top raises
+``X_req_ready``, ``fill_ready`` and STATUS.READY when all eight banks are
+ready. Counting the synchronisers and the reset's re-registration, that is
+256 to 280 cycles after ``core_rst_n`` rises.
+
+A deregistration pauses B0 and lets the lookups in B1 to B4 drain. The bank
+then cancels every register with the key id, clears the context entry and
+sweeps both ways, reading each set and writing back every entry of the key
+id as invalid. The sweep takes 256 cycles and one more for each entry it
+clears, so a bank admits nothing for between about 260 and 520 cycles
+(0.22 us to 0.43 us), and its clients stall behind it. Deregistration is a
+rare software command, so the bank keeps no index of each key's
+translations.
+
+Floorplan
+=========
+
+Bank
+----
+
+The bank's figures are estimates from the planned cell count, to be redone
+from the first synthesis.
+
+=============================================  ==============================================
+item                                           area
+=============================================  ==============================================
+9,000 scan flops at 0.365 um2 (SDFHx1)         3,280 um2
+26,000 other cells at about 0.09 um2           2,340 um2
+clock tree, hold and repair (about 10%)        560 um2
+base cells                                     6,180 um2
+p2m cells (8% more)                            6,680 um2
+=============================================  ==============================================
+
+The macros cover 3,930 um2 (one 16.72 x 84 um context macro, two
+16.72 x 42 um ways and four 8.36 x 33.6 um slot macros). They stand against
+the core's edges, so their 2 um halos lie inside the core only on the sides
+that face the logic.
+
+=============================================  ==============================================
+macro and halo inside the core                 area
+=============================================  ==============================================
+context macro, north-east corner               18.72 x 86 = 1,610 um2
+both ways stacked, north-west corner           18.72 x 86 = 1,610 um2
+four slot macros along the north edge          4 x 12.36 x 35.6 = 1,760 um2
+total                                          4,980 um2
+=============================================  ==============================================
+
+Partition utilization is the area of standard cells and taps (no fill) over
+the core less the macros and their halos inside it. At 64% for p2m the cells
+need 6,680 / 0.64 = 10,440 um2, so the core needs about 15,420 um2. The
+die's aspect follows from the top: with four banks of width w across, two of
+height h down and 12 um channels, a die twice as wide as tall needs
+4w + 36 = 2(2h + 24), so w = h + 3. A bank of 128 x 125 um with a 1.08 um
+core margin gives a core of 125.9 x 122.9 um (15,470 um2), 10,490 um2 free,
+63.7% for p2m and 58.9% for base. The floorplan script snaps the outline to
+128.064 x 125.010 um, 667 of the 0.192 um steps at which M5 and M7 tracks
+meet, and 455 rows. Sign-off's utilisation_pct counts the macros, and both
+figures are reported.
+
+Inside a bank the context macro stands against the east edge and the two
+ways against the west edge, mirrored, with their pins toward the logic in the
+middle. The slot macros stand along the north edge in two facing pairs, with
+the gap between facing pins kept for their wires. The merge registers and
+checks fill the middle, between the cache outputs and the slot memory, and
+the ingress and egress registers sit along the pins. All 514 bank pins are
+on the south edge on M5, grouped by bus, with ``core_clk`` in the middle. M5
+has 2,666 tracks on the 128 um edge, so the pins take about one track in
+five.
+
+Top
+---
+
+The banks stand in two rows of four, flush with the west, east and north
+edges. There are three column channels in each row, the row channel between
+the rows and the south channel along the south edge, each at most 12 um
+wide. With 128 x 125 um banks the die is 4 x 128 + 3 x 12 = 548 um wide and
+2 x 125 + 2 x 12 = 274 um tall. The channels cover
+548 x 274 - 8 x 16,000 = 22,150 um2. The top's 30,000 cells (about 11,000
+flops, most of them in the drop-off FIFOs, windows, skids and response FIFOs)
+take about 6,300 um2 with their tree, 28% of the channels, mostly in the
+south channel near the pins and in the row channel near the north row's
+pins. This is an estimate, to be redone from the top's first synthesis.
+
+The pins follow the transport engine's bus order on the south edge, west to
+east, and the rest enters from the north over the middle two north banks on
+M7.
+
+==========================  =====  ======  =================================
+group                       pins   edge    width at the average pitch
+==========================  =====  ======  =================================
+gather (``gth_``)           213    south   128 um
+placement (``plc_``)        213    south   128 um
+atomic (``atm_``)           213    south   128 um
+miss (``miss_``)            94     south   57 um
+fill (``fill_``)            177    south   107 um
+AHB-Lite (``ahb_``)         93     north
+clocks, resets and test     72     north
+total                       1,075
+==========================  =====  ======  =================================
+
+The 910 south pins over 548 um give an average pitch of 0.60 um, so each
+client's group lies under about one bank column, and the miss and fill
+groups share the east column. Every client bus must still reach all eight
+banks, so each runs the length of the south channel.
+
+Over the banks the top routes only on M7, which runs north and south. Every
+horizontal bus therefore runs in the south channel or the row channel, on M2,
+M4 and M6. A 12 um channel holds 333 M2, 250 M4 and 187 M6 tracks (pitches
+36, 48 and 64 nm), 770 in all. The demand at the middle of the die follows.
+
+=======================================  =======  ===============
+bus                                      signals  channel
+=======================================  =======  ===============
+three request buses (138 each)           414      south
+miss bus                                 94       south
+three response buses (67 each)           201      row
+fill broadcast                           177      row
+done and release (8 x (9 + 9))           144      row
+=======================================  =======  ===============
+
+The south channel carries 508 signals (66% of its tracks) and the row
+channel 522 (68%). This is the hardest routing in the block, and it is
+judged at the top's first global route. If it overflows, the fallback is
+horizontal feedthroughs on M6 through the banks, which changes the bank's
+pins, so it must be decided before RTL freeze.
+
+The north row's bank pins face the row channel. Their request, miss,
+configuration, deregistration and status signals (about 260) run straight
+down M7 over the south bank below to the south channel, in groups between M7
+power strap pairs, on tracks that line up with the bank pins (M5 and M7
+tracks meet every 0.192 um) or with a jog in the row channel. At the 64 nm
+pitch that is about 16.5 um of M7, which fits in two of the 14 um gaps
+between strap pairs. The AHB bridge's fabric half sits in the row channel
+under the north pins, and the register file in the south channel.
+
+Clocking
+========
+
+``core_clk`` enters at the north edge over the middle two north banks and
+runs down the column channel between columns 1 and 2 (counting 0 to 3 from
+the west), the middle of the die. From there an H-tree in the row channel and
+another in the south channel reach the four bank clock pins of each row and
+the top's own taps. The bank clock pins sit in the middle of each bank's
+south edge, at 64, 204, 344 and 484 um from the west edge, so each H has
+branches at 140 um and 70 um from the trunk. The tree is balanced against
+each bank's own insertion, taken from its timing views, and the row-channel
+and south-channel trees are balanced against each other, although the south
+one is 137 um further from the pin.
+
+``fabric_clk`` comes down the same column channel to the bridge's fabric
+half in the row channel and stays there. The two clocks meet only in the
+bridge's handshake and the synchronised core reset, so every crossing is a
+``kvf_sync`` or data held stable by the handshake.
+
+All macro timing is typical-only, so every slack on a path through a macro
+is an estimate, at SS and at FF.
+
+In shift mode each bank has four chains of about 2,250 flops, and the top
+has one chain of its own. With about 11,000 flops at the top that chain is
+five times longer than a bank's and sets the shift time (about 110 us a load
+at 10 ns), which is a weakness to mend by giving the top more chains if test
+time matters.
+
+Power
+=====
+
+The banks use M1 rails, M5 straps and M6 straps, and their supply pins are
+the M6 straps. The top adds M7 strap pairs over the whole die, which cross the
+banks' M6 pins and take the chip's M8 grid at the points given in the
+integration notes. The M7 pairs repeat at a ninth of the bank column pitch,
+so every bank sees them at the same offsets, and the bank's M5 straps lie
+under every pair and halfway between.
+
+The 3% static drop is shared between the levels because their drops add.
+
+=========================  =====  =========  ===============
+level                      limit  at 0.63 V  design aim
+=========================  =====  =========  ===============
+bank, M6 pins to cells     1.0%   6.3 mV     0.9% (5.7 mV)
+top, M8 to bank pins       2.0%   12.6 mV    1.8% (11.3 mV)
+=========================  =====  =========  ===============
+
+The macro powers are 3.5 mW per context macro, 2.0 mW per way and 1.2 mW
+per slot macro, 12.3 mW per bank and 98.4 mW for the eight. The cells' power
+comes from the sustained workload's activity. A south bank is fed only where
+the top's M7 straps land between the north row's bus groups, so the bank's
+own drop run takes its sources at those landing points, and the top's run
+models each bank as the current drawn at its M6 pins.
+
+The spacing of the M8 landings sets most of the top's drop. As an estimate
+before any power run, take 30 mW per bank (the 12.3 mW of macros and an
+allowance for the cells, to be replaced by the workload's figure). Spread
+over the bank's height and its eight M7 pairs, that is about 46 uA for each
+um of strap. A 0.544 um M7 strap has about 0.74 ohm per um (from the kit's
+RC figures for M7), and fed at both ends of a span S it drops
+46 uA/um x 0.74 ohm/um x S^2 / 8, about 4.3 uV x S^2 with S in um. M8 pairs
+every 27.4 um (ten over the die's height) keep that near 3.2 mV (0.5%),
+about a quarter of the top's share, and twice the spacing would take all of
+it. The integration notes therefore ask for that landing pitch, and the
+top's drop run takes its sources there.
+
+Revisions
+=========
+
+The p2m revision, the final RTL drop, adds six fully associative 2 MB
+entries (key, VA[63:21], frame) to each bank. They are filled when a fill
+sets ``fill_page_2m``, compared from B1 beside the two ways, and win over
+them in B3. The base revision treats ``fill_page_2m`` as zero. In both,
+``fill_frame`` is the 4 KB frame, and p2m takes the 2 MB frame from its bits
+[35:9]. The entries add about 8% to the bank's cells, on its tightest path,
+so the base revision closes near 59% utilization in the same outline.
+
+The p2m RTL is a patch in ``eco/`` that make applies to a copy, and the frozen
+base RTL and scripts stay as they are. The p2m bank is laid out again from the
+base floorplan, with the outline, macro placements and every pin unchanged,
+and its clock insertion is held within 5 ps of the base's at SS and FF. The
+p2m top is a scripted ECO on the base top's routed database that re-balances
+the tree and repairs hold against the p2m bank's views, with the outline,
+bank placements and pins frozen. Each revision has its own sign-off
+configuration with the same limits. The p2m figures are checked at trial
+synthesis, before RTL freeze, because the outline must hold them.
+
+Verification
+============
+
+The reference model and the self-checking testbench are SystemVerilog and
+are written from the Ashford-KVF interface, not from the RTL. The bench
+drives ``kvf_top`` with a fetch-engine model that answers from a host table
+and shares ``core_rst_n``. Each bank is tested where it stands, through the
+top's bench (sign-off's instance ``dut.u_bank0``).
+
+============  ===========================================================================
+run           what it does
+============  ===========================================================================
+workload      keys spread so that each cycle's three lookups reach three banks, four
+              queues per client, all hits after warm-up, responses always taken; prints
+              ``FIGURE lookups_per_cycle`` (goal 3.0) and gives the activity for power
+random_bank   each lookup's bank drawn at random; prints
+              ``FIGURE random_lookups_per_cycle``
+one_queue     each client on one queue; prints ``FIGURE queue_lookups_per_cycle``
+misses        merging at gaps of one to four cycles, full registers, every register of a
+              bank busy while hits stream, retries, fills in any order, replays against
+              releases, fills with no outstanding miss and with ``fill_page_2m`` set
+faults        every fault code and priority, the region's last page, page crossing,
+              fills that alias a region page
+dereg         deregistration at every cycle offset against a miss, a merge and a fill
+registers     every register, error responses, PD writes against traffic
+shared_queue  two and three clients on one queue in one cycle
+resets        each reset alone and both together, in mid-traffic, at minimum length,
+              from a random start state, in each cycle of an AHB-Lite crossing, and an
+              access in the first cycle after each reset ends
+============  ===========================================================================
+
+Two small Murphi models check the bank's protocol before its RTL, and
+``make model`` runs them outside CI. The message model has lookups, merge
+registers, misses and fills on one tag each, replays, releases and a
+deregistration, and a message that a state does not expect is an error. The
+pipeline model steps B0 to B5 cycle by cycle with the match vector, the
+allocation loop, the retry list, the replay engine, the slot memory and the
+release latency, with only the stalls and bypasses given above. Both check
+that every parked lookup is referenced once and completes once, that one
+miss is sent per page and register, that results are released in order, and
+that nothing deadlocks. Each carries seeded faults that make the check fail.
+Their sizes, what they leave out and their results stand in the run records.
+No model findings had been recorded when this text was written.
+
+Sign-off is the installed ``signoff`` command, configured for each level and
+revision. CI runs ``signoff run --only lock,design,bench``, ``signoff run
+--early`` on every level and the flow through detailed routing. ``make
+signoff`` rebuilds both levels and both revisions from a clean checkout to
+GDS and runs the command and the project's own checks (scan shift through
+every chain, the four-state reset check, flat timing across the hierarchy,
+partition utilization, channel widths, SLVT share, clock skew and insertion,
+and the floorplan and scan placement rules). Until every level passes, each
+miss stands in the pending list with its figure.
