@@ -11,7 +11,8 @@ const
 
   -- Seeded faults, set by the make fragment: 1 drops the B2..B4 match
   -- update, 2 lets the replay engine and the retry list read a reference
-  -- before B5 has written its slot.
+  -- before B5 has written its slot, 3 re-enters a retry only in the cycle
+  -- after a register frees and reserves nothing for it.
   FAULT : 0;
 
 type
@@ -56,6 +57,7 @@ type
     refs : array [Lookup] of Reference;
     reserved : boolean;
     miss_out : boolean;
+    fill_ok : boolean;
   end;
 
   RetryEntry : record
@@ -78,6 +80,7 @@ var
   regs : array [Reg] of MergeRegister;
   last_alloc_valid : boolean;
   last_alloc : Reg;
+  freed_last : boolean;
 
   retry : array [Lookup] of RetryEntry;
   retry_count : 0..LOOKUPS;
@@ -177,10 +180,10 @@ begin
   if merged then
     regs[target].refs[e.id] := Unwritten;
     lookups[e.id].place := Parked;
-    if e.kind = Retry then regs[e.reg].reserved := false; end;
+    if e.kind = Retry & FAULT != 3 then regs[e.reg].reserved := false; end;
   else
     found := false;
-    if e.kind = Retry then
+    if e.kind = Retry & FAULT != 3 then
       found := true;
       target := e.reg;
       assert regs[target].state = Free & regs[target].reserved "reserved register lost";
@@ -208,7 +211,7 @@ begin
       last_alloc := target;
       lookups[e.id].place := Parked;
     else
-      assert !lookups[e.id].retried "retry sent back to the list";
+      assert FAULT = 3 | !lookups[e.id].retried "retry sent back to the list";
       retry[retry_count].id := e.id;
       retry[retry_count].written := false;
       retry_count := retry_count + 1;
@@ -220,7 +223,8 @@ end;
 
 -- one core_clk cycle
 
-procedure cycle(admit_line : 0..LINES; fill_reg : 0..REGS; release : boolean);
+procedure cycle(admit_line : 0..LINES; fill_reg : 0..REGS; fill_ok : boolean;
+                release : boolean);
 var port_busy : boolean;
 var b0 : Entry;
 var b0_taken : boolean;
@@ -276,7 +280,7 @@ begin
 
   -- B1 fill write bubble
   if pipe[1].kind = Write then
-    cache[regs[pipe[1].reg].line] := true;
+    if regs[pipe[1].reg].fill_ok then cache[regs[pipe[1].reg].line] := true; end;
     for s := 2 to 4 do
       if is_lookup(pipe[s]) then pipe[s].stale[pipe[1].reg] := true; end;
     end;
@@ -300,7 +304,7 @@ begin
   -- B4 loop
   if is_lookup(pipe[4]) then
     if pipe[4].hit then
-      if pipe[4].kind = Retry then regs[pipe[4].reg].reserved := false; end;
+      if pipe[4].kind = Retry & FAULT != 3 then regs[pipe[4].reg].reserved := false; end;
       pipe[4].parks := false;
     else
       decide(pipe[4]);
@@ -362,11 +366,13 @@ begin
     end;
   end;
   if retry_count > 0 & free_found & !port_busy & !b0_taken
-     & (FAULT = 2 | retry[0].written) then
+     & (FAULT = 2 | retry[0].written) & (FAULT != 3 | freed_last) then
     assert lookups[retry[0].id].slot = Request "retry read a slot before its lookup was written";
     new_lookup_entry(b0, Retry, retry[0].id);
-    b0.reg := free_reg;
-    regs[free_reg].reserved := true;
+    if FAULT != 3 then
+      b0.reg := free_reg;
+      regs[free_reg].reserved := true;
+    end;
     lookups[retry[0].id].place := InPipe;
     lookups[retry[0].id].retried := true;
     for k := 0 to LOOKUPS - 2 do
@@ -420,9 +426,11 @@ begin
   if fill_reg < REGS then
     regs[fill_reg].state := Filled;
     regs[fill_reg].miss_out := false;
+    regs[fill_reg].fill_ok := fill_ok;
   end;
 
   -- register frees once replayed and no earlier cache reader is left before B4
+  freed_last := false;
   for r : Reg do
     if regs[r].state = Replaying & reg_count(r) = 0 then
       any_stale := false;
@@ -431,7 +439,10 @@ begin
           if pipe[s].stale[r] then any_stale := true; end;
         end;
       end;
-      if !any_stale then free_register(r); end;
+      if !any_stale then
+        free_register(r);
+        freed_last := true;
+      end;
     end;
   end;
 
@@ -468,6 +479,7 @@ begin
   end;
   last_alloc_valid := false;
   undefine last_alloc;
+  freed_last := false;
   undefine retry;
   retry_count := 0;
   for n : Line do cache[n] := false; end;
@@ -481,15 +493,17 @@ end;
 
 ruleset admit_line : 0..LINES do
 ruleset fill_reg : 0..REGS do
+ruleset fill_ok : boolean do
 ruleset release : boolean do
   rule "cycle"
     (admit_line = LINES | next_admit < LOOKUPS)
-    & (fill_reg = REGS | regs[fill_reg].miss_out)
+    & (fill_reg = REGS & fill_ok | fill_reg < REGS & regs[fill_reg].miss_out)
     & (!release | can_release())
   ==>
   begin
-    cycle(admit_line, fill_reg, release);
+    cycle(admit_line, fill_reg, fill_ok, release);
   end;
+end;
 end;
 end;
 end;

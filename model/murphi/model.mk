@@ -1,0 +1,62 @@
+# Murphi models of the bank: `make model` runs them clean, `make model-fault` seeds faults
+
+MODEL_DIR := model/murphi
+MODEL_BUILD := $(BUILD)/model
+MODEL_TIMEOUT := 300
+MODEL_CC := gcc
+MODEL_CFLAGS := -O2 -mcx16
+MODEL_NAMES := kvf_messages kvf_bank_pipe
+
+# The message model ends in a state with no rule enabled, so its deadlock
+# check is left to the liveness property.
+MODEL_DEADLOCK_kvf_messages := off
+MODEL_DEADLOCK_kvf_bank_pipe := stuck
+
+# Each seeded fault must stop its run with this message
+MODEL_EXPECT_kvf_messages-1 := miss on a tag whose fill is still outstanding
+MODEL_EXPECT_kvf_messages-2 := deregistered key returned an address
+MODEL_EXPECT_kvf_bank_pipe-1 := second miss for a page whose register has room
+MODEL_EXPECT_kvf_bank_pipe-2 := replay read a slot before its lookup was written
+MODEL_EXPECT_kvf_bank_pipe-3 := liveness property "every lookup completes" violated
+MODEL_FAULTS := kvf_messages-1 kvf_messages-2 kvf_bank_pipe-1 kvf_bank_pipe-2 kvf_bank_pipe-3
+
+# usage: $(call model_run,run name,model name,source,expected message or empty)
+define model_run
+@command -v rumur >/dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
+@mkdir -p $(MODEL_BUILD)
+rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$(2)) --output $(MODEL_BUILD)/$(1).c $(3)
+$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+@log=$(MODEL_BUILD)/$(1).log; rc=0; start=$$(date +%s); \
+timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $$log 2>&1 || rc=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $$log || echo 'no state count'); \
+if [ $$rc = 124 ]; then echo "model: $(1) timed out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
+if [ -z '$(4)' ]; then \
+  if [ $$rc != 0 ] || ! grep -q 'No error found' $$log; then \
+    echo "model: $(1) FAILED (exit $$rc, $$states), see $$log"; \
+    grep -A2 'error trace for\|violated' $$log | head -4; exit 1; \
+  fi; \
+  echo "model: $(1) passed, $$states, $$seconds s"; \
+else \
+  if [ $$rc = 0 ] || ! grep -qF '$(4)' $$log; then \
+    echo "model: $(1) did not stop with its seeded message (exit $$rc), see $$log"; exit 1; \
+  fi; \
+  echo "model: $(1) failed as seeded, $$states, $$seconds s"; grep -m1 -F '$(4)' $$log; \
+fi
+endef
+
+.PHONY: model model-fault
+
+model: $(addprefix model-run-,$(MODEL_NAMES))
+
+model-run-%: $(MODEL_DIR)/%.m
+	$(call model_run,$*,$*,$<,)
+
+model-fault: $(addprefix model-fault-,$(MODEL_FAULTS))
+
+# The fault number replaces FAULT in a copy of the model under the build folder.
+model-fault-%:
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  FAULT : 0;/  FAULT : $(lastword $(subst -, ,$*));/' $(MODEL_DIR)/$(firstword $(subst -, ,$*)).m > $(MODEL_BUILD)/$*.m
+	@grep -q '^  FAULT : $(lastword $(subst -, ,$*));' $(MODEL_BUILD)/$*.m || { echo "model: no FAULT constant in $(firstword $(subst -, ,$*)).m"; exit 1; }
+	$(call model_run,$*,$(firstword $(subst -, ,$*)),$(MODEL_BUILD)/$*.m,$(MODEL_EXPECT_$*))
