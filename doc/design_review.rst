@@ -1,0 +1,236 @@
+=========================
+Ashford-KVF design review
+=========================
+
+Before design work the plan was read against the requirements by reviewers
+who had no part in it and had only the requirements and the plan. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults they could show with a failing case. Findings 1 to 15 come from that
+review, and the plan was fixed before the specification was written. The
+changed architecture was then reviewed again, and findings 16 to 20 come
+from that second review. Findings that more than one reader reported are
+listed once.
+
+The last column gives the state of the covering test or run. "Planned"
+means that it has not been run yet, and the column is brought up to date
+as the runs are made. The bench runs are named as in the specification
+(section Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Admission waited until free merge registers covered every lookup in
+       B0 to B4. At ``MERGE_REGS`` = 4 a bank took 0.8 hits a cycle, and
+       with four misses waiting on fills it took none, so its FIFO filled
+       and every client stalled.
+     - serious
+     - Admission ignores merge-register occupancy. A miss with no match and
+       no free register parks in its slot on a retry list and re-enters at
+       B1 when a register is free.
+     - misses (every register of one bank busy while hits stream into it
+       and the others), pipeline model. A run at ``MERGE_REGS`` = 4 is not
+       planned, because the instances take the default of 16.
+     - planned
+   * - 2
+     - Lookups A, B and C of one cold page on consecutive cycles. C's
+       compare ran in B1 before A's register existed, so C allocated a
+       second register and sent a second miss.
+     - serious
+     - The match vector is carried from B1 and updated in B2, B3 and B4
+       against each cycle's allocation, and freed registers' bits are
+       cleared.
+     - pipeline model, misses (same-page misses at gaps of one to four
+       cycles, exactly one miss per page)
+     - planned
+   * - 3
+     - A fill with eight parked slots held bank 2's read port for eight
+       cycles while release (4, 0) waited there and (4, 1) went through bank
+       5, so the client got sequence 1 first, and bank 2's late result could
+       collide with another on the response bus.
+     - serious
+     - Releases win the read port, the release-to-result latency is fixed
+       and equal in every bank, replays use the free cycles, and a replay
+       that has waited 16 cycles makes the scheduler skip that bank once.
+     - misses (a replay overlapping releases of one queue from two banks,
+       with the order check), pipeline model
+     - planned
+   * - 4
+     - Gather and placement sent on queue 9 in one cycle (sequences 3 and
+       4). The top kept only bank and done, so sequence 4 could be released
+       on gather's bus.
+     - serious
+     - The sequencer keeps client, tag and bank for each sequence number,
+       and the scheduler picks for each client only queues whose head is
+       that client's.
+     - shared_queue
+     - planned
+   * - 5
+     - With one FIFO write a cycle per bank and keys drawn at random, two of
+       a cycle's three lookups share a bank in 34% of cycles, which held
+       the block to 2.63 lookups a cycle.
+     - serious
+     - Each bank's drop-off FIFO takes up to three lookups a cycle and has
+       four entries.
+     - random_bank (``FIGURE random_lookups_per_cycle``)
+     - planned
+   * - 6
+     - Key K missed into register 5, then was deregistered. Freeing the
+       register gave its tag to another key, which took K's fill. Keeping
+       it and dropping the fill left the queue's head never done. Replaying
+       without writing the caches let a later lookup of K merge and get an
+       address.
+     - serious
+     - A cancelled register matches nothing and keeps its tag until its fill
+       returns. That fill writes no cache, completes each parked lookup once
+       with KEY_INVALID, and the register then frees. Lookups admitted after
+       the command completes fault.
+     - dereg (every cycle offset against a miss, a merge and a fill),
+       message model
+     - planned
+   * - 7
+     - The cache macros hold random bits after power-up and scan, and a
+       core reset could cut a deregistration sweep short, so the first
+       lookup after a reset could hit a random or stale entry.
+     - serious
+     - After every core reset each bank clears both caches (256 cycles),
+       and the top holds every ``X_req_ready`` low until all banks are done.
+     - resets (ready low through the clear, first lookups miss, random start
+       state)
+     - planned
+   * - 8
+     - Base 0x1000_0800 with length 0xFFFF_FFFF spans 2^20 + 1 pages. On a
+       20-bit region page the first and last pages both gave 0, so the last
+       page got the first page's frame.
+     - serious
+     - The region page is 21 bits wide, and a lookup with bit 20 set faults
+       with REGION.
+     - faults (the region's last page)
+     - planned
+   * - 9
+     - The plan's 40 um strip between the south row and the die edge is a
+       top channel, against the 12 um limit.
+     - serious
+     - Every top channel is at most 12 um, the die is 548 x 274 um, and the
+       horizontal buses are split between the south and row channels (about
+       70% of their tracks), with M6 feedthroughs in the banks as the
+       fallback, decided before RTL freeze.
+     - channel-width check, the top's first global route (overflow and
+       congestion map)
+     - planned
+   * - 10
+     - The p2m bank adds about 670 flops and a rebuilt tree, so its
+       insertion moves and every top-to-bank path shifts, while the plan
+       kept the top's layout.
+     - serious
+     - The p2m bank's insertion is held within 5 ps of the base's at SS and
+       FF, and the p2m top is a scripted ECO on the base top that
+       re-balances the tree and repairs hold, with outline, bank placements
+       and pins frozen.
+     - clock tree runs of both revisions (insertion), p2m top sign-off
+     - planned
+   * - 11
+     - About 560 signals of a north bank need 36 to 108 um of M7 over the
+       bank below, where no strap lands, so the middle of that bank was fed
+       along M6 from the sides, with up to 14 mV (1.9%) more drop that
+       neither level's check saw.
+     - serious
+     - The buses run in groups between M7 strap pairs, the bank's own drop
+       run takes its sources where the top's straps land, and the design
+       aims at 0.9% in the bank and 1.8% at the top. With the buses split as
+       in the specification, about 260 signals of a north bank take about
+       16.5 um of M7.
+     - bank drop run with those sources, top drop run
+     - planned
+   * - 12
+     - With an 18-cycle loop and an eight-deep window one queue streamed at
+       8/18 of a lookup a cycle.
+     - serious
+     - Done leaves from B3, a window entry frees when its release is
+       issued, and the loop is shortened toward eight cycles. The
+       specification gives it cycle by cycle (9 cycles as derived there).
+     - one_queue (``FIGURE queue_lookups_per_cycle``)
+     - planned
+   * - 13
+     - Bank pins on M4 on a south edge. M4 is horizontal, so the pin placer
+       puts M4 pins only on the east and west edges.
+     - minor
+     - Bank pins are on M5 only.
+     - floorplan placement check (pin sides and layers)
+     - planned
+   * - 14
+     - The 64% utilization did not say what it counts, and sign-off's
+       figure, which counts macros, gives 66% for p2m.
+     - minor
+     - The 64% binds standard cells and taps over the core less the macros
+       and their halos inside it, and both figures are reported.
+     - utilization check
+     - planned
+   * - 15
+     - A fill with a 2 MB frame was installed in the base revision as the
+       4 KB translation, 0x5000 short at that offset.
+     - minor
+     - ``fill_frame`` is always the missed 4 KB page's frame, and p2m takes
+       the 2 MB frame from its bits [35:9].
+     - misses (a fill with ``fill_page_2m`` set), on both revisions
+     - planned
+   * - 16
+     - A key with base 0x1000_0000 and length 0x1000 was not cached. A
+       lookup at 0x2_1000_0000 missed without a check, and its region page
+       is 0. Its fill installed that page's frame as the region's page 0,
+       and a later lookup at 0x1000_0010 hit it and got that frame.
+     - serious
+     - A fill writes the translation only when ``rpage[20]`` of the missed
+       page is clear and the page overlaps the region on full 64-bit
+       addresses.
+     - faults (fills that alias a region page)
+     - planned
+   * - 17
+     - A miss with tag (2, 3) was outstanding when the core was reset. After
+       the clear a new miss of another key took tag (2, 3), and the fill for
+       the old miss arrived and was taken as its answer.
+     - serious
+     - The fetch engine is reset by the same ``core_rst_n`` and drops its
+       outstanding misses. This is an integration rule, stated in
+       Ashford-KVF interface and in the integration notes, and the bench's
+       fetch-engine model keeps it.
+     - resets (core reset with misses outstanding)
+     - planned
+   * - 18
+     - With every register busy, a miss went on the retry list in the cycle
+       in which the last register freed. Retries re-entered only when a
+       register freed, so it waited for the next one, and with no other
+       miss none came and its queue stopped.
+     - serious
+     - The oldest retry re-enters whenever the list is not empty and a
+       register is free, and that register is reserved for it until it has
+       passed B4.
+     - pipeline model, misses (retries)
+     - planned
+   * - 19
+     - A retried lookup was read back from its slot, which held the VA,
+       length, access type and domain but not the key, so it could not be
+       compared or checked when it re-entered B1.
+     - serious
+     - The slot keeps ``index[17:3]`` and the variant (122 bits in all), and
+       each bank keeps its own protection-domain table, from which every
+       check takes the queue's domain.
+     - misses (retries), registers (PD writes against traffic)
+     - planned
+   * - 20
+     - A lookup at 0x1000_0FF8 with length 16 in a large region passed the
+       bounds check and got the frame of page 0x10000 with offset 0xFF8.
+       Its last eight bytes lie in the next virtual page, whose frame is
+       elsewhere, so the access would run into an unrelated physical page.
+     - serious
+     - A lookup with ``va[11:0] + len' > 4096`` faults with CROSSING, and
+       clients split their accesses at 4 KB boundaries.
+     - faults (page crossing)
+     - planned
