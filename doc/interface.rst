@@ -447,6 +447,12 @@ long enough for the core half to see that request fall and drop its
 acknowledge. Both resets may be asserted together, in any order and at any
 time.
 
+No port takes a transfer while the logic behind it is in reset. The ready
+outputs stay low through a core reset and the cache clear after it, the
+bridge answers ERROR while the core domain is in reset, and the manager
+keeps the bus idle while the bridge itself is in reset, as described
+below.
+
 Core reset
 ----------
 
