@@ -264,10 +264,16 @@ Order and flow control
 Each queue has a window of eight lookups. A lookup is admitted to its queue
 when the queue sequencer gives it the queue's next sequence number, and its
 window entry is held until the block releases its result. Each client's
-lookups are admitted in the order the client sent them. Lookups of one queue
-admitted in one cycle from several clients are ordered gather, placement,
-atomic. A lookup that reaches an empty skid buffer, whose queue's window has
-room and whose bank's input FIFO has room, is admitted in the next cycle.
+lookups are admitted in the order the client sent them. Between clients that
+share a queue, the order is the one in which the lookups reach the
+sequencer, and lookups that reach it in one cycle are ordered gather,
+placement, atomic. With empty skid buffers, and room in the queue's window
+and in the banks' input FIFOs, a lookup reaches the sequencer in the cycle
+after its transfer. So lookups sent on one queue in one cycle are admitted
+gather, placement, atomic, and one sent in a later cycle is admitted after
+them. When a lookup is held in its skid buffer, its order against other
+clients' lookups of the same queue is free, and the responses show the
+order that was taken.
 
 The results of one queue are released in admission order, and each response
 goes out on the link of the client that sent the lookup. On one link the
@@ -495,9 +501,9 @@ may or may not take effect. As AHB-Lite requires, the manager drives IDLE
 while ``fabric_rst_n`` is low, and it must go on doing so until the fourth
 rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, because the
 synchroniser may need one edge more when the pin rises close to an edge. An
-address phase at that edge or later is taken. If the core half has not yet dropped its
-acknowledge for the abandoned access, the first access waits for it with
-``ahb_hreadyout`` low, within its 16 cycles.
+address phase at that edge or later is taken. If the core half has not yet
+dropped its acknowledge for the abandoned access, the first access waits for
+it with ``ahb_hreadyout`` low, within its 16 cycles.
 
 Where requests meet
 ===================
@@ -585,7 +591,7 @@ name               width  dir    meaning
 =================  =====  =====  ===========================================================
 core_clk           1      in     Core clock
 core_rst_n         1      in     Synchronous reset, active low, from the top's synchronised
-                                 core reset; the bank registers it once more
+                                 core reset, registered once more in the bank
 scan_en            1      in     Scan shift enable
 test_mode          1      in     Test mode
 scan_in            4      in     Scan chain inputs

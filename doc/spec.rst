@@ -200,8 +200,8 @@ cycle  step                                                                    R
 With L = 9 one queue streams at 8/9 = 0.89 lookups a cycle, and three
 clients, each on a queue of its own, give 2.67 a cycle in all. L = 8, and
 one lookup a cycle per queue, needs the sequencer to reuse an entry in the
-cycle in which its release is issued. Responses reach the client's pins a few cycles after
-``res_valid``, which does not change L.
+cycle in which its release is issued. Responses reach the client's pins a
+few cycles after ``res_valid``, which does not change L.
 
 The sustained rate of three lookups a cycle (keys spread so that each
 cycle's three lookups reach three banks, four queues per client) needs only
@@ -506,11 +506,12 @@ top's bench (sign-off's instance ``dut.u_bank0``).
 run           what it does
 ============  ===========================================================================
 workload      keys spread so that each cycle's three lookups reach three banks, four
-              queues per client, all hits after warm-up, responses always taken; prints
-              ``FIGURE lookups_per_cycle`` (goal 3.0) and gives the activity for power
-random_bank   each lookup's bank drawn at random; prints
+              queues per client, all hits after warm-up, responses always taken, with
+              ``FIGURE lookups_per_cycle`` (the locked goal
+              ``bench_lookups_per_cycle`` >= 3.0) and the activity for power
+random_bank   each lookup's bank drawn at random, with
               ``FIGURE random_lookups_per_cycle``
-one_queue     each client on one queue; prints ``FIGURE queue_lookups_per_cycle``
+one_queue     each client on one queue, with ``FIGURE queue_lookups_per_cycle``
 misses        merging at gaps of one to four cycles, full registers, every register of a
               bank busy while hits stream, retries, fills in any order, replays against
               releases, fills with no outstanding miss and with ``fill_page_2m`` set
