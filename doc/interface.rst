@@ -675,8 +675,11 @@ edge that ends cycle n (``req_valid`` and ``req_ready`` high in cycle n).
        (reset 0). Lookups whose check stage comes after the write use the
        new value.
    * - Reset
-     - Every output of the bank is low while ``core_rst_n`` is low. ``stat_ready`` rises 256 to 264 cycles after ``core_rst_n``
-       rises, and ``req_ready`` and ``fill_ready`` stay low until then.
+     - ``req_ready``, ``fill_ready``, ``done_valid``, ``res_valid``,
+       ``miss_valid`` and the ``stat_`` outputs are low from the second
+       cycle after ``core_rst_n`` falls for as long as it stays low.
+       ``stat_ready`` rises 256 to 264 cycles after ``core_rst_n`` rises,
+       and ``req_ready`` and ``fill_ready`` stay low until then.
 
 The p2m revision
 ================
