@@ -273,8 +273,9 @@ power-up and after scan. After every core reset each bank writes zero to
 all 256 context entries and, in parallel, to both translation ways, which
 takes 256 cycles, and then raises ``stat_ready``. The top raises
 ``X_req_ready``, ``fill_ready`` and STATUS.READY when all eight banks are
-ready. Counting the synchronisers and the reset's re-registration, that is
-256 to 280 cycles after ``core_rst_n`` rises.
+ready, a few cycles more than the clear itself because of the synchronisers
+and the reset's re-registration (Ashford-KVF interface, section Core reset,
+gives the bounds).
 
 A deregistration pauses B0 and lets the lookups in B1 to B4 drain. The bank
 then cancels every register with the key id, clears the context entry and
