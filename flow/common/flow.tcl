@@ -1,0 +1,127 @@
+# Shared steps of the layout flow, sourced by every block's setup
+
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+set_thread_count $::env(NUM_CORES)
+
+# Libraries of both corners: repair at slow, hold also at fast
+proc kvf_read_libraries {} {
+  global platform_dir
+  set lib_dir $platform_dir/lib/NLDM
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::block_lefs {
+    read_lef $lef
+  }
+
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach lib $::block_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc kvf_set_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Start a stage from the database of the one before
+proc kvf_load {stage} {
+  global results_dir
+  kvf_read_libraries
+  read_db $results_dir/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  kvf_set_rc
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Every stage leaves a database, a DEF for the open tools and its netlist
+proc kvf_save {stage} {
+  global results_dir
+  write_db $results_dir/$stage.odb
+  write_def $results_dir/$stage.def
+  write_verilog $results_dir/$stage.v
+}
+
+proc kvf_block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc kvf_dbu {} {
+  return [[kvf_block] getDbUnitsPerMicron]
+}
+
+proc kvf_instances_of {master_pattern} {
+  set found {}
+  foreach inst [[kvf_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command kvf_compare_names $found]
+}
+
+proc kvf_compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc kvf_snap {value step {origin 0.0}} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# Macro by instance, lower left in microns on the site grid; place_macro then
+# moves it by under a track so that its pins sit on tracks in any orientation
+proc kvf_place_macro {inst x y orientation} {
+  set x [kvf_snap $x $::macro_step_x $::core_llx]
+  set y [kvf_snap $y $::macro_step_y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-32s %-22s %4s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    $orientation [expr {[$box xMin] / double([kvf_dbu])}] [expr {[$box yMin] / double([kvf_dbu])}]]
+}
+
+# Figures of a stage for the run table
+proc kvf_report {stage} {
+  global reports_dir
+  set block [kvf_block]
+  set dbu [kvf_dbu]
+  set cells 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set report [open $reports_dir/$stage.metrics w]
+  puts $report "stage $stage"
+  puts $report "cells $cells"
+  puts $report [format "area_um2 %.1f" $cell_area]
+  puts $report [format "wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  puts $report [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+  puts $report [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  close $report
+  report_design_area
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

@@ -1,0 +1,182 @@
+# Scan flop swap and chain stitching by location, for every level
+
+# Each plain flop becomes the scan flop of its drive and Vt. SDFH has only QN, so
+# a DFFHQx4 (Q) is refused: synthesis must keep it out.
+proc kvf_swap_scan_flops {scan_enable_port} {
+  set block [kvf_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^DFFHQx4_} $name]} {
+      error "flop [$inst getName] is $name, which has no scan twin of the same polarity"
+    }
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+      continue
+    }
+    if {[lsearch -glob $::scan_exclude [$inst getName]] >= 0} {
+      continue
+    }
+    kvf_replace_flop $inst [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $enable_net
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to SDFH"
+  return $swapped
+}
+
+# The masters differ in pin count, so the flop is made anew under its own name
+proc kvf_replace_flop {inst scan_master enable_net} {
+  set block [kvf_block]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $enable_net
+}
+
+proc kvf_scan_flops {} {
+  set flops {}
+  foreach inst [[kvf_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc kvf_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+}
+
+# Order one stripe of flops: up its west half and back down its east half, in
+# bands of rows that alternate direction, so each link stays short and the chain
+# ends where it started, at the south pins.
+proc kvf_order_stripe {flops band_dbu} {
+  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [kvf_location $inst] 0]}]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lrange $by_x 0 [expr {$half - 1}]]
+  set east [lrange $by_x $half end]
+  set order {}
+  foreach column [list $west $east] direction {up down} {
+    set bands [dict create]
+    foreach item $column {
+      set inst [lindex $item 0]
+      lassign [kvf_location $inst] x y
+      dict lappend bands [expr {$y / $band_dbu}] [list $inst $x]
+    }
+    set band_keys [lsort -integer [dict keys $bands]]
+    if {$direction eq "down"} {
+      set band_keys [lreverse $band_keys]
+    }
+    set flip 0
+    foreach key $band_keys {
+      set row [lsort -integer -index 1 [dict get $bands $key]]
+      if {$flip} {
+        set row [lreverse $row]
+      }
+      set flip [expr {!$flip}]
+      foreach item $row {
+        lappend order [lindex $item 0]
+      }
+    }
+  }
+  return $order
+}
+
+proc kvf_connect_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc kvf_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [kvf_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A port that synthesis tied low gives up its tie cell
+proc kvf_free_output_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Stitch by placed location: the core is cut into as many stripes as there are
+# chains, west to east, with equal flop counts.
+proc kvf_stitch_scan_chains {chains band_um} {
+  set block [kvf_block]
+  set band_dbu [expr {round($band_um * [kvf_dbu])}]
+  set flops [lsort -integer -index 1 [lmap inst [kvf_scan_flops] {list $inst [lindex [kvf_location $inst] 0]}]]
+  set count [llength $flops]
+  if {$count < $chains} {
+    error "scan: $count scan flops for $chains chains"
+  }
+  set report [open $::reports_dir/scan_chains.txt w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set stripe [lmap item [lrange $flops $first $last] {lindex $item 0}]
+    set order [kvf_order_stripe $stripe $band_dbu]
+
+    # A synchroniser's first stage never ends a chain
+    set tail [lindex $order end]
+    if {[lsearch -glob $::scan_no_chain_end [$tail getName]] >= 0} {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {[lsearch -glob $::scan_no_chain_end [[lindex $order $index] getName]] < 0} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "scan: chain $chain has only synchroniser stages"
+      }
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set net [$in_term getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_chain$chain"]
+      $in_term connect $net
+    }
+    foreach inst $order {
+      kvf_connect_input $inst SI $net
+      set net [kvf_output_net $inst]
+    }
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    kvf_free_output_port $out_term
+    $out_term connect $net
+
+    puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+    foreach inst $order {
+      puts $report "  [$inst getName]"
+    }
+  }
+  close $report
+  puts "scan: $count flops stitched into $chains chains"
+}

@@ -1,0 +1,30 @@
+# Supply geometry that both levels share
+
+# The top's M7 straps repeat at 15.552 um, a ninth of the bank pitch, so each
+# bank column sees them at the same offsets from its own origin (bank x origins
+# are multiples of 0.192 um, where M5 and M7 tracks meet).
+set m7_strap_width 0.544
+set m7_strap_spacing 0.416
+set m7_strap_pitch 15.552
+set m7_strap_offset 6.912
+
+# The bank's M5 straps fall under every M7 pair and halfway between
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 7.776
+set m5_strap_offset [expr {$m7_strap_offset + 0.384}]
+
+# Bank pins stay off the tracks that these straps take
+proc kvf_strap_keepouts {x_end} {
+  global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
+  global m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
+  set margin 0.1
+  set keepouts {}
+  for {set x [expr {$m7_strap_offset - $m7_strap_pitch}]} {$x < $x_end} {set x [expr {$x + $m7_strap_pitch}]} {
+    lappend keepouts [list [expr {$x - $margin}] [expr {$x + 2 * $m7_strap_width + $m7_strap_spacing + $margin}]]
+  }
+  for {set x [expr {$m5_strap_offset - $m5_strap_pitch}]} {$x < $x_end} {set x [expr {$x + $m5_strap_pitch}]} {
+    lappend keepouts [list [expr {$x - $margin}] [expr {$x + 2 * $m5_strap_width + $m5_strap_spacing + $margin}]]
+  }
+  return $keepouts
+}

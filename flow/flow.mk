@@ -1,0 +1,87 @@
+# Layout flow of both levels: one database per stage, each stage started from the one before
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+BANK_DIR = $(BUILD)/kvf_bank-$(REV)
+TOP_DIR = $(BUILD)/kvf_top-$(REV)
+BANK_NETLIST ?= $(SYNTH_DIR)/kvf_bank-$(REV)/synth.v
+TOP_NETLIST ?= $(SYNTH_DIR)/kvf_top-$(REV)/synth.v
+BANK_SDC ?= constraints/kvf_bank.flow.sdc
+TOP_SDC ?= constraints/kvf_top.flow.sdc
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+BANK_SETUP := flow/kvf_bank/setup.tcl $(FLOW_COMMON)
+TOP_SETUP := flow/kvf_top/setup.tcl $(FLOW_COMMON)
+
+# One stage of one level: $(call flow_stage,FOLDER,SCRIPT,STAGE,SDC,NETLIST)
+define flow_stage
+	@test -n "$(ROUTER)" || { echo "ROUTER is unset: tools/tools.mk names the router"; exit 1; }
+	mkdir -p $(1)/logs $(1)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
+	NUM_CORES=$(THREADS) SDC_FILE=$(abspath $(4)) SYNTH_NETLIST_FILES=$(abspath $(5)) \
+	$(ROUTER) -exit $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-abstract bank-picture bank-check
+bank-floorplan: $(BANK_DIR)/2_1_floorplan.odb
+bank-pdn: $(BANK_DIR)/2_2_pdn.odb
+bank-place: $(BANK_DIR)/3_3_place.odb
+bank-cts: $(BANK_DIR)/4_cts.odb
+bank-route: $(BANK_DIR)/5_2_route.odb
+bank-abstract: $(BANK_DIR)/kvf_bank.lef
+
+$(BANK_DIR)/2_1_floorplan.odb: flow/kvf_bank/floorplan.tcl $(BANK_SETUP) $(BANK_NETLIST) $(BANK_SDC)
+	$(call flow_stage,$(BANK_DIR),$<,2_1_floorplan,$(BANK_SDC),$(BANK_NETLIST))
+$(BANK_DIR)/2_2_pdn.odb: flow/kvf_bank/pdn.tcl $(BANK_DIR)/2_1_floorplan.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,2_2_pdn,$(BANK_SDC),$(BANK_NETLIST))
+$(BANK_DIR)/3_3_place.odb: flow/kvf_bank/place.tcl $(BANK_DIR)/2_2_pdn.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,3_place,$(BANK_SDC),$(BANK_NETLIST))
+$(BANK_DIR)/4_cts.odb: flow/kvf_bank/clock.tcl $(BANK_DIR)/3_3_place.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,4_cts,$(BANK_SDC),$(BANK_NETLIST))
+$(BANK_DIR)/5_2_route.odb: flow/kvf_bank/route.tcl $(BANK_DIR)/4_cts.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,5_route,$(BANK_SDC),$(BANK_NETLIST))
+
+# Abstract of the placed bank for the top: LEF from its floorplan, timing views by corner
+$(BANK_DIR)/kvf_bank.lef: flow/kvf_bank/abstract.tcl $(BANK_DIR)/3_3_place.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,abstract,$(BANK_SDC),$(BANK_NETLIST))
+
+.PHONY: top-floorplan top-pdn top-place top-grt top-picture top-check
+top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_2_pdn.odb
+top-place: $(TOP_DIR)/3_3_place.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+
+TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
+$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) $(BANK_DIR)/kvf_bank.lef
+	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_NETLIST))
+$(TOP_DIR)/2_2_pdn.odb: flow/kvf_top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_SETUP)
+	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_NETLIST))
+$(TOP_DIR)/3_3_place.odb: flow/kvf_top/place.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_SETUP)
+	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,3_place,$(TOP_SDC),$(TOP_NETLIST))
+$(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETUP)
+	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST))
+
+# Pictures from the DEF, drawn by the open tools' viewer offscreen
+BANK_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+PICTURE_STAGE ?= 3_3_place
+define flow_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(2)" \
+	PICTURE_DEF=$(1)/$(PICTURE_STAGE).def PICTURE_POWER=$(3) PICTURE_RESOLUTION=$(4) \
+	PICTURE_FILE=$(abspath $(1))/reports/$(PICTURE_STAGE).png \
+	$(OPENROAD) -exit flow/common/picture.tcl > $(1)/logs/picture.log 2>&1
+endef
+bank-picture:
+	$(call flow_picture,$(BANK_DIR),$(BANK_LEFS),false,0.1)
+top-picture:
+	$(call flow_picture,$(TOP_DIR),$(BANK_LEFS) $(abspath $(BANK_DIR))/kvf_bank.lef,false,0.25)
+
+# Floorplan and scan rules on the placed design and the flow's settings
+bank-check: $(BANK_DIR)/3_3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level kvf_bank --def $(BANK_DIR)/3_3_place.def \
+		--settings flow/kvf_bank/setup.tcl --chains $(BANK_DIR)/reports/scan_chains.txt
+top-check: $(TOP_DIR)/3_3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level kvf_top --def $(TOP_DIR)/3_3_place.def \
+		--settings flow/kvf_top/setup.tcl --chains $(TOP_DIR)/reports/scan_chains.txt

@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+kvf_read_libraries
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $design
+read_sdc $::env(SDC_FILE)
+kvf_set_rc
+
+# Outline
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macros
+# The caches stand against the side edges and the slot memory along the north
+# edge, every macro with its pins toward the logic in the middle. MX puts the
+# address and control pins at the south end, near the ingress registers, and
+# the read data at the north end, toward the checks and the slot memory.
+set context_ram [kvf_instances_of fakeram_256x128]
+set translation_rams [kvf_instances_of fakeram_256x64]
+set slot_rams [kvf_instances_of fakeregfile_128x64]
+if {[llength $context_ram] != 1 || [llength $translation_rams] != 2 || [llength $slot_rams] != 4} {
+  error "floorplan: expected 1 + 2 + 4 macros, found [llength $context_ram] + [llength $translation_rams] + [llength $slot_rams]"
+}
+
+set context_master [[lindex $context_ram 0] getMaster]
+set context_width [expr {[$context_master getWidth] / double([kvf_dbu])}]
+set context_height [expr {[$context_master getHeight] / double([kvf_dbu])}]
+kvf_place_macro [lindex $context_ram 0] [expr {$core_urx - $context_width}] \
+  [expr {$core_ury - $context_height}] MX
+
+# The two ways share one address: xlt 0 turns its address pins up, xlt 1 down,
+# so both address buses meet in the middle of the column.
+set way_height [expr {[[[lindex $translation_rams 0] getMaster] getHeight] / double([kvf_dbu])}]
+# A small gap between the two keeps their M4 obstructions apart.
+set way_gap 0.192
+kvf_place_macro [lindex $translation_rams 1] $core_llx [expr {$core_ury - $way_height}] R180
+set upper_way_y [expr {[[[lindex $translation_rams 1] getBBox] yMin] / double([kvf_dbu])}]
+kvf_place_macro [lindex $translation_rams 0] $core_llx [expr {$upper_way_y - $way_gap - $way_height}] MY
+
+# Slot macros in two facing pairs, centred between the cache columns
+set slot_master [[lindex $slot_rams 0] getMaster]
+set slot_width [expr {[$slot_master getWidth] / double([kvf_dbu])}]
+set slot_height [expr {[$slot_master getHeight] / double([kvf_dbu])}]
+set west_inner [expr {$core_llx + $context_width + $macro_halo}]
+set east_inner [expr {$core_urx - $context_width - $macro_halo}]
+set pair_width [expr {2 * $slot_width + $slot_pair_gap}]
+set outer_gap [expr {($east_inner - $west_inner - 2 * $pair_width) / 3.0}]
+set slot_y [expr {$core_ury - $slot_height}]
+for {set pair 0} {$pair < 2} {incr pair} {
+  set x [expr {$west_inner + $outer_gap + $pair * ($pair_width + $outer_gap)}]
+  kvf_place_macro [lindex $slot_rams [expr {2 * $pair}]] $x $slot_y MY
+  kvf_place_macro [lindex $slot_rams [expr {2 * $pair + 1}]] \
+    [expr {$x + $slot_width + $slot_pair_gap}] $slot_y R0
+}
+
+# Thin out cells in the gap between facing slot pins, where the escape wires
+# run; the row ends stay free for the endcaps
+set slot_keepout_density 30
+set endcap_room 0.5
+for {set pair 0} {$pair < 2} {incr pair} {
+  set west_box [[lindex $slot_rams [expr {2 * $pair}]] getBBox]
+  set x0 [expr {[$west_box xMax] / double([kvf_dbu]) + $macro_halo + $endcap_room}]
+  set x1 [expr {$x0 + $slot_pair_gap - 2 * ($macro_halo + $endcap_room)}]
+  create_blockage -region [list $x0 [expr {$slot_y - $macro_halo}] $x1 $core_ury] \
+    -max_density $slot_keepout_density
+}
+
+# Pins
+set keepouts [concat [kvf_strap_keepouts $die_width] \
+  [list [list -1 $pin_corner_keepout] [list [expr {$die_width - $pin_corner_keepout}] [expr {$die_width + 1}]]]]
+set slots [kvf_pin_slots 0 $die_width $pin_pitch 0.012 $keepouts]
+kvf_place_pin_groups $pin_groups $slots [expr {[lindex $pin_size 1] / 2}] $pin_layer $pin_size \
+  $pin_group_gap core_clk [expr {$die_width / 2}]
+
+# Taps, with rows cut around the macros and their halos
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Scan flops
+kvf_swap_scan_flops scan_en
+
+kvf_report 2_1_floorplan
+kvf_save 2_1_floorplan

@@ -1,0 +1,96 @@
+# Bank partition: libraries, outline and settings by stage
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/flow.tcl
+source $flow_dir/common/supply.tcl
+source $flow_dir/common/pins.tcl
+source $flow_dir/common/scan.tcl
+
+set design kvf_bank
+set block_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+foreach corner {slow fast} {
+  set block_libs($corner) [list \
+    $platform_dir/lib/NLDM/fakeram_256x128.lib \
+    $platform_dir/lib/NLDM/fakeram_256x64.lib \
+    $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+# The outline is 667 x 0.192 um wide so that bank columns sit on the tracks
+# where M5 and M7 meet; the height gives 455 rows inside a 1.08 um margin.
+set die_width 128.064
+set die_height 125.010
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [kvf_snap [expr {$die_width - $core_margin}] $site_width $core_llx]
+set core_ury [kvf_snap [expr {$die_height - $core_margin}] $row_height $core_lly]
+set macro_halo 2.0
+set macro_step_x $site_width
+set macro_step_y 0.048
+set slot_pair_gap 12.0
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Pins on the south edge, west to east; core_clk takes the middle slot
+set pin_layer M5
+set pin_pitch 0.192
+set pin_size {0.024 0.384}
+set pin_group_gap 2
+set pin_corner_keepout 1.0
+set pin_groups {
+  {miss_*}
+  {req_*}
+  {cfg_* inv_*}
+  {core_rst_n core_clk scan_en test_mode scan_in* scan_out*}
+  {stat_* done_* rel_*}
+  {res_*}
+  {fill_*}
+}
+
+# Power grid
+set rail_width 0.018
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains 4
+set scan_band 2.16
+set scan_exclude {}
+set scan_no_chain_end {}
+
+# Placement
+set place_density 0.62
+set place_setup_margin 10
+
+# Clock tree
+# The tree is estimated on M5, whose resistance is well under the platform's
+# clock wire default, so the tree is not overbuilt for slew.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set cts_setup_margin 5
+set cts_hold_margin 5
+
+# Routing
+set route_setup_margin 0
+set route_hold_margin 2
+set route_layer_adjustment 0.25
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
