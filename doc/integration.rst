@@ -118,7 +118,8 @@ Test
 ====
 
 The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
-four for each bank and one for the top, stitched in the layout. They shift
+32 core chains, each a bank chain followed by a segment of the top's core
+flops, and one chain of the fabric-domain flops, stitched in the layout. They shift
 at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
 the clock gates enabled and bypasses the reset synchronisers.
 

@@ -88,7 +88,8 @@ Resets, clock gates and scan
   ``kvf_reset_sync`` for each reset, ``kvf_sync`` for each bit that crosses
   between the clocks, ``kvf_clock_gate`` on the wide register groups, and
   the scan ports. Chain ``4*b + c`` of the top's ``scan_in`` feeds bank b's
-  chain c, and chain 32 is the top's own.
+  chain c and then a segment of the top's core flops, and chain 32 holds
+  the fabric-domain flops.
 
 Bank
 ----
@@ -429,11 +430,11 @@ bridge's handshake and the synchronised core reset, so every crossing is a
 All macro timing is typical-only, so every slack on a path through a macro
 is an estimate, at SS and at FF.
 
-In shift mode each bank has four chains of about 2,250 flops, and the top
-has one chain of its own. With about 11,000 flops at the top that chain is
-five times longer than a bank's and sets the shift time (about 110 us a load
-at 10 ns), which is a weakness to mend by giving the top more chains if test
-time matters.
+In shift mode each bank has four chains of about 2,250 flops. The top's
+core flops (about 11,000) are shared out over the 32 core chains, about 340
+behind each bank chain, so that the 32 chains are within 10% of each other
+in length. The fabric-domain flops of the bridge form chain 32, which is
+short. A load then takes about 2,600 shifts (26 us at 10 ns).
 
 Power
 =====
