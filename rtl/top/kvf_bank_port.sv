@@ -1,0 +1,220 @@
+// Top-side registers at one bank's pins: drop-off FIFO, release, result, completion, miss and
+// fill holding registers, deregistration, protection-domain writes, status and the bank's reset.
+// The bank's ready signals are used only by the registers beside its pins.
+module kvf_bank_port
+  import kvf_pkg::*;
+#(
+  parameter logic [2:0] BANK = 3'd0
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  output logic                                    bank_rst_n,
+
+  // Assignment bus and credit return
+  input  logic [NUM_CLIENTS-1:0]                  asg_valid,
+  input  logic [NUM_CLIENTS-1:0][2:0]             asg_bank,
+  input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      asg_slot,
+  input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  asg_key,
+  input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        asg_va,
+  input  logic [NUM_CLIENTS-1:0][LEN_W-1:0]       asg_len,
+  input  logic [NUM_CLIENTS-1:0][ACCESS_W-1:0]    asg_access,
+  output logic                                    credit_return,
+
+  // Release bus, and the result and completion seen at the pins
+  input  logic [NUM_CLIENTS-1:0]                  rel_bus_valid,
+  input  logic [NUM_CLIENTS-1:0][2:0]             rel_bus_bank,
+  input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      rel_bus_slot,
+  output logic [FAULT_W-1:0]                      result_fault,
+  output logic [PA_W-1:0]                         result_pa,
+  output logic                                    complete_valid,
+  output logic [SLOT_W-1:0]                       complete_slot,
+
+  // Miss holding register, taken by the miss arbiter
+  output logic                                    miss_held,
+  output logic [MREG_W-1:0]                       miss_held_reg,
+  output logic [SHORT_KEY_W-1:0]                  miss_held_key,
+  output logic [PAGE_W-1:0]                       miss_held_page,
+  input  logic                                    miss_take,
+
+  // Fill bus from the dispatcher
+  input  logic                                    fill_bus_valid,
+  input  logic [MREG_W-1:0]                       fill_bus_reg,
+  input  logic [1:0]                              fill_bus_status,
+  input  logic [CTX_W-1:0]                        fill_bus_context,
+  input  logic [FRAME_W-1:0]                      fill_bus_frame,
+  input  logic                                    fill_bus_page_2m,
+  output logic                                    fill_taken,
+
+  // Commands and status
+  input  logic                                    inv_cmd_valid,
+  input  logic [KEYID_W-1:0]                      inv_cmd_key,
+  input  logic                                    cfg_cmd_valid,
+  input  logic [QUEUE_W-1:0]                      cfg_cmd_queue,
+  input  logic [PD_W-1:0]                         cfg_cmd_pd,
+  output logic                                    status_ready,
+  output logic                                    status_inv_busy,
+  output logic                                    status_replay_wait,
+
+  // Bank pins
+  output logic                                    bank_req_valid,
+  input  logic                                    bank_req_ready,
+  output logic [SLOT_W-1:0]                       bank_req_slot,
+  output logic [BANK_KEY_W-1:0]                   bank_req_key,
+  output logic [VA_W-1:0]                         bank_req_va,
+  output logic [LEN_W-1:0]                        bank_req_len,
+  output logic [ACCESS_W-1:0]                     bank_req_access,
+  input  logic                                    bank_done_valid,
+  input  logic [SLOT_W-1:0]                       bank_done_slot,
+  output logic                                    bank_rel_valid,
+  output logic [SLOT_W-1:0]                       bank_rel_slot,
+  input  logic [FAULT_W-1:0]                      bank_res_fault,
+  input  logic [PA_W-1:0]                         bank_res_pa,
+  input  logic                                    bank_miss_valid,
+  output logic                                    bank_miss_ready,
+  input  logic [MREG_W-1:0]                       bank_miss_reg,
+  input  logic [SHORT_KEY_W-1:0]                  bank_miss_key,
+  input  logic [PAGE_W-1:0]                       bank_miss_page,
+  output logic                                    bank_fill_valid,
+  input  logic                                    bank_fill_ready,
+  output logic [MREG_W-1:0]                       bank_fill_reg,
+  output logic [1:0]                              bank_fill_status,
+  output logic [CTX_W-1:0]                        bank_fill_context,
+  output logic [FRAME_W-1:0]                      bank_fill_frame,
+  output logic                                    bank_fill_page_2m,
+  output logic                                    bank_inv_valid,
+  output logic [KEYID_W-1:0]                      bank_inv_key,
+  output logic                                    bank_cfg_valid,
+  output logic [QUEUE_W-1:0]                      bank_cfg_queue,
+  output logic [PD_W-1:0]                         bank_cfg_pd,
+  input  logic                                    bank_stat_ready,
+  input  logic                                    bank_stat_inv_busy,
+  input  logic                                    bank_stat_replay_wait
+);
+
+  logic                       port_rst_n;
+  logic                       rel_hit;
+  logic [SLOT_W-1:0]          rel_pick;
+  logic                       miss_capture;
+  logic                       fill_leave;
+
+  // Local copy of the core reset; the bank takes it from here
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
+  end
+
+  assign bank_rst_n = port_rst_n;
+
+  kvf_dropoff_fifo #(
+    .BANK (BANK)
+  ) u_dropoff (
+    .clk           (clk),
+    .rst_n         (port_rst_n),
+    .asg_valid     (asg_valid),
+    .asg_bank      (asg_bank),
+    .asg_slot      (asg_slot),
+    .asg_key       (asg_key),
+    .asg_va        (asg_va),
+    .asg_len       (asg_len),
+    .asg_access    (asg_access),
+    .req_valid     (bank_req_valid),
+    .req_ready     (bank_req_ready),
+    .req_slot      (bank_req_slot),
+    .req_key       (bank_req_key),
+    .req_va        (bank_req_va),
+    .req_len       (bank_req_len),
+    .req_access    (bank_req_access),
+    .credit_return (credit_return)
+  );
+
+  // Release: at most one client names this bank in a cycle
+  always_comb begin
+    rel_hit  = 1'b0;
+    rel_pick = '0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (rel_bus_valid[c] && rel_bus_bank[c] == BANK) begin
+        rel_hit  = 1'b1;
+        rel_pick = rel_bus_slot[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      bank_rel_valid     <= 1'b0;
+      complete_valid     <= 1'b0;
+      bank_inv_valid     <= 1'b0;
+      bank_cfg_valid     <= 1'b0;
+      status_ready       <= 1'b0;
+      status_inv_busy    <= 1'b0;
+      status_replay_wait <= 1'b0;
+    end else begin
+      bank_rel_valid     <= rel_hit;
+      complete_valid     <= bank_done_valid;
+      bank_inv_valid     <= inv_cmd_valid;
+      bank_cfg_valid     <= cfg_cmd_valid;
+      status_ready       <= bank_stat_ready;
+      status_inv_busy    <= bank_stat_inv_busy;
+      status_replay_wait <= bank_stat_replay_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_rel_slot <= rel_pick;
+    complete_slot <= bank_done_slot;
+    result_fault  <= bank_res_fault;
+    result_pa     <= bank_res_pa;
+    bank_inv_key  <= inv_cmd_key;
+    bank_cfg_queue <= cfg_cmd_queue;
+    bank_cfg_pd   <= cfg_cmd_pd;
+  end
+
+  // Miss holding register; the bank sees ready while it is empty
+  assign bank_miss_ready = ~miss_held;
+  assign miss_capture    = bank_miss_valid & ~miss_held;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      miss_held <= 1'b0;
+    end else if (miss_capture) begin
+      miss_held <= 1'b1;
+    end else if (miss_take) begin
+      miss_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_capture) begin
+      miss_held_reg  <= bank_miss_reg;
+      miss_held_key  <= bank_miss_key;
+      miss_held_page <= bank_miss_page;
+    end
+  end
+
+  // Fill holding register, kept until the bank takes it
+  assign fill_leave = bank_fill_valid & bank_fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      bank_fill_valid <= 1'b0;
+      fill_taken      <= 1'b0;
+    end else begin
+      if (fill_bus_valid) begin
+        bank_fill_valid <= 1'b1;
+      end else if (fill_leave) begin
+        bank_fill_valid <= 1'b0;
+      end
+      fill_taken <= fill_leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_bus_valid) begin
+      bank_fill_reg     <= fill_bus_reg;
+      bank_fill_status  <= fill_bus_status;
+      bank_fill_context <= fill_bus_context;
+      bank_fill_frame   <= fill_bus_frame;
+      bank_fill_page_2m <= fill_bus_page_2m;
+    end
+  end
+
+endmodule

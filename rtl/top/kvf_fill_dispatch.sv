@@ -1,0 +1,84 @@
+// Fill dispatch: the fill port's skid buffer sends each fill to the bank named by fill_tag[7:5]
+module kvf_fill_dispatch
+  import kvf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  open,
+
+  input  logic                  fill_valid,
+  output logic                  fill_ready,
+  input  logic [MISS_TAG_W-1:0] fill_tag,
+  input  logic [1:0]            fill_status,
+  input  logic [CTX_W-1:0]      fill_context,
+  input  logic [FRAME_W-1:0]    fill_frame,
+  input  logic                  fill_page_2m,
+  output logic                  fill_accepted,
+
+  // Fill bus to the bank ports
+  output logic [NUM_BANKS-1:0]  bus_valid,
+  output logic [MREG_W-1:0]     bus_reg,
+  output logic [1:0]            bus_status,
+  output logic [CTX_W-1:0]      bus_context,
+  output logic [FRAME_W-1:0]    bus_frame,
+  output logic                  bus_page_2m,
+  input  logic [NUM_BANKS-1:0]  taken
+);
+
+  localparam int FILL_W = MISS_TAG_W + 2 + CTX_W + FRAME_W + 1;
+
+  logic                    head_valid;
+  logic [MISS_TAG_W-1:0]   head_tag;
+  logic [1:0]              head_status;
+  logic [CTX_W-1:0]        head_context;
+  logic [FRAME_W-1:0]      head_frame;
+  logic                    head_page_2m;
+  logic [NUM_BANKS-1:0]    busy;
+  logic [NUM_BANKS-1:0]    target;
+  logic                    send;
+
+  kvf_skid #(
+    .WIDTH (FILL_W)
+  ) u_skid (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .open       (open),
+    .in_valid   (fill_valid),
+    .in_ready   (fill_ready),
+    .in_data    ({fill_tag, fill_status, fill_context, fill_frame, fill_page_2m}),
+    .pop        (send),
+    .head_valid (head_valid),
+    .head_data  ({head_tag, head_status, head_context, head_frame, head_page_2m})
+  );
+
+  // A bank's holding register is busy from dispatch until the bank port reports it taken
+  always_comb begin
+    target = '0;
+    target[head_tag[MISS_TAG_W-1:MREG_W]] = 1'b1;
+  end
+
+  assign send = head_valid & ~|(busy & target);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy          <= '0;
+      bus_valid     <= '0;
+      fill_accepted <= 1'b0;
+    end else begin
+      busy          <= (busy & ~taken) | (send ? target : '0);
+      bus_valid     <= send ? target : '0;
+      fill_accepted <= fill_valid & fill_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      bus_reg     <= head_tag[MREG_W-1:0];
+      bus_status  <= head_status;
+      bus_context <= head_context;
+      bus_frame   <= head_frame;
+      bus_page_2m <= head_page_2m;
+    end
+  end
+
+endmodule
