@@ -79,9 +79,14 @@ top-picture:
 	$(call flow_picture,$(TOP_DIR),$(BANK_LEFS) $(abspath $(BANK_DIR))/kvf_bank.lef,false,0.25)
 
 # Floorplan and scan rules on the placed design and the flow's settings
-bank-check: $(BANK_DIR)/3_3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level kvf_bank --def $(BANK_DIR)/3_3_place.def \
-		--settings flow/kvf_bank/setup.tcl --chains $(BANK_DIR)/reports/scan_chains.txt
-top-check: $(TOP_DIR)/3_3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level kvf_top --def $(TOP_DIR)/3_3_place.def \
-		--settings flow/kvf_top/setup.tcl --chains $(TOP_DIR)/reports/scan_chains.txt
+CHECK_STAGE ?= 3_3_place
+define flow_check
+	LEVEL=$(1) REV=$(REV) DEF=$(2)/$(CHECK_STAGE).def LEFS="$(3)" SETTINGS=flow/$(1)/setup.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP_LAYER=$(4) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	> $(2)/reports/check_floorplan.txt 2>&1; status=$$?; grep -E '^(pass|FAIL|check_floorplan)' $(2)/reports/check_floorplan.txt; \
+	grep -q '^check_floorplan .* 0 failed' $(2)/reports/check_floorplan.txt && test $$status -eq 0
+endef
+bank-check: $(BANK_DIR)/$(CHECK_STAGE).odb
+	$(call flow_check,kvf_bank,$(BANK_DIR),$(BANK_LEFS),M6)
+top-check: $(TOP_DIR)/$(CHECK_STAGE).odb
+	$(call flow_check,kvf_top,$(TOP_DIR),$(BANK_LEFS) $(abspath $(BANK_DIR))/kvf_bank.lef,M7)
