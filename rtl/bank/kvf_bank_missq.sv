@@ -1,0 +1,63 @@
+// Miss queue: merge registers in allocation order, and the registered miss port
+module kvf_bank_missq
+  import kvf_pkg::*;
+#(
+  parameter int MERGE_REGS = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   push,
+  input  logic [MREG_W-1:0]      push_reg,
+
+  output logic [MREG_W-1:0]      head_reg,
+  input  logic [SHORT_KEY_W-1:0] head_key,
+  input  logic [PAGE_W-1:0]      head_page,
+
+  output logic                   miss_valid,
+  input  logic                   miss_ready,
+  output logic [MREG_W-1:0]      miss_reg,
+  output logic [SHORT_KEY_W-1:0] miss_key,
+  output logic [PAGE_W-1:0]      miss_page,
+
+  output logic                   sent
+);
+
+  logic queued;
+  logic load;
+
+  kvf_bank_fifo #(
+    .DEPTH (MERGE_REGS),
+    .WIDTH (MREG_W)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (push),
+    .push_data (push_reg),
+    .pop       (load),
+    .not_empty (queued),
+    .head      (head_reg)
+  );
+
+  assign load = queued && (!miss_valid || miss_ready);
+  assign sent = miss_valid && miss_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      miss_reg   <= '0;
+      miss_key   <= '0;
+      miss_page  <= '0;
+    end else begin
+      if (load || miss_ready) begin
+        miss_valid <= load;
+      end
+      if (load) begin
+        miss_reg  <= head_reg;
+        miss_key  <= head_key;
+        miss_page <= head_page;
+      end
+    end
+  end
+
+endmodule
