@@ -45,18 +45,16 @@ module kvf_bank_missq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
-      miss_reg   <= '0;
-      miss_key   <= '0;
-      miss_page  <= '0;
-    end else begin
-      if (load || miss_ready) begin
-        miss_valid <= load;
-      end
-      if (load) begin
-        miss_reg  <= head_reg;
-        miss_key  <= head_key;
-        miss_page <= head_page;
-      end
+    end else if (load || miss_ready) begin
+      miss_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      miss_reg  <= head_reg;
+      miss_key  <= head_key;
+      miss_page <= head_page;
     end
   end
 

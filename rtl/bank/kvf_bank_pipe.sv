@@ -450,11 +450,13 @@ module kvf_bank_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
-      done_slot  <= '0;
     end else begin
       done_valid <= b3_done;
-      done_slot  <= b3_slot;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    done_slot <= b3_slot;
   end
 
   // B4
@@ -519,10 +521,13 @@ module kvf_bank_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_fault <= '0;
-      res_pa    <= '0;
     end else begin
       res_valid <= res_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_load) begin
       res_fault <= slot_rd_lo[RES_FAULT_LSB +: FAULT_W];
       res_pa    <= slot_rd_lo[PA_W-1:0];
     end
