@@ -155,7 +155,6 @@ module kvf_bank
   logic                  alloc_valid;
   logic [MREG_W-1:0]     alloc_reg;
   logic                  free_any;
-  logic                  two_free;
   logic                  fill_taken;
 
   logic                  wop_req;
@@ -176,6 +175,7 @@ module kvf_bank
   logic                  eng_cancelled;
   logic [MKEY_W-1:0]     eng_key;
   logic [CTX_W-1:0]      eng_ctx;
+  logic [CTX_W-1:0]      hold_ctx;
   logic [FRAME_W-1:0]    eng_frame;
   logic [1:0]            eng_status;
 
@@ -216,7 +216,7 @@ module kvf_bank
   logic [SLOT_W-1:0]     rd_slot_q;
   logic [4:0]            wait_count;
 
-  assign rt_ok    = rt_valid && !rt_inflight && !inv_block && free_any && (!b4_miss || two_free);
+  assign rt_ok    = rt_valid && !rt_inflight && !inv_block && free_any;
   assign rp_grant = !rel_q && rp_valid;
   assign rt_grant = !rel_q && !rp_valid && rt_ok;
   assign rd_back  = rp_grant || rt_grant;
@@ -299,7 +299,7 @@ module kvf_bank
     .wop_ctx_set   (wop_ctx_set),
     .wop_xlt_set   (wop_xlt_set),
     .wop_xlt_data  (wop_xlt_data),
-    .eng_ctx       (eng_ctx),
+    .hold_ctx      (hold_ctx),
     .eng_frame     (eng_frame),
     .eng_status    (eng_status),
     .eng_cancelled (eng_cancelled),
@@ -347,12 +347,11 @@ module kvf_bank
     .b4_miss        (b4_miss),
     .b4_retry       (b4_retry),
     .b4_slot        (b4_slot),
-    .retry_inflight (rt_inflight),
+    .retry_waiting  (rt_valid || rt_inflight),
     .b4_no_reg      (b4_no_reg),
     .alloc_valid    (alloc_valid),
     .alloc_reg      (alloc_reg),
     .free_any       (free_any),
-    .two_free       (two_free),
     .fill_valid     (fill_q),
     .fill_reg       (fill_reg_q),
     .fill_status    (fill_status_q),
@@ -396,6 +395,7 @@ module kvf_bank
     .eng_cancelled (eng_cancelled),
     .eng_key       (eng_key),
     .eng_ctx       (eng_ctx),
+    .hold_ctx      (hold_ctx),
     .eng_frame     (eng_frame),
     .eng_status    (eng_status),
     .wop_req       (wop_req),
@@ -470,7 +470,7 @@ module kvf_bank
   assign ctx_en    = maint ? m_ctx_en : p_ctx_en;
   assign ctx_we    = maint ? m_ctx_en : p_ctx_we;
   assign ctx_addr  = maint ? m_ctx_addr : p_ctx_addr;
-  assign ctx_wdata = maint ? '0 : eng_ctx;
+  assign ctx_wdata = maint ? '0 : hold_ctx;
   assign xlt_en    = maint ? m_xlt_en : p_xlt_en;
   assign xlt_we    = maint ? m_xlt_we : p_xlt_we;
   assign xlt_addr  = maint ? m_xlt_addr : p_xlt_addr;

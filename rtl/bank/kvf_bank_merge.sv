@@ -26,12 +26,11 @@ module kvf_bank_merge
   input  logic                   b4_miss,
   input  logic                   b4_retry,
   input  logic [SLOT_W-1:0]      b4_slot,
-  input  logic                   retry_inflight,
+  input  logic                   retry_waiting,
   output logic                   b4_no_reg,
   output logic                   alloc_valid,
   output logic [MREG_W-1:0]      alloc_reg,
   output logic                   free_any,
-  output logic                   two_free,
 
   // Fills
   input  logic                   fill_valid,
@@ -102,6 +101,7 @@ module kvf_bank_merge
   logic [N-1:0]          cancel_vec;
   logic [N-1:0]          sent_vec;
   logic [N-1:0]          keep;
+  logic                  two_free;
   logic                  same_b1;
   logic                  same_b2;
   logic                  same_b3;
@@ -125,12 +125,12 @@ module kvf_bank_merge
   assign free_any  = |free_vec;
   assign two_free  = |(free_vec & (free_vec - 1'b1));
 
-  // B4 loop: final match, then allocate
+  // B4 loop: final match, then allocate; the last free register is kept for a waiting retry
   assign candidates = vec_b4 & open & room;
   assign merge_pick = candidates & (~candidates + 1'b1);
   assign do_merge   = b4_miss && (candidates != '0);
   assign alloc_valid = b4_miss && (candidates == '0) && free_any
-                       && (b4_retry || !retry_inflight || two_free);
+                       && (b4_retry || !retry_waiting || two_free);
   assign b4_no_reg  = b4_miss && (candidates == '0) && !alloc_valid;
   assign merge_vec  = do_merge ? merge_pick : '0;
   assign alloc_vec  = alloc_valid ? free_pick : '0;

@@ -56,7 +56,7 @@ module kvf_bank_pipe
   input  logic [XLT_W-1:0]      wop_xlt_data,
 
   // Fill of the register being replayed
-  input  logic [CTX_W-1:0]      eng_ctx,
+  input  logic [CTX_W-1:0]      hold_ctx,
   input  logic [FRAME_W-1:0]    eng_frame,
   input  logic [1:0]            eng_status,
   input  logic                  eng_cancelled,
@@ -306,7 +306,7 @@ module kvf_bank_pipe
   logic [3:0]          ctx_rights;
   logic                access_bad;
 
-  assign ctx        = b2_replay ? eng_ctx : ctx_rdata;
+  assign ctx        = b2_replay ? hold_ctx : ctx_rdata;
   assign ctx_base   = ctx[CTX_BASE_LSB +: VA_W];
   assign ctx_rights = ctx[CTX_RIGHTS_LSB +: 4];
   assign key_b2     = {b2_keyid, b2_variant, b2_va[VA_W-1:12]};

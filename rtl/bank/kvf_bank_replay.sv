@@ -30,6 +30,7 @@ module kvf_bank_replay
   input  logic [MKEY_W-1:0]  eng_key,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [CTX_W-1:0]   eng_ctx,
+  output logic [CTX_W-1:0]   hold_ctx,
   input  logic [FRAME_W-1:0] eng_frame,
   input  logic [1:0]         eng_status,
 
@@ -95,9 +96,11 @@ module kvf_bank_replay
 
   assign start = (phase == IDLE) && queued;
 
-  // Write decision, over two cycles from the held fill
+  // Write decision, over two cycles from the held fill. The context is copied once so that
+  // replays and the context write start B1 and B2 from a register, not from the register mux.
   always_ff @(posedge clk) begin
     if (phase == LIMIT) begin
+      hold_ctx   <= eng_ctx;
       limit      <= {1'b0, base} + {{(VA_W-LEN_W+1){1'b0}}, length};
       rpage      <= page[RPAGE_W-1:0] - base[32:12];
       ctx_ok     <= eng_ctx[CTX_VALID_BIT] && (eng_ctx[CTX_TAG_LSB +: CTX_TAG_W] == keyid[KEYID_W-1 -: CTX_TAG_W]);
