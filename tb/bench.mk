@@ -1,0 +1,42 @@
+# Top-level testbench in Verilator
+
+BENCH_DIR ?= $(BUILD)/tb
+BENCH_BIN := $(BENCH_DIR)/obj/kvf_tb
+BENCH_PERIOD ?= 0.833
+
+BENCH_RTL ?= rtl/kvf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+             $(sort $(wildcard rtl/top/*.sv)) rtl/kvf_top.sv $(sort $(wildcard models/*.sv))
+BENCH_SOURCES := model/kvf_ref_pkg.sv tb/kvf_tb_pkg.sv tb/kvf_tb_fetch.sv tb/kvf_tb_ahb.sv tb/kvf_tb.sv
+
+# One run per entry; a run passes when its last line is BENCH PASS
+BENCH_RUNS ?= workload random_bank one_queue misses faults dereg registers shared resets reset_xfer \
+              random:1 random:2
+
+.PHONY: bench bench-build bench-run
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --top-module kvf_tb --Mdir $(BENCH_DIR)/obj -o kvf_tb $(BENCH_RTL) $(BENCH_SOURCES)
+
+# make bench-run TEST=faults SEED=3
+bench-run: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +seed=$(or $(SEED),1) +period_ns=$(BENCH_PERIOD)
+
+bench: $(BENCH_BIN)
+	mkdir -p $(BENCH_DIR)/logs
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	  log=$(BENCH_DIR)/logs/$$test-$$seed.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v '^- ' $$log | tail -n 1); \
+	  figures=$$(grep '^FIGURE' $$log | grep -v 'FIGURE cycles' | tr '\n' ' '); \
+	  printf '%-16s %6.2f s  %s %s\n' "$$test:$$seed" $$(awk "BEGIN { print $$end - $$start }") "$$result" "$$figures"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
