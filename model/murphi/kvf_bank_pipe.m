@@ -6,18 +6,29 @@ const
   CAPACITY : 2;
   LINES : 2;
   RES_LATENCY : 3;
-  RELEASE_GAP : 4;
+
+  -- A release may come three cycles after the lookup's done in B3, a cycle
+  -- earlier than the top can send it, so every later release is covered.
+  -- One cycle less and the release reads the slot as B5 writes it.
+  RELEASE_GAP : 3;
+
+  -- Cut from 16 so that four lookups can reach the skip.
   REPLAY_WAIT : 2;
+
+  -- The queue also holds one lookup of another bank, which hits there.
+  QUEUE : LOOKUPS + 1;
 
   -- Seeded faults, set by the make fragment: 1 drops the B2..B4 match
   -- update, 2 lets the replay engine and the retry list read a reference
   -- before B5 has written its slot, 3 re-enters a retry only in the cycle
-  -- after a register frees and reserves nothing for it.
+  -- after a register frees and reserves nothing for it, 4 gives the slot
+  -- read port to replays ahead of releases.
   FAULT : 0;
 
 type
   Lookup : 0..LOOKUPS-1;
   Sequence : 0..LOOKUPS;
+  Position : 0..QUEUE;
   Reg : 0..REGS-1;
   Line : 0..LINES-1;
   Stage : 0..5;
@@ -32,6 +43,7 @@ type
   LookupRecord : record
     place : Place;
     line : Line;
+    seq : 0..QUEUE-1;
     age : 0..RELEASE_GAP;
     slot : SlotData;
     retried : boolean;
@@ -73,8 +85,13 @@ type
 var
   lookups : array [Lookup] of LookupRecord;
   next_admit : Sequence;
-  next_release : Sequence;
-  next_response : Sequence;
+  next_seq : Position;
+  next_release : Position;
+  next_response : Position;
+  other_place : Place;
+  other_seq : 0..QUEUE-1;
+  other_response : array [ResStage] of boolean;
+  held : ResponseStage;
 
   pipe : array [Stage] of Entry;
   regs : array [Reg] of MergeRegister;
@@ -223,8 +240,8 @@ end;
 
 -- one core_clk cycle
 
-procedure cycle(admit_line : 0..LINES; fill_reg : 0..REGS; fill_ok : boolean;
-                release : boolean);
+procedure cycle(admit_line : 0..LINES; admit_other : boolean;
+                fill_reg : 0..REGS; fill_ok : boolean; release : boolean);
 var port_busy : boolean;
 var b0 : Entry;
 var b0_taken : boolean;
@@ -237,6 +254,8 @@ var pick_id : Lookup;
 var free_found : boolean;
 var free_reg : Reg;
 var any_stale : boolean;
+var release_here : boolean;
+var out : Lookup;
 begin
   clear_entry(b0);
   b0_taken := false;
@@ -244,30 +263,61 @@ begin
   alloc_before := last_alloc_valid;
   last_alloc_valid := false;
 
-  -- response path, fixed latency after the release
+  -- client bus, fixed latency after each bank's release
+  if response[RES_LATENCY].valid & other_response[RES_LATENCY] then
+    error "two results on one client bus in one cycle";
+  end;
   if response[RES_LATENCY].valid then
-    assert response[RES_LATENCY].id = next_response "queue results out of order";
-    assert lookups[response[RES_LATENCY].id].place = Released "result without release";
-    undefine lookups[response[RES_LATENCY].id];
-    lookups[response[RES_LATENCY].id].place := Complete;
+    out := response[RES_LATENCY].id;
+    assert lookups[out].place = Released "result without release";
+    assert lookups[out].seq = next_response "queue results out of order";
+    undefine lookups[out];
+    lookups[out].place := Complete;
+    next_response := next_response + 1;
+  end;
+  if other_response[RES_LATENCY] then
+    assert other_seq = next_response "queue results out of order";
+    other_place := Complete;
+    undefine other_seq;
     next_response := next_response + 1;
   end;
   for k := RES_LATENCY to 2 by -1 do
     response[k] := response[k - 1];
+    other_response[k] := other_response[k - 1];
   end;
   undefine response[1];
   response[1].valid := false;
+  other_response[1] := false;
+
+  -- release of the queue head to its bank
+  release_here := false;
+  if release then
+    if other_place = Done & other_seq = next_release then
+      other_place := Released;
+      other_response[1] := true;
+    else
+      for l : Lookup do
+        if lookups[l].place = Done then
+          if lookups[l].seq = next_release then head := l; end;
+        end;
+      end;
+      lookups[head].place := Released;
+      undefine lookups[head].age;
+      release_here := true;
+    end;
+    next_release := next_release + 1;
+  end;
 
   -- release wins the slot read port
-  if release then
-    head := next_release;
+  if release_here & FAULT != 4 then
     assert lookups[head].slot = Result "release read a slot without its result";
-    lookups[head].place := Released;
-    undefine lookups[head].age;
     response[1].valid := true;
     response[1].id := head;
-    next_release := next_release + 1;
     port_busy := true;
+  end;
+  if release_here & FAULT = 4 then
+    held.valid := true;
+    held.id := head;
   end;
 
   -- B1 cache read and merge compare
@@ -349,10 +399,19 @@ begin
     replay_wait := 0;
   end;
 
+  -- seeded fault: the release reads only after the replay
+  if held.valid & !port_busy then
+    assert lookups[held.id].slot = Result "release read a slot without its result";
+    response[1] := held;
+    undefine held;
+    held.valid := false;
+    port_busy := true;
+  end;
+
   -- stat_replay_wait counts cycles a release took the port from a replay
   if !replay_pending then
     replay_wait := 0;
-  elsif release & replay_wait < REPLAY_WAIT then
+  elsif release_here & replay_wait < REPLAY_WAIT then
     replay_wait := replay_wait + 1;
   end;
   stat_replay_wait := replay_wait = REPLAY_WAIT;
@@ -391,9 +450,16 @@ begin
     lookups[next_admit].slot := Empty;
     lookups[next_admit].retried := false;
     lookups[next_admit].done_sent := false;
+    lookups[next_admit].seq := next_seq;
     new_lookup_entry(b0, Fresh, next_admit);
     next_admit := next_admit + 1;
+    next_seq := next_seq + 1;
     b0_taken := true;
+  end;
+  if admit_other then
+    other_place := Done;
+    other_seq := next_seq;
+    next_seq := next_seq + 1;
   end;
 
   -- B5 slot write
@@ -456,19 +522,28 @@ end;
 
 function can_release() : boolean;
 begin
-  if next_release = LOOKUPS | stat_replay_wait then return false; end;
-  return lookups[next_release].place = Done & lookups[next_release].age = RELEASE_GAP;
+  if next_release = QUEUE then return false; end;
+  if other_place = Done & other_seq = next_release then return true; end;
+  if stat_replay_wait | held.valid then return false; end;
+  return exists l : Lookup do
+    lookups[l].place = Done & lookups[l].seq = next_release & lookups[l].age = RELEASE_GAP
+  end;
 end;
 
-startstate "reset"
+procedure reset();
 begin
   for l : Lookup do
     undefine lookups[l];
     lookups[l].place := Idle;
   end;
   next_admit := 0;
+  next_seq := 0;
   next_release := 0;
   next_response := 0;
+  other_place := Idle;
+  undefine other_seq;
+  undefine held;
+  held.valid := false;
   for s : Stage do clear_entry(pipe[s]); end;
   for r : Reg do
     undefine regs[r];
@@ -488,21 +563,39 @@ begin
   for k : ResStage do
     undefine response[k];
     response[k].valid := false;
+    other_response[k] := false;
   end;
 end;
 
+startstate "reset"
+begin
+  reset();
+end;
+
+-- A drained bank starts again, so that a state in which nothing can move is a
+-- stuttering deadlock and not the end of a run.
+rule "restart"
+  other_place = Complete & forall l : Lookup do lookups[l].place = Complete end
+==>
+begin
+  reset();
+end;
+
 ruleset admit_line : 0..LINES do
+ruleset admit_other : boolean do
 ruleset fill_reg : 0..REGS do
 ruleset fill_ok : boolean do
 ruleset release : boolean do
   rule "cycle"
     (admit_line = LINES | next_admit < LOOKUPS)
+    & (!admit_other | other_place = Idle)
     & (fill_reg = REGS & fill_ok | fill_reg < REGS & regs[fill_reg].miss_out)
     & (!release | can_release())
   ==>
   begin
-    cycle(admit_line, fill_reg, fill_ok, release);
+    cycle(admit_line, admit_other, fill_reg, fill_ok, release);
   end;
+end;
 end;
 end;
 end;
@@ -545,8 +638,3 @@ invariant "register within its capacity"
 
 invariant "only free registers are reserved"
   forall r : Reg do regs[r].reserved -> regs[r].state = Free end;
-
--- deadlock
-
-liveness "every lookup completes"
-  forall l : Lookup do lookups[l].place = Complete end;

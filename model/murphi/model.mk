@@ -8,17 +8,20 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_NAMES := kvf_messages kvf_bank_pipe
 
 # The message model ends in a state with no rule enabled, so its deadlock
-# check is left to the liveness property.
+# check is left to the liveness property. The pipeline model restarts when
+# drained, so any state it cannot leave is a stuttering deadlock.
 MODEL_DEADLOCK_kvf_messages := off
-MODEL_DEADLOCK_kvf_bank_pipe := stuck
+MODEL_DEADLOCK_kvf_bank_pipe := stuttering
 
 # Each seeded fault must stop its run with this message
 MODEL_EXPECT_kvf_messages-1 := miss on a tag whose fill is still outstanding
 MODEL_EXPECT_kvf_messages-2 := deregistered key returned an address
 MODEL_EXPECT_kvf_bank_pipe-1 := second miss for a page whose register has room
 MODEL_EXPECT_kvf_bank_pipe-2 := replay read a slot before its lookup was written
-MODEL_EXPECT_kvf_bank_pipe-3 := liveness property "every lookup completes" violated
-MODEL_FAULTS := kvf_messages-1 kvf_messages-2 kvf_bank_pipe-1 kvf_bank_pipe-2 kvf_bank_pipe-3
+MODEL_EXPECT_kvf_bank_pipe-3 := deadlock
+MODEL_EXPECT_kvf_bank_pipe-4 := queue results out of order
+MODEL_FAULTS := kvf_messages-1 kvf_messages-2 \
+	kvf_bank_pipe-1 kvf_bank_pipe-2 kvf_bank_pipe-3 kvf_bank_pipe-4
 
 # usage: $(call model_run,run name,model name,source,expected message or empty)
 define model_run
