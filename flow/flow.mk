@@ -15,12 +15,12 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 BANK_SETUP := flow/kvf_bank/setup.tcl $(FLOW_COMMON)
 TOP_SETUP := flow/kvf_top/setup.tcl $(FLOW_COMMON)
 
-# One stage of one level: $(call flow_stage,FOLDER,SCRIPT,STAGE,SDC,NETLIST)
+# One stage of one level: $(call flow_stage,FOLDER,SCRIPT,STAGE,SDC,NETLIST,MORE_ENVIRONMENT)
 define flow_stage
 	@test -n "$(ROUTER)" || { echo "ROUTER is unset: tools/tools.mk names the router"; exit 1; }
 	mkdir -p $(1)/logs $(1)/reports
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
-	NUM_CORES=$(THREADS) SDC_FILE=$(abspath $(4)) SYNTH_NETLIST_FILES=$(abspath $(5)) \
+	NUM_CORES=$(THREADS) SDC_FILE=$(abspath $(4)) SYNTH_NETLIST_FILES=$(abspath $(5)) $(6) \
 	$(ROUTER) -exit $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -30,7 +30,7 @@ bank-pdn: $(BANK_DIR)/2_2_pdn.odb
 bank-place: $(BANK_DIR)/3_3_place.odb
 bank-cts: $(BANK_DIR)/4_cts.odb
 bank-route: $(BANK_DIR)/5_2_route.odb
-bank-abstract: $(BANK_DIR)/kvf_bank.lef
+bank-abstract: $(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib
 
 $(BANK_DIR)/2_1_floorplan.odb: flow/kvf_bank/floorplan.tcl $(BANK_SETUP) $(BANK_NETLIST) $(BANK_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,2_1_floorplan,$(BANK_SDC),$(BANK_NETLIST))
@@ -43,27 +43,31 @@ $(BANK_DIR)/4_cts.odb: flow/kvf_bank/clock.tcl $(BANK_DIR)/3_3_place.odb $(BANK_
 $(BANK_DIR)/5_2_route.odb: flow/kvf_bank/route.tcl $(BANK_DIR)/4_cts.odb $(BANK_SETUP)
 	$(call flow_stage,$(BANK_DIR),$<,5_route,$(BANK_SDC),$(BANK_NETLIST))
 
-# Abstract of the placed bank for the top: LEF from its floorplan, timing views by corner
-$(BANK_DIR)/kvf_bank.lef: flow/kvf_bank/abstract.tcl $(BANK_DIR)/3_3_place.odb $(BANK_SETUP)
-	$(call flow_stage,$(BANK_DIR),$<,abstract,$(BANK_SDC),$(BANK_NETLIST))
+# Abstract of the bank for the top: LEF and timing views, one corner a session
+ABSTRACT_STAGE ?= 3_3_place
+$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,abstract_slow,$(BANK_SDC),$(BANK_NETLIST),FLOW_CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,abstract_fast,$(BANK_SDC),$(BANK_NETLIST),FLOW_CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-.PHONY: top-floorplan top-pdn top-place top-grt top-picture top-check
+.PHONY: top-floorplan top-pdn top-place top-grt top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
-$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) $(BANK_DIR)/kvf_bank.lef
-	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_NETLIST))
+$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) bank-abstract
+	$(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/2_2_pdn.odb: flow/kvf_top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_SETUP)
-	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_NETLIST))
+	$(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/3_3_place.odb: flow/kvf_top/place.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_SETUP)
-	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,3_place,$(TOP_SDC),$(TOP_NETLIST))
+	$(call flow_stage,$(TOP_DIR),$<,3_place,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETUP)
-	$(TOP_ENV) $(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST))
+	$(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 
-# Pictures from the DEF, drawn by the open tools' viewer offscreen
+# Pictures: the layout from the DEF by the open tools' viewer, offscreen, and
+# the top's congestion map from the router's report
 BANK_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 PICTURE_STAGE ?= 3_3_place
@@ -76,7 +80,10 @@ endef
 bank-picture:
 	$(call flow_picture,$(BANK_DIR),$(BANK_LEFS),false,0.1)
 top-picture:
-	$(call flow_picture,$(TOP_DIR),$(BANK_LEFS) $(abspath $(BANK_DIR))/kvf_bank.lef,false,0.25)
+	$(call flow_picture,$(TOP_DIR),$(abspath $(BANK_DIR))/kvf_bank.lef,false,0.25)
+top-congestion: $(TOP_DIR)/5_1_grt.odb
+	$(PYTHON) scripts/congestion_map.py --def $(TOP_DIR)/5_1_grt.def --lef $(BANK_DIR)/kvf_bank.lef \
+		--report $(TOP_DIR)/reports/congestion.rpt --png $(TOP_DIR)/reports/congestion.png
 
 # Floorplan and scan rules on the placed design and the flow's settings
 CHECK_STAGE ?= 3_3_place

@@ -40,6 +40,7 @@ proc kvf_snap {value step {origin 0.0}} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 interp eval $settings [list set platform_dir $::env(PLATFORM_DIR)]
+interp eval $settings {set ::env(BANK_DIR) .}
 foreach file [list [file join [file dirname $::env(SETTINGS)] .. common supply.tcl] $::env(SETTINGS)] {
   set handle [open $file]
   interp eval $settings [read $handle]
@@ -292,6 +293,9 @@ proc scan_source {iterm} {
     if {[string match SDFH* $master]} {
       return [list flop:[$inst getName] $inversions]
     }
+    if {[[$inst getMaster] isBlock]} {
+      return [list block:[$inst getName]/[[$driver getMTerm] getName] $inversions]
+    }
     if {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^INV} $master]} {
@@ -336,14 +340,42 @@ proc check_chains {chains no_end_patterns} {
   }
   check chains [expr {$enable_bad == 0}] "$enable_bad scan flops whose SE is not reached from scan_en"
 
+  # A chain may pass through a block's own chain, from its scan_in to its scan_out pin
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^scan_in\[(\d+)\]$} $pin -> index] && [$iterm getNet] ne "NULL"} {
+        lassign [scan_source $iterm] source -
+        dict set next $source [list block [$inst getName] "scan_out\[$index\]"]
+      }
+    }
+  }
+
   set seen 0
   set lengths {}
+  set through {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set source "port:scan_in\[$chain\]"
     set length 0
     set last {}
     while {[dict exists $next $source]} {
-      set inst [dict get $next $source]
+      set successor [dict get $next $source]
+      if {[lindex $successor 0] eq "block"} {
+        lassign $successor - name pin
+        lappend through "$chain:$name"
+        foreach pattern $no_end_patterns {
+          if {$last ne "" && [string match $pattern [$last getName]]} {
+            lappend bad "chain $chain leaves [$last getName], a synchroniser's first stage, for $name"
+          }
+        }
+        set source block:$name/$pin
+        set last {}
+        continue
+      }
+      set inst $successor
       set last $inst
       incr length
       set source flop:[$inst getName]
@@ -356,6 +388,9 @@ proc check_chains {chains no_end_patterns} {
     lappend lengths $length
     set out [$::block findBTerm "scan_out\[$chain\]"]
     set end [expr {$out eq "NULL" ? "none" : [scan_source_port $out]}]
+    if {$last eq "" && $end eq $source && [string match block:* $source]} {
+      continue
+    }
     if {$last eq "" || $end ne "flop:[$last getName]"} {
       lappend bad "scan_out\[$chain\] is driven by $end, not by the chain's last flop"
     } else {
@@ -365,6 +400,9 @@ proc check_chains {chains no_end_patterns} {
         }
       }
     }
+  }
+  if {[llength $through] > 0} {
+    pass chains "[llength $through] chains continue through block chains: [lrange $through 0 3] ..."
   }
   check chains [expr {$seen == [llength $flops]}] "$chains chains hold $seen of [llength $flops] scan flops, lengths $lengths"
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
@@ -387,26 +425,29 @@ proc scan_source_port {bterm} {
   if {[string match SDFH* $master]} {
     return flop:[$inst getName]
   }
+  if {[[$inst getMaster] isBlock]} {
+    return block:[$inst getName]/[[$driver getMTerm] getName]
+  }
   if {[regexp {^(BUF|HB|INV)} $master]} {
     return [lindex [scan_source [$inst findITerm A]] 0]
   }
   return cell:$probe
 }
 
-# Partition utilization: cells and taps over the core less the macros and their halos
-set halo [setting macro_halo]
-set halo_boxes [lmap inst $macros {clip [macro_box $inst $halo]}]
-set blocked [union_area $halo_boxes]
-set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
-set macro_area 0.0
-foreach inst $macros {
-  set master [$inst getMaster]
-  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set counted [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-
 if {$level eq "kvf_bank"} {
+  # Partition utilization: cells and taps over the core less the macros and their halos
+  set halo [setting macro_halo]
+  set halo_boxes [lmap inst $macros {clip [macro_box $inst $halo]}]
+  set blocked [union_area $halo_boxes]
+  set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
+  set macro_area 0.0
+  foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set counted [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
   # The p2m bank adds 8% of logic in the same outline, so base stays at 64 / 1.08
   set limit [expr {$rev eq "p2m" ? 64.0 : 64.0 / 1.08}]
   check utilization [expr {$utilization <= $limit}] [format \

@@ -18,8 +18,13 @@ proc kvf_read_libraries {} {
     read_lef $lef
   }
 
-  define_corners slow fast
-  foreach {corner tag} {slow SS fast FF} {
+  # FLOW_CORNERS picks one corner for a session that writes timing views
+  set corners {slow SS fast FF}
+  if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners [dict filter $corners key {*}$::env(FLOW_CORNERS)]
+  }
+  define_corners {*}[dict keys $corners]
+  foreach {corner tag} $corners {
     foreach vt {RVT LVT SLVT} {
       foreach group {AO OA SIMPLE} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz

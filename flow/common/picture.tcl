@@ -1,4 +1,4 @@
-# Picture of a stage for the open tools' viewer: openroad -gui -exit, offscreen
+# Picture of a stage from its DEF, drawn offscreen by the open tools' viewer
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -9,11 +9,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Instances/Physical/*" visible false
-if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
-  gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
-}
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+set power $::env(PICTURE_POWER)
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option [list Nets/Power $power] -display_option [list Nets/Ground $power] \
+  $::env(PICTURE_FILE)

@@ -57,9 +57,10 @@ proc kvf_pin_slots {x_start x_end pitch origin keepouts} {
   return $slots
 }
 
-# Groups west to east (or south to north); the anchor port takes the slot
+# Groups west to east along a horizontal edge; the anchor port takes the slot
 # nearest anchor_x, the groups before it fill westward and the rest eastward,
-# with gap empty slots between groups.
+# with gap empty slots between groups. With no anchor port the whole row is
+# centred in the slots.
 proc kvf_place_pin_groups {groups slots edge_y layer pin_size gap anchor anchor_x} {
   set anchor_group -1
   set ordered {}
@@ -73,17 +74,25 @@ proc kvf_place_pin_groups {groups slots edge_y layer pin_size gap anchor anchor_
     }
     lappend ordered $names
   }
-  if {$anchor_group < 0} {
+  if {$anchor eq ""} {
+    set total [expr {-$gap}]
+    foreach names $ordered {
+      incr total [expr {[llength $names] + $gap}]
+    }
+    set anchor_group 0
+    set anchor [lindex $ordered 0 0]
+    set anchor_slot [expr {([llength $slots] - $total) / 2}]
+  } elseif {$anchor_group < 0} {
     error "pins: anchor $anchor is in no group"
-  }
-
-  set anchor_slot 0
-  set best 1e9
-  for {set i 0} {$i < [llength $slots]} {incr i} {
-    set distance [expr {abs([lindex $slots $i] - $anchor_x)}]
-    if {$distance < $best} {
-      set best $distance
-      set anchor_slot $i
+  } else {
+    set anchor_slot 0
+    set best 1e9
+    for {set i 0} {$i < [llength $slots]} {incr i} {
+      set distance [expr {abs([lindex $slots $i] - $anchor_x)}]
+      if {$distance < $best} {
+        set best $distance
+        set anchor_slot $i
+      }
     }
   }
 

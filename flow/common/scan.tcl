@@ -128,8 +128,10 @@ proc kvf_free_output_port {bterm} {
 }
 
 # Stitch by placed location: the core is cut into as many stripes as there are
-# chains, west to east, with equal flop counts.
-proc kvf_stitch_scan_chains {chains band_um} {
+# chains, west to east, with equal flop counts. Stripe s takes chain
+# [lindex $stripe_chains s]. A chain in blocks continues through the chain of a
+# block instance, {instance input output}, before it reaches its scan output.
+proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}}} {
   set block [kvf_block]
   set band_dbu [expr {round($band_um * [kvf_dbu])}]
   set flops [lsort -integer -index 1 [lmap inst [kvf_scan_flops] {list $inst [lindex [kvf_location $inst] 0]}]]
@@ -137,12 +139,18 @@ proc kvf_stitch_scan_chains {chains band_um} {
   if {$count < $chains} {
     error "scan: $count scan flops for $chains chains"
   }
+  if {$stripe_chains eq ""} {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      lappend stripe_chains $chain
+    }
+  }
   set report [open $::reports_dir/scan_chains.txt w]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set stripe [lmap item [lrange $flops $first $last] {lindex $item 0}]
-    set order [kvf_order_stripe $stripe $band_dbu]
+  for {set stripe 0} {$stripe < $chains} {incr stripe} {
+    set chain [lindex $stripe_chains $stripe]
+    set first [expr {$stripe * $count / $chains}]
+    set last [expr {($stripe + 1) * $count / $chains - 1}]
+    set members [lmap item [lrange $flops $first $last] {lindex $item 0}]
+    set order [kvf_order_stripe $members $band_dbu]
 
     # A synchroniser's first stage never ends a chain
     set tail [lindex $order end]
@@ -168,11 +176,25 @@ proc kvf_stitch_scan_chains {chains band_um} {
       kvf_connect_input $inst SI $net
       set net [kvf_output_net $inst]
     }
+    set through {}
+    if {[dict exists $blocks $chain]} {
+      lassign [dict get $blocks $chain] inst in_pin out_pin
+      set in_iterm [$inst findITerm $in_pin]
+      $in_iterm disconnect
+      $in_iterm connect $net
+      set out_iterm [$inst findITerm $out_pin]
+      set net [$out_iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_out_chain$chain"]
+        $out_iterm connect $net
+      }
+      set through " through [$inst getName]/$in_pin to $out_pin"
+    }
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     kvf_free_output_port $out_term
     $out_term connect $net
 
-    puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+    puts $report "chain $chain length [llength $order]$through first [[lindex $order 0] getName] last [[lindex $order end] getName]"
     foreach inst $order {
       puts $report "  [$inst getName]"
     }

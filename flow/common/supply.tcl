@@ -14,17 +14,23 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 7.776
 set m5_strap_offset [expr {$m7_strap_offset + 0.384}]
 
-# Bank pins stay off the tracks that these straps take
-proc kvf_strap_keepouts {x_end} {
+# Pins stay off the tracks that these straps take: the bank's under both
+# kinds, the top's under its M7 pairs and the via stacks beneath them.
+# Strap offsets give the centre line of a pair's first strap.
+proc kvf_strap_keepouts {x_end {layers {M5 M7}}} {
   global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
   global m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
   set margin 0.1
   set keepouts {}
-  for {set x [expr {$m7_strap_offset - $m7_strap_pitch}]} {$x < $x_end} {set x [expr {$x + $m7_strap_pitch}]} {
-    lappend keepouts [list [expr {$x - $margin}] [expr {$x + 2 * $m7_strap_width + $m7_strap_spacing + $margin}]]
-  }
-  for {set x [expr {$m5_strap_offset - $m5_strap_pitch}]} {$x < $x_end} {set x [expr {$x + $m5_strap_pitch}]} {
-    lappend keepouts [list [expr {$x - $margin}] [expr {$x + 2 * $m5_strap_width + $m5_strap_spacing + $margin}]]
+  foreach layer $layers {
+    if {$layer eq "M7"} {
+      lassign [list $m7_strap_offset $m7_strap_pitch $m7_strap_width $m7_strap_spacing] offset pitch width spacing
+    } else {
+      lassign [list $m5_strap_offset $m5_strap_pitch $m5_strap_width $m5_strap_spacing] offset pitch width spacing
+    }
+    for {set x [expr {$offset - $pitch}]} {$x < $x_end} {set x [expr {$x + $pitch}]} {
+      lappend keepouts [list [expr {$x - $width / 2 - $margin}] [expr {$x + 1.5 * $width + $spacing + $margin}]]
+    }
   }
   return $keepouts
 }

@@ -4,7 +4,7 @@ kvf_load 4_cts
 
 # Global route, with the congestion report kept for the picture
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
-global_route -congestion_report_file $reports_dir/congestion.rpt -guide_file $results_dir/route.guide
+global_route -verbose -congestion_report_file $reports_dir/congestion.rpt -guide_file $results_dir/route.guide
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+kvf_load 2_2_pdn
+
+# Tie cells: one per load
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+
+# First placement, to stitch the chains by location
+global_placement -density $place_density
+
+# Stripes west to east take the eight chains of each bank column in turn, the
+# south bank's four before the north bank's, and the top's own chain last
+set stripe_chains {}
+set blocks [dict create]
+for {set column 0} {$column < $bank_columns} {incr column} {
+  foreach row {0 1} {
+    set bank [[kvf_block] findInst u_bank[expr {$row * $bank_columns + $column}]]
+    for {set chain 0} {$chain < $bank_chains} {incr chain} {
+      set port_chain [expr {($row * $bank_columns + $column) * $bank_chains + $chain}]
+      lappend stripe_chains $port_chain
+      dict set blocks $port_chain [list $bank "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    }
+  }
+}
+lappend stripe_chains [expr {$scan_chains - 1}]
+kvf_stitch_scan_chains $scan_chains $scan_band $stripe_chains $blocks
+
+# Placement with the chains in, timed at the slow corner
+global_placement -timing_driven -density $place_density
+kvf_report 3_1_global_place
+kvf_save 3_1_global_place
+
+# Electrical repair, scan_en tree included, then setup before the tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement
+
+kvf_report 3_3_place
+kvf_save 3_3_place

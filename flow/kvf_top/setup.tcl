@@ -1,0 +1,76 @@
+# Top level: libraries, outline and settings by stage
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/flow.tcl
+source $flow_dir/common/supply.tcl
+source $flow_dir/common/pins.tcl
+source $flow_dir/common/scan.tcl
+
+set design kvf_top
+set bank_dir $::env(BANK_DIR)
+set block_lefs [list $bank_dir/kvf_bank.lef]
+foreach corner {slow fast} {
+  set block_libs($corner) [list $bank_dir/kvf_bank_$corner.lib]
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+# Bank columns repeat every 729 x 0.192 um (bank and an 11.904 um channel), so
+# the bank pins and the top's M7 straps line up in every column. The die is
+# twice as wide as tall, which leaves 11.982 um for the row and south channels.
+set bank_columns 4
+set bank_rows 2
+set column_channel 11.904
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set bank_halo_x 0.54
+set bank_halo_y 0.27
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Pins: the wide buses on the south edge in the pin order, west to east; the
+# registers, clocks, resets and test on M7 at the north edge, core_clk over
+# the channel between the middle two north banks
+set south_pin_layer M5
+set south_pin_pitch 0.48
+set south_pin_size {0.024 0.384}
+set south_pin_groups {
+  {gth_*}
+  {plc_*}
+  {atm_*}
+  {miss_*}
+  {fill_*}
+}
+set north_pin_layer M7
+set north_pin_pitch 0.192
+set north_pin_size {0.032 0.512}
+set north_pin_groups {
+  {ahb_*}
+  {fabric_clk fabric_rst_n}
+  {core_clk}
+  {core_rst_n scan_en test_mode}
+  {scan_in* scan_out*}
+}
+set pin_group_gap 8
+
+# Power grid
+set rail_width 0.018
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Scan: one chain a scan port; chain k runs through a segment of the top's
+# flops and then through bank k/4's chain k%4, chain 32 through top flops alone
+set scan_chains 33
+set bank_chains 4
+set scan_band 2.16
+set scan_exclude {}
+set scan_no_chain_end {*u_*sync*stage_q[0]*}
+
+# Placement
+set place_density 0.75
+set place_setup_margin 10
+
+# Routing
+set route_layer_adjustment 0.25
