@@ -1,4 +1,10 @@
 // Bank partition: key-context and translation caches, merge registers and slot memory
+//
+// Inputs are registered at the edge, apart from miss_ready, and every output comes from a
+// register. Lookups run through the pipeline B0 to B5, and misses wait in merge registers until
+// their fill returns, when the replay engine reads each parked lookup back from the slot memory.
+// The slot memory's read port serves releases first, so that a result leaves exactly three
+// cycles after its release, then replays and retries.
 module kvf_bank
   import kvf_pkg::*;
 #(
@@ -101,16 +107,13 @@ module kvf_bank
     end
   end
 
+  // Payloads are used only in the cycle after their valid, so they load every cycle
   always_ff @(posedge core_clk) begin
-    if (rel_valid) begin
-      rel_slot_q <= rel_slot;
-    end
-    if (fill_valid && fill_ready) begin
-      fill_reg_q     <= fill_reg;
-      fill_status_q  <= fill_status;
-      fill_context_q <= fill_context;
-      fill_frame_q   <= fill_frame;
-    end
+    rel_slot_q     <= rel_slot;
+    fill_reg_q     <= fill_reg;
+    fill_status_q  <= fill_status;
+    fill_context_q <= fill_context;
+    fill_frame_q   <= fill_frame;
   end
 
   // Interconnect

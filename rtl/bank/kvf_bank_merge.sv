@@ -111,6 +111,16 @@ module kvf_bank_merge
   logic [IDX_W-1:0]      eng_idx;
   logic [IDX_W-1:0]      miss_idx;
 
+  // Lowest set bit, as a prefix OR so that synthesis can balance it
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      lowest[i] = bits[i] && !seen;
+      seen = seen || bits[i];
+    end
+  endfunction
+
   assign eng_idx  = eng_reg[IDX_W-1:0];
   assign miss_idx = miss_head_reg[IDX_W-1:0];
 
@@ -121,13 +131,13 @@ module kvf_bank_merge
   end
 
   assign free_vec  = ~busy;
-  assign free_pick = free_vec & (~free_vec + 1'b1);
+  assign free_pick = lowest(free_vec);
   assign free_any  = |free_vec;
-  assign two_free  = |(free_vec & (free_vec - 1'b1));
+  assign two_free  = (free_vec & ~free_pick) != '0;
 
   // B4 loop: final match, then allocate; the last free register is kept for a waiting retry
   assign candidates = vec_b4 & open & room;
-  assign merge_pick = candidates & (~candidates + 1'b1);
+  assign merge_pick = lowest(candidates);
   assign do_merge   = b4_miss && (candidates != '0);
   assign alloc_valid = b4_miss && (candidates == '0) && free_any
                        && (b4_retry || !retry_waiting || two_free);

@@ -184,10 +184,8 @@ module kvf_bank_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      cfg_queue_q <= cfg_queue;
-      cfg_pd_q    <= cfg_pd;
-    end
+    cfg_queue_q <= cfg_queue;
+    cfg_pd_q    <= cfg_pd;
   end
 
   always_ff @(posedge clk) begin
