@@ -1,6 +1,6 @@
-// Top-side registers at one bank's pins: drop-off FIFO, release, result, completion, miss and
-// fill holding registers, deregistration, protection-domain writes, status and the bank's reset.
-// The bank's ready signals are used only by the registers beside its pins.
+// Top-side registers at one bank's pins: drop-off FIFO, release, result, completion, miss holding
+// register, fill valid, status and the bank's reset. The fill payload, deregistration and
+// protection-domain writes come straight from registers of their own units, which hold them.
 module kvf_bank_port
   import kvf_pkg::*;
 #(
@@ -36,21 +36,11 @@ module kvf_bank_port
   output logic [PAGE_W-1:0]                       miss_held_page,
   input  logic                                    miss_take,
 
-  // Fill bus from the dispatcher
+  // Fill valid, set by the dispatcher
   input  logic                                    fill_bus_valid,
-  input  logic [MREG_W-1:0]                       fill_bus_reg,
-  input  logic [1:0]                              fill_bus_status,
-  input  logic [CTX_W-1:0]                        fill_bus_context,
-  input  logic [FRAME_W-1:0]                      fill_bus_frame,
-  input  logic                                    fill_bus_page_2m,
   output logic                                    fill_taken,
 
-  // Commands and status
-  input  logic                                    inv_cmd_valid,
-  input  logic [KEYID_W-1:0]                      inv_cmd_key,
-  input  logic                                    cfg_cmd_valid,
-  input  logic [QUEUE_W-1:0]                      cfg_cmd_queue,
-  input  logic [PD_W-1:0]                         cfg_cmd_pd,
+  // Status
   output logic                                    status_ready,
   output logic                                    status_inv_busy,
   output logic                                    status_replay_wait,
@@ -76,16 +66,6 @@ module kvf_bank_port
   input  logic [PAGE_W-1:0]                       bank_miss_page,
   output logic                                    bank_fill_valid,
   input  logic                                    bank_fill_ready,
-  output logic [MREG_W-1:0]                       bank_fill_reg,
-  output logic [1:0]                              bank_fill_status,
-  output logic [CTX_W-1:0]                        bank_fill_context,
-  output logic [FRAME_W-1:0]                      bank_fill_frame,
-  output logic                                    bank_fill_page_2m,
-  output logic                                    bank_inv_valid,
-  output logic [KEYID_W-1:0]                      bank_inv_key,
-  output logic                                    bank_cfg_valid,
-  output logic [QUEUE_W-1:0]                      bank_cfg_queue,
-  output logic [PD_W-1:0]                         bank_cfg_pd,
   input  logic                                    bank_stat_ready,
   input  logic                                    bank_stat_inv_busy,
   input  logic                                    bank_stat_replay_wait
@@ -142,16 +122,12 @@ module kvf_bank_port
     if (!port_rst_n) begin
       bank_rel_valid     <= 1'b0;
       complete_valid     <= 1'b0;
-      bank_inv_valid     <= 1'b0;
-      bank_cfg_valid     <= 1'b0;
       status_ready       <= 1'b0;
       status_inv_busy    <= 1'b0;
       status_replay_wait <= 1'b0;
     end else begin
       bank_rel_valid     <= rel_hit;
       complete_valid     <= bank_done_valid;
-      bank_inv_valid     <= inv_cmd_valid;
-      bank_cfg_valid     <= cfg_cmd_valid;
       status_ready       <= bank_stat_ready;
       status_inv_busy    <= bank_stat_inv_busy;
       status_replay_wait <= bank_stat_replay_wait;
@@ -163,9 +139,6 @@ module kvf_bank_port
     complete_slot <= bank_done_slot;
     result_fault  <= bank_res_fault;
     result_pa     <= bank_res_pa;
-    bank_inv_key  <= inv_cmd_key;
-    bank_cfg_queue <= cfg_cmd_queue;
-    bank_cfg_pd   <= cfg_cmd_pd;
   end
 
   // Miss holding register; the bank sees ready while it is empty
@@ -190,7 +163,7 @@ module kvf_bank_port
     end
   end
 
-  // Fill holding register, kept until the bank takes it
+  // Fill valid, kept until the bank takes the fill
   assign fill_leave = bank_fill_valid & bank_fill_ready;
 
   always_ff @(posedge clk) begin
@@ -204,16 +177,6 @@ module kvf_bank_port
         bank_fill_valid <= 1'b0;
       end
       fill_taken <= fill_leave;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_bus_valid) begin
-      bank_fill_reg     <= fill_bus_reg;
-      bank_fill_status  <= fill_bus_status;
-      bank_fill_context <= fill_bus_context;
-      bank_fill_frame   <= fill_bus_frame;
-      bank_fill_page_2m <= fill_bus_page_2m;
     end
   end
 

@@ -12,6 +12,7 @@ module kvf_completion
 
   logic [NUM_SLOTS-1:0] done;
   logic [NUM_SLOTS-1:0] arriving;
+  logic [NUM_SLOTS-1:0] cleared;
 
   always_comb begin
     arriving = '0;
@@ -22,14 +23,18 @@ module kvf_completion
     end
   end
 
-  // Done as the next cycle will see it, before this cycle's releases clear it
+  // Done as the next cycle will see it, before releases clear it
   assign done_soon = done | arriving;
 
+  // A released slot's bit is cleared a cycle late, because the release comes at the end of the
+  // cycle and its queue's offer has moved past the slot by then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done <= '0;
+      done    <= '0;
+      cleared <= '0;
     end else begin
-      done <= done_soon & ~clear;
+      cleared <= clear;
+      done    <= done_soon & ~cleared;
     end
   end
 

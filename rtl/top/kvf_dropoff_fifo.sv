@@ -39,6 +39,8 @@ module kvf_dropoff_fifo
   logic [NUM_CLIENTS-1:0][1:0]   write_rank;
   logic [NUM_CLIENTS-1:0][ENTRY_W-1:0] incoming;
   logic [DEPTH-1:0][ENTRY_W-1:0] successor;
+  logic [DEPTH-1:0][ENTRY_W-1:0] stay_data;
+  logic [DEPTH-1:0][ENTRY_W-1:0] shift_data;
   logic [1:0]                    written;
   logic                          leave;
 
@@ -74,26 +76,30 @@ module kvf_dropoff_fifo
     successor[DEPTH-1] = entry[DEPTH-1];
   end
 
-  // Each entry takes its successor on a leave, or a writer whose place it is
-  always_ff @(posedge clk) begin
+  // Both outcomes of every entry are formed from registers, and the bank's ready only chooses.
+  // A rank that wraps below zero matches no writer, so occupied entries keep or shift.
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [2:0]         kept;
-      logic               fill;
-      logic [ENTRY_W-1:0] fill_data;
-      kept      = count - 3'(leave);
-      fill      = 1'b0;
-      fill_data = incoming[0];
+      logic [2:0] stay_rank;
+      logic [2:0] shift_rank;
+      stay_rank     = 3'(i) - count;
+      shift_rank    = 3'(i + 1) - count;
+      stay_data[i]  = entry[i];
+      shift_data[i] = successor[i];
       for (int c = 0; c < NUM_CLIENTS; c++) begin
-        if (write[c] && (kept + 3'(write_rank[c]) == 3'(i))) begin
-          fill      = 1'b1;
-          fill_data = incoming[c];
+        if (write[c] && 3'(write_rank[c]) == stay_rank) begin
+          stay_data[i] = incoming[c];
+        end
+        if (write[c] && 3'(write_rank[c]) == shift_rank) begin
+          shift_data[i] = incoming[c];
         end
       end
-      if (fill) begin
-        entry[i] <= fill_data;
-      end else if (leave) begin
-        entry[i] <= successor[i];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry[i] <= leave ? shift_data[i] : stay_data[i];
     end
   end
 

@@ -1,4 +1,5 @@
-// Fill dispatch: the fill port's skid buffer sends each fill to the bank named by fill_tag[7:5]
+// Fill dispatch: the fill port's skid buffer sends each fill to the bank named by fill_tag[7:5].
+// One fill is out at a time, because its payload register feeds every bank until that bank takes it.
 module kvf_fill_dispatch
   import kvf_pkg::*;
 (
@@ -51,13 +52,11 @@ module kvf_fill_dispatch
     .head_data  ({head_tag, head_status, head_context, head_frame, head_page_2m})
   );
 
-  // A bank's holding register is busy from dispatch until the bank port reports it taken
-  always_comb begin
-    target = '0;
-    target[head_tag[MISS_TAG_W-1:MREG_W]] = 1'b1;
-  end
+  assign target = NUM_BANKS'(1) << head_tag[MISS_TAG_W-1:MREG_W];
 
-  assign send = head_valid & ~|(busy & target);
+  // Busy from dispatch until the bank port reports the fill taken
+
+  assign send = head_valid & ~|busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

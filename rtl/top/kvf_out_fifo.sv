@@ -1,4 +1,5 @@
-// Output FIFO whose head register drives the port; the port's ready only advances the head
+// Output FIFO whose head register drives the port. Every write goes into the store, and the head
+// register copies the oldest entry not yet shown, so the port's ready only advances the head.
 module kvf_out_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -23,21 +24,16 @@ module kvf_out_fifo #(
 
   localparam int STORE   = DEPTH - 1;
   localparam int PTR_W   = bits_for(STORE);
-  localparam int COUNT_W = bits_for(DEPTH + 1);
+  localparam int COUNT_W = bits_for(DEPTH);
 
   logic [WIDTH-1:0]   store [STORE];
   logic [PTR_W-1:0]   rd_ptr;
   logic [PTR_W-1:0]   wr_ptr;
-  logic [COUNT_W-1:0] stored;
-  logic               head_free;
-  logic               refill;
-  logic               direct;
-  logic               to_store;
-
-  assign head_free = ~out_valid | out_ready;
-  assign refill    = head_free & (stored != '0);
-  assign direct    = head_free & (stored == '0) & wr_valid;
-  assign to_store  = wr_valid & ~direct;
+  logic [COUNT_W-1:0] pending;
+  logic               waiting;
+  logic               advance;
+  logic               take;
+  logic [WIDTH-1:0]   next_data;
 
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
     if (ptr == PTR_W'(STORE - 1)) begin
@@ -46,37 +42,41 @@ module kvf_out_fifo #(
     return ptr + 1'b1;
   endfunction
 
+  // A write into an empty store goes on to the head in the same cycle
+  assign waiting   = (pending != '0);
+  assign next_data = waiting ? store[(STORE > 1) ? rd_ptr : '0] : wr_data;
+  assign advance   = out_ready | ~out_valid;
+  assign take      = advance & (waiting | wr_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       rd_ptr    <= '0;
       wr_ptr    <= '0;
-      stored    <= '0;
+      pending   <= '0;
     end else begin
-      if (head_free) begin
-        out_valid <= refill | wr_valid;
+      if (advance) begin
+        out_valid <= waiting | wr_valid;
       end
-      if (refill) begin
+      if (take) begin
         rd_ptr <= next_ptr(rd_ptr);
       end
-      if (to_store) begin
+      if (wr_valid) begin
         wr_ptr <= next_ptr(wr_ptr);
       end
-      stored <= stored + COUNT_W'(to_store) - COUNT_W'(refill);
+      pending <= pending + COUNT_W'(wr_valid) - COUNT_W'(take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      out_data <= store[rd_ptr];
-    end else if (direct) begin
-      out_data <= wr_data;
+    if (advance) begin
+      out_data <= next_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (to_store) begin
-      store[wr_ptr] <= wr_data;
+    if (wr_valid) begin
+      store[(STORE > 1) ? wr_ptr : '0] <= wr_data;
     end
   end
 

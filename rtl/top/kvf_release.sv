@@ -1,13 +1,14 @@
 // Release scheduler: each cycle gives each client at most one release and each bank at most one.
-// Every queue offers its oldest lookup once its done bit is set; the registered offer carries the
-// lookup's client and bank. Each bank grants one of the clients offering on it and each client
-// accepts one granting bank, both round robin, and a round-robin pick among the client's queues on
-// that bank names the queue. A release needs a free place in the client's response FIFO, a bank
-// whose replay is waiting gets none, and the window entry frees in the cycle of its release.
+// Every queue offers its oldest lookup once its done bit is set, in registers that carry the
+// lookup's client and bank. Each client picks a queue round robin a cycle ahead, from the offers
+// that the queues will make if every live pick of this cycle is released; the pick counts only if
+// the queue then offers for the client. Each bank takes one of the clients whose pick is on it.
+// A release needs a free place in the client's response FIFO, a bank whose replay is waiting
+// takes none, and the window entry frees in the cycle of its release.
 module kvf_release
   import kvf_pkg::*;
 #(
-  parameter int RSP_DEPTH = 9
+  parameter int RSP_DEPTH = 8
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -31,29 +32,30 @@ module kvf_release
 
   localparam int CREDIT_W = 4;
 
-  // Offer of each queue's oldest lookup
+  // Offer of each queue's oldest lookup, split by client
   logic [NUM_QUEUES-1:0][WINDOW-1:0]      head;
-  logic [NUM_QUEUES-1:0]                  offer_valid;
-  logic [NUM_QUEUES-1:0][NUM_CLIENTS-1:0] offer_client;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] offer;
   logic [NUM_QUEUES-1:0][NUM_BANKS-1:0]   offer_bank;
 
   logic [NUM_CLIENTS-1:0][CREDIT_W-1:0]   credit;
   logic [NUM_CLIENTS-1:0]                 credit_ok;
 
   // Round-robin state, as masks of the places above the last winner
-  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0]  queue_above;
-  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]   grant_above;
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   accept_above;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] pick_above;
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]  take_above;
 
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0][NUM_QUEUES-1:0] request;
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0][NUM_QUEUES-1:0] queue_pick;
-  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]   offering;
-  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]   grant;
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   granted;
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   accept;
-  logic [NUM_CLIENTS-1:0]                  issue;
-  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0]  issue_queue;
-
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] stay_offer;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] next_offer;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] candidate;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] pick_next;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] pick;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] live;
+  logic [NUM_QUEUES-1:0]                  any_live;
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]  pick_bank;
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]  bank_request;
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]  take;
+  logic [NUM_CLIENTS-1:0]                 issue;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] issue_queue;
   logic [NUM_QUEUES-1:0][TAG_W-1:0]       head_tag;
 
   // Places above the winner, for every width used here
@@ -66,69 +68,63 @@ module kvf_release
     end
   endfunction
 
-  // Requests by client and bank
+  // Each client picks one of its offering queues for the next cycle
+  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_pick
+    kvf_rr_pick #(
+      .N (NUM_QUEUES)
+    ) u_pick (
+      .request    (candidate[c]),
+      .above_last (pick_above[c]),
+      .grant      (pick_next[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      pick <= pick_next;
+    end
+  end
+
+  // Each bank takes one of the clients that picked it
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
       credit_ok[c] = (credit[c] != '0) | rsp_return[c];
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        for (int q = 0; q < NUM_QUEUES; q++) begin
-          request[c][b][q] = offer_valid[q] & offer_client[q][c] & offer_bank[q][b];
-        end
-        offering[b][c] = (|request[c][b]) & credit_ok[c] & ~replay_wait[b];
+      live[c]      = pick[c] & offer[c];
+      pick_bank[c] = '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        pick_bank[c] = pick_bank[c] | (offer_bank[q] & {NUM_BANKS{live[c][q]}});
+      end
+    end
+    any_live = live[0] | live[1] | live[2];
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        bank_request[b][c] = pick_bank[c][b] & credit_ok[c] & ~replay_wait[b];
       end
     end
   end
 
-  // Queue picks for every client and bank
-  for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_client
-    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-      kvf_rr_pick #(
-        .N (NUM_QUEUES)
-      ) u_queue_pick (
-        .request    (request[c][b]),
-        .above_last (queue_above[c]),
-        .grant      (queue_pick[c][b])
-      );
-    end
-
-    kvf_rr_pick #(
-      .N (NUM_BANKS)
-    ) u_accept (
-      .request    (granted[c]),
-      .above_last (accept_above[c]),
-      .grant      (accept[c])
-    );
-  end
-
-  // Each bank grants one offering client
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_grant
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_take
     kvf_rr_pick #(
       .N (NUM_CLIENTS)
-    ) u_grant (
-      .request    (offering[b]),
-      .above_last (grant_above[b]),
-      .grant      (grant[b])
+    ) u_take (
+      .request    (bank_request[b]),
+      .above_last (take_above[b]),
+      .grant      (take[b])
     );
-  end
-
-  always_comb begin
-    for (int c = 0; c < NUM_CLIENTS; c++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        granted[c][b] = grant[b][c];
-      end
-    end
   end
 
   // Issued releases
   always_comb begin
     released = '0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      issue[c]       = |accept[c];
-      issue_queue[c] = '0;
+      issue[c] = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        issue_queue[c] = issue_queue[c] | (queue_pick[c][b] & {NUM_QUEUES{accept[c][b]}});
+        issue[c] = issue[c] | take[b][c];
       end
-      released = released | issue_queue[c];
+      issue_queue[c] = live[c] & {NUM_QUEUES{issue[c]}};
+      released       = released | issue_queue[c];
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       for (int s = 0; s < WINDOW; s++) begin
@@ -147,41 +143,63 @@ module kvf_release
     end
   end
 
-  // Offers for the next cycle, from the same head or the one after it
+  // Offers for the next cycle: both the same head and the one after it are looked up early,
+  // and the late release only chooses between them
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic [WINDOW-1:0] after;
+      logic [1:0]        stay_client;
+      logic [1:0]        next_client;
+      logic              stay_done;
+      logic              next_done;
+      after       = {head[q][WINDOW-2:0], head[q][WINDOW-1]};
+      stay_client = '0;
+      next_client = '0;
+      for (int s = 0; s < WINDOW; s++) begin
+        stay_client = stay_client | (slot_client[q*WINDOW+s] & {2{head[q][s]}});
+        next_client = next_client | (slot_client[q*WINDOW+s] & {2{after[s]}});
+      end
+      stay_done = |(done_soon[q*WINDOW +: WINDOW] & head[q]);
+      next_done = |(done_soon[q*WINDOW +: WINDOW] & after);
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        stay_offer[c][q] = stay_done & (stay_client == 2'(c));
+        next_offer[c][q] = next_done & (next_client == 2'(c));
+      end
+    end
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      candidate[c] = (next_offer[c] & any_live) | (stay_offer[c] & ~any_live);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         head[q] <= WINDOW'(1);
       end
-      offer_valid <= '0;
+      offer <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        logic [WINDOW-1:0] next_head;
-        next_head = released[q] ? {head[q][WINDOW-2:0], head[q][WINDOW-1]} : head[q];
-        head[q]        <= next_head;
-        offer_valid[q] <= |(done_soon[q*WINDOW +: WINDOW] & next_head);
+        head[q] <= released[q] ? {head[q][WINDOW-2:0], head[q][WINDOW-1]} : head[q];
+        for (int c = 0; c < NUM_CLIENTS; c++) begin
+          offer[c][q] <= released[q] ? next_offer[c][q] : stay_offer[c][q];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      logic [WINDOW-1:0] next_head;
-      logic [1:0]        client;
-      logic [2:0]        bank;
-      next_head = released[q] ? {head[q][WINDOW-2:0], head[q][WINDOW-1]} : head[q];
-      client = '0;
-      bank   = '0;
+      logic [WINDOW-1:0] after;
+      logic [2:0]        stay_bank;
+      logic [2:0]        next_bank;
+      after     = {head[q][WINDOW-2:0], head[q][WINDOW-1]};
+      stay_bank = '0;
+      next_bank = '0;
       for (int s = 0; s < WINDOW; s++) begin
-        client = client | (slot_client[q*WINDOW+s] & {2{next_head[s]}});
-        bank   = bank | (slot_bank[q*WINDOW+s] & {3{next_head[s]}});
+        stay_bank = stay_bank | (slot_bank[q*WINDOW+s] & {3{head[q][s]}});
+        next_bank = next_bank | (slot_bank[q*WINDOW+s] & {3{after[s]}});
       end
-      for (int c = 0; c < NUM_CLIENTS; c++) begin
-        offer_client[q][c] <= (client == 2'(c));
-      end
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        offer_bank[q][b] <= (bank == 3'(b));
-      end
+      offer_bank[q] <= released[q] ? NUM_BANKS'(1) << next_bank : NUM_BANKS'(1) << stay_bank;
     end
   end
 
@@ -191,25 +209,18 @@ module kvf_release
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         credit[c] <= CREDIT_W'(RSP_DEPTH);
       end
-      queue_above  <= '0;
-      grant_above  <= '0;
-      accept_above <= '0;
+      pick_above <= '0;
+      take_above <= '0;
     end else begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         credit[c] <= credit[c] + CREDIT_W'(rsp_return[c]) - CREDIT_W'(issue[c]);
-        if (issue[c]) begin
-          queue_above[c]  <= above(issue_queue[c]);
-          accept_above[c] <= NUM_BANKS'(above(NUM_QUEUES'(accept[c])));
+        if (|pick_next[c]) begin
+          pick_above[c] <= above(pick_next[c]);
         end
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
-        logic taken;
-        taken = 1'b0;
-        for (int c = 0; c < NUM_CLIENTS; c++) begin
-          taken = taken | accept[c][b];
-        end
-        if (taken) begin
-          grant_above[b] <= NUM_CLIENTS'(above(NUM_QUEUES'(grant[b])));
+        if (|take[b]) begin
+          take_above[b] <= NUM_CLIENTS'(above(NUM_QUEUES'(take[b])));
         end
       end
     end
@@ -235,7 +246,7 @@ module kvf_release
       bank  = '0;
       tag   = '0;
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (issue_queue[c][q]) begin
+        if (live[c][q]) begin
           queue = queue | QUEUE_W'(q);
           tag   = tag | head_tag[q];
           for (int s = 0; s < WINDOW; s++) begin
@@ -246,7 +257,7 @@ module kvf_release
         end
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (accept[c][b]) begin
+        if (pick_bank[c][b]) begin
           bank = bank | 3'(b);
         end
       end

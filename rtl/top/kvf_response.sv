@@ -1,10 +1,10 @@
 // Response path of one client: the release's queue, tag and bank ride a delay line that meets
 // the bank's result at the top-side result register, five cycles after the release bus. The
-// selected result is registered once more and then queued for the client's response port.
+// selected result goes straight into the queue for the client's response port.
 module kvf_response
   import kvf_pkg::*;
 #(
-  parameter int DEPTH = 9
+  parameter int DEPTH = 8
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -35,17 +35,14 @@ module kvf_response
   logic [STAGES-1:0][2:0]           wait_bank;
   logic [STAGES-1:0][QUEUE_W-1:0]   wait_queue;
   logic [STAGES-1:0][TAG_W-1:0]     wait_tag;
-  logic                             bus_valid;
-  logic [RSP_W-1:0]                 bus_data;
+  logic [RSP_W-1:0]                 result;
 
   // Delay line to the result registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= '0;
-      bus_valid  <= 1'b0;
     end else begin
       wait_valid <= {wait_valid[STAGES-2:0], rel_valid};
-      bus_valid  <= wait_valid[STAGES-1];
     end
   end
 
@@ -53,9 +50,10 @@ module kvf_response
     wait_bank  <= {wait_bank[STAGES-2:0], rel_bank};
     wait_queue <= {wait_queue[STAGES-2:0], rel_queue};
     wait_tag   <= {wait_tag[STAGES-2:0], rel_tag};
-    bus_data   <= {wait_queue[STAGES-1], wait_tag[STAGES-1],
-                   result_fault[wait_bank[STAGES-1]], result_pa[wait_bank[STAGES-1]]};
   end
+
+  assign result = {wait_queue[STAGES-1], wait_tag[STAGES-1],
+                   result_fault[wait_bank[STAGES-1]], result_pa[wait_bank[STAGES-1]]};
 
   kvf_out_fifo #(
     .WIDTH (RSP_W),
@@ -63,8 +61,8 @@ module kvf_response
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .wr_valid  (bus_valid),
-    .wr_data   (bus_data),
+    .wr_valid  (wait_valid[STAGES-1]),
+    .wr_data   (result),
     .out_valid (rsp_valid),
     .out_ready (rsp_ready),
     .out_data  ({rsp_queue, rsp_tag, rsp_fault, rsp_pa})

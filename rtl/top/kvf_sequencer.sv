@@ -18,6 +18,8 @@ module kvf_sequencer
   input  logic [NUM_CLIENTS-1:0][ACCESS_W-1:0]    head_access,
   input  logic [NUM_CLIENTS-1:0][QUEUE_W-1:0]     head_queue,
   input  logic [NUM_CLIENTS-1:0][TAG_W-1:0]       head_tag,
+  input  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0]  head_queue_hot,
+  input  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   head_bank_hot,
   output logic [NUM_CLIENTS-1:0]                  pop,
 
   // Credit returns and window releases
@@ -41,92 +43,116 @@ module kvf_sequencer
 
   localparam int CREDITS = 4;
 
-  logic [NUM_QUEUES-1:0][3:0]       count;
-  logic [NUM_QUEUES-1:0][SEQ_W-1:0] tail;
-  logic [NUM_BANKS-1:0][2:0]        credit;
-  logic [NUM_BANKS-1:0][2:0]        credit_ge;
-  logic [NUM_CLIENTS-1:0][2:0]      head_bank;
+  // Window occupancy and FIFO credits are kept as thermometer codes (bit i set while more than i
+  // are held), so that room checks are single bits and updates are shifts.
+  logic [NUM_QUEUES-1:0][WINDOW-1:0] used;
+  logic [NUM_QUEUES-1:0][SEQ_W-1:0]  tail;
+  logic [NUM_BANKS-1:0][CREDITS-1:0] credit;
+  logic [NUM_BANKS-1:0][CREDITS-1:0] credit_now;
+  logic [NUM_CLIENTS-1:0][2:0]       head_bank;
   logic [NUM_CLIENTS-1:0][TAG_W-1:0] asg_tag;
 
-  // Window and FIFO room for each head, before same-cycle admissions
-  logic [NUM_CLIENTS-1:0][3:0]       head_count;
-  logic [NUM_CLIENTS-1:0][SEQ_W-1:0] head_tail;
-  logic [NUM_CLIENTS-1:0][2:0]       head_credit_ge;
+  // Room for each head, before same-cycle admissions
+  logic [NUM_CLIENTS-1:0][2:0]         head_room;
+  logic [NUM_CLIENTS-1:0][SEQ_W-1:0]   head_tail;
+  logic [NUM_CLIENTS-1:0][CREDITS-1:0] head_credit;
+  logic                                same_queue_01;
+  logic                                same_queue_02;
+  logic                                same_queue_12;
+  logic                                same_bank_01;
+  logic                                same_bank_02;
+  logic                                same_bank_12;
 
   // Admissions ahead of each client in this cycle, on its queue and on its bank
   logic [NUM_CLIENTS-1:0][1:0] queue_ahead;
-  logic [NUM_CLIENTS-1:0][1:0] bank_ahead;
+  logic                        bank_ahead_1;
+  logic [1:0]                  bank_ahead_2;
   logic [NUM_CLIENTS-1:0]      admit;
 
-  always_comb begin
-    for (int c = 0; c < NUM_CLIENTS; c++) begin
-      head_bank[c]      = head_key[c][10:8];
-      head_count[c]     = count[head_queue[c]];
-      head_tail[c]      = tail[head_queue[c]];
-      head_credit_ge[c] = credit_ge[head_bank[c]];
-    end
-  end
-
-  // Credits counted with the return of this cycle
+  // Credits with the return of this cycle
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int k = 0; k < 3; k++) begin
-        credit_ge[b][k] = (4'(credit[b]) + 4'(credit_return[b])) > 4'(k);
-      end
+      credit_now[b] = credit_return[b] ? {credit[b][CREDITS-2:0], 1'b1} : credit[b];
     end
   end
 
-  function automatic logic room(input logic [3:0]  window_count,
-                                 input logic [1:0]  window_ahead,
-                                 input logic [2:0]  credit_ge_k,
-                                 input logic [1:0]  bank_ahead_k);
-    return ((window_count + 4'(window_ahead)) < 4'(WINDOW)) & credit_ge_k[bank_ahead_k];
-  endfunction
+  // Window room for k admissions ahead is a clear bit WINDOW-1-k of the queue's code
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      head_bank[c]   = head_key[c][10:8];
+      head_room[c]   = '0;
+      head_tail[c]   = '0;
+      head_credit[c] = '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (head_queue_hot[c][q]) begin
+          head_room[c] = head_room[c] | ~{used[q][WINDOW-3], used[q][WINDOW-2], used[q][WINDOW-1]};
+          head_tail[c] = head_tail[c] | tail[q];
+        end
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (head_bank_hot[c][b]) begin
+          head_credit[c] = head_credit[c] | credit_now[b];
+        end
+      end
+    end
+    same_queue_01 = |(head_queue_hot[0] & head_queue_hot[1]);
+    same_queue_02 = |(head_queue_hot[0] & head_queue_hot[2]);
+    same_queue_12 = |(head_queue_hot[1] & head_queue_hot[2]);
+    same_bank_01  = |(head_bank_hot[0] & head_bank_hot[1]);
+    same_bank_02  = |(head_bank_hot[0] & head_bank_hot[2]);
+    same_bank_12  = |(head_bank_hot[1] & head_bank_hot[2]);
+  end
 
   // Client order: gather, then placement, then atomic
   always_comb begin
     queue_ahead[0] = '0;
-    bank_ahead[0]  = '0;
-    admit[0]       = head_valid[0] & room(head_count[0], queue_ahead[0], head_credit_ge[0], bank_ahead[0]);
+    admit[0]       = head_valid[0] & head_room[0][0] & head_credit[0][0];
 
-    queue_ahead[1] = 2'(admit[0] & (head_queue[0] == head_queue[1]));
-    bank_ahead[1]  = 2'(admit[0] & (head_bank[0] == head_bank[1]));
-    admit[1]       = head_valid[1] & room(head_count[1], queue_ahead[1], head_credit_ge[1], bank_ahead[1]);
+    queue_ahead[1] = 2'(admit[0] & same_queue_01);
+    bank_ahead_1   = admit[0] & same_bank_01;
+    admit[1]       = head_valid[1] & head_room[1][queue_ahead[1]] & head_credit[1][2'(bank_ahead_1)];
 
-    queue_ahead[2] = 2'(admit[0] & (head_queue[0] == head_queue[2]))
-                   + 2'(admit[1] & (head_queue[1] == head_queue[2]));
-    bank_ahead[2]  = 2'(admit[0] & (head_bank[0] == head_bank[2]))
-                   + 2'(admit[1] & (head_bank[1] == head_bank[2]));
-    admit[2]       = head_valid[2] & room(head_count[2], queue_ahead[2], head_credit_ge[2], bank_ahead[2]);
+    queue_ahead[2] = 2'(admit[0] & same_queue_02) + 2'(admit[1] & same_queue_12);
+    bank_ahead_2   = 2'(admit[0] & same_bank_02) + 2'(admit[1] & same_bank_12);
+    admit[2]       = head_valid[2] & head_room[2][queue_ahead[2]] & head_credit[2][bank_ahead_2];
   end
 
   assign pop = admit;
 
-  // Window and credit state
+  // Window and credit state; the release of this cycle comes late, so it makes the last choice
+  function automatic logic [WINDOW-1:0] grow(input logic [WINDOW-1:0] code, input logic [1:0] added);
+    case (added)
+      2'd0:    return code;
+      2'd1:    return {code[WINDOW-2:0], 1'b1};
+      2'd2:    return {code[WINDOW-3:0], 2'b11};
+      default: return {code[WINDOW-4:0], 3'b111};
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count  <= '0;
-      tail   <= '0;
+      used <= '0;
+      tail <= '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        credit[b] <= 3'(CREDITS);
+        credit[b] <= '1;
       end
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         logic [1:0] added;
         added = '0;
         for (int c = 0; c < NUM_CLIENTS; c++) begin
-          added = added + 2'(admit[c] & (head_queue[c] == QUEUE_W'(q)));
+          added = added + 2'(admit[c] & head_queue_hot[c][q]);
         end
-        count[q] <= count[q] + 4'(added) - 4'(released[q]);
-        tail[q]  <= tail[q] + SEQ_W'(added);
+        used[q] <= released[q] ? grow({1'b0, used[q][WINDOW-1:1]}, added) : grow(used[q], added);
+        tail[q] <= tail[q] + SEQ_W'(added);
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
         logic [1:0] taken;
         taken = '0;
         for (int c = 0; c < NUM_CLIENTS; c++) begin
-          taken = taken + 2'(admit[c] & (head_bank[c] == 3'(b)));
+          taken = taken + 2'(admit[c] & head_bank_hot[c][b]);
         end
-        credit[b] <= credit[b] + 3'(credit_return[b]) - 3'(taken);
+        credit[b] <= credit_now[b] >> taken;
       end
     end
   end
@@ -140,27 +166,43 @@ module kvf_sequencer
     end
   end
 
+  // The payload is taken every cycle and qualified by the valid bit
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      if (admit[c]) begin
-        asg_bank[c]   <= head_bank[c];
-        asg_slot[c]   <= {head_queue[c], head_tail[c] + SEQ_W'(queue_ahead[c])};
-        asg_key[c]    <= {head_key[c][31:11], head_key[c][7:0]};
-        asg_va[c]     <= head_va[c];
-        asg_len[c]    <= head_len[c];
-        asg_access[c] <= head_access[c];
-        asg_tag[c]    <= head_tag[c];
-      end
+      asg_bank[c]   <= head_bank[c];
+      asg_slot[c]   <= {head_queue[c], head_tail[c] + SEQ_W'(queue_ahead[c])};
+      asg_key[c]    <= {head_key[c][31:11], head_key[c][7:0]};
+      asg_va[c]     <= head_va[c];
+      asg_len[c]    <= head_len[c];
+      asg_access[c] <= head_access[c];
+      asg_tag[c]    <= head_tag[c];
     end
   end
 
-  // Slot records, written from the bus a cycle after admission
+  // Slot records, written from the bus a cycle after admission. A slot takes at most one writer
+  // a cycle, so the writers are merged by AND-OR rather than by priority.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CLIENTS; c++) begin
-      if (asg_valid[c]) begin
-        slot_client[asg_slot[c]] <= 2'(c);
-        slot_tag[asg_slot[c]]    <= asg_tag[c];
-        slot_bank[asg_slot[c]]   <= asg_bank[c];
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      logic             write;
+      logic [1:0]       client;
+      logic [TAG_W-1:0] tag;
+      logic [2:0]       bank;
+      write  = 1'b0;
+      client = '0;
+      tag    = '0;
+      bank   = '0;
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        if (asg_valid[c] && asg_slot[c] == SLOT_W'(i)) begin
+          write  = 1'b1;
+          client = client | 2'(c);
+          tag    = tag | asg_tag[c];
+          bank   = bank | asg_bank[c];
+        end
+      end
+      if (write) begin
+        slot_client[i] <= client;
+        slot_tag[i]    <= tag;
+        slot_bank[i]   <= bank;
       end
     end
   end

@@ -1,4 +1,5 @@
-// Two-entry skid buffer at an input port; ready comes from a register
+// Two-entry skid buffer at an input port. Ready comes from a register, and the pins load an entry
+// that ready guarantees free, so the valid pin itself reaches only the occupancy flops.
 module kvf_skid #(
   parameter int WIDTH = 8
 ) (
@@ -13,43 +14,36 @@ module kvf_skid #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic             second_valid;
-  logic [WIDTH-1:0] second_data;
-  logic             push;
-  logic             head_after_pop;
-  logic             head_valid_next;
-  logic             second_valid_next;
+  logic [1:0][WIDTH-1:0] entry;
+  logic                  wr_ptr;
+  logic                  rd_ptr;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  push;
 
-  assign push = in_valid & in_ready;
-
-  // Occupancy once this cycle's pop is done
-  assign head_after_pop    = pop ? second_valid : head_valid;
-  assign head_valid_next   = head_after_pop | push;
-  assign second_valid_next = (second_valid & ~pop) | (push & head_after_pop);
+  assign push       = in_valid & in_ready;
+  assign count_next = count + 2'(push) - 2'(pop);
+  assign head_valid = (count != '0);
+  assign head_data  = entry[rd_ptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid   <= 1'b0;
-      second_valid <= 1'b0;
-      in_ready     <= 1'b0;
+      count    <= '0;
+      wr_ptr   <= 1'b0;
+      rd_ptr   <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      head_valid   <= head_valid_next;
-      second_valid <= second_valid_next;
-      in_ready     <= open & ~second_valid_next;
+      count    <= count_next;
+      wr_ptr   <= wr_ptr ^ push;
+      rd_ptr   <= rd_ptr ^ pop;
+      in_ready <= open & (count_next != 2'd2);
     end
   end
 
+  // While ready is high the entry at the write pointer is free, so it may take the pins in any cycle
   always_ff @(posedge clk) begin
-    if (pop & second_valid) begin
-      head_data <= second_data;
-    end else if (push & ~head_after_pop) begin
-      head_data <= in_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push & head_after_pop) begin
-      second_data <= in_data;
+    if (in_ready) begin
+      entry[wr_ptr] <= in_data;
     end
   end
 
