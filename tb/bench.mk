@@ -9,7 +9,7 @@ BENCH_RTL ?= rtl/kvf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 BENCH_SOURCES := model/kvf_ref_pkg.sv tb/kvf_tb_pkg.sv tb/kvf_tb_fetch.sv tb/kvf_tb_ahb.sv tb/kvf_tb.sv
 
 # One run per entry; a run passes when its last line is BENCH PASS
-BENCH_RUNS ?= workload random_bank one_queue misses faults dereg registers shared resets reset_xfer \
+BENCH_RUNS ?= workload random_bank one_queue misses faults dereg registers shared_queue resets reset_xfer \
               random:1 random:2
 
 .PHONY: bench bench-build bench-run

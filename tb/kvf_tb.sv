@@ -1,6 +1,8 @@
 // Ashford-KVF top-level testbench
-`timescale 1ns/1ps
 module kvf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import kvf_pkg::*;
   import kvf_ref_pkg::*;
   import kvf_tb_pkg::*;

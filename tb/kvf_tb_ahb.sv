@@ -21,6 +21,9 @@ module kvf_tb_ahb
   input  logic [31:0] hrdata
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam int DATA_LIMIT = 15;
 

@@ -22,6 +22,9 @@ module kvf_tb_fetch
   output logic         fill_page_2m
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef struct {
     bit [7:0]  tag;
     bit [31:0] key;

@@ -387,6 +387,25 @@ package kvf_tb_pkg;
         fail($sformatf("page %0d of key %08h was not missed exactly once", 8 + i, key));
     end
 
+    // Eight lookups fill a register: nine lookups of one cold page send two misses, twenty send three
+    note("full merge registers");
+    begin
+      bit [31:0] key;
+      bit [51:0] page;
+      int counts[2] = '{9, 20};
+      for (int k = 0; k < 2; k++) begin
+        key = add_key(6, 80 + k, 4);
+        page = host[key[31:8]].ctx.base[63:12] + 52'd2;
+        fetch_release[{key, page}] = now + 200;
+        for (int i = 0; i < counts[k]; i++)
+          push_good(i % 3, key, 2, 5'(i % 3 + 3 * (i / 12)), now + i / 3);
+        drain();
+        if (!page_misses.exists({key, page}) || page_misses[{key, page}] != (counts[k] + 7) / 8)
+          fail($sformatf("%0d lookups of one cold page sent %0d misses, expected %0d", counts[k],
+                         page_misses.exists({key, page}) ? page_misses[{key, page}] : 0, (counts[k] + 7) / 8));
+      end
+    end
+
     // Same page at gaps of zero to four cycles: one miss for each page
     note("same-page misses at gaps of 0 to 4 cycles");
     fetch_latency_min = 2;
@@ -427,6 +446,25 @@ package kvf_tb_pkg;
       cycles(25 + $urandom_range(10));
       spurious_fill_tag = -2;
     end
+    drain();
+
+    // Fills for every register of an idle bank while its one miss still waits on the miss channel: no miss
+    // is outstanding, so all of them are ignored
+    note("fills for registers whose miss has not yet been sent");
+    miss_ready_pct = 0;
+    begin
+      bit [31:0] key;
+      key = add_key(5, 70, 4);
+      push_good(0, key, 2, 5'd3);
+      cycles(30);
+      for (int r = 0; r < 16; r++) begin
+        spurious_fill_tag = {3'd5, 5'(r)};
+        while (spurious_fill_tag >= 0)
+          @(posedge core_clock);
+      end
+      cycles(10);
+    end
+    miss_ready_pct = 100;
     drain();
 
     // 2 MB pages in the base revision: the fill sets fill_page_2m and carries the 4 KB frame
@@ -671,6 +709,23 @@ package kvf_tb_pkg;
       drain();
       if (offset == -8)
         note($sformatf("deregistration took %0d STATUS polls", polls));
+    end
+
+    // A register cancelled before its miss went out still sends the miss, and its lookup gets KEY_INVALID
+    begin
+      bit [31:0] key;
+      bit [51:0] page;
+      int polls;
+      key = add_key(4, 110, 4);
+      page = host[key[31:8]].ctx.base[63:12] + 52'd1;
+      miss_ready_pct = 0;
+      push_good(1, key, 1, 5'd9);
+      cycles(20);
+      deregister(key[31:8], polls);
+      miss_ready_pct = 100;
+      drain();
+      if (!page_misses.exists({key, page}) || page_misses[{key, page}] != 1)
+        fail("the miss of a register cancelled before it was sent did not go out exactly once");
     end
 
     // An index with bits [23:18] set sends nothing and completes at once
@@ -998,6 +1053,43 @@ package kvf_tb_pkg;
       expect_read(REG_STATUS, 32'h1, "STATUS after core reset cut a deregistration");
     end
 
+    // Both resets, one after the other in either order, and a deregistration during the clear
+    note("both resets in either order");
+    for (int order = 0; order < 2; order++) begin
+      background(keys, 120, 1);
+      cycles(40);
+      if (order == 0)
+        core_pin = 0;
+      else
+        fabric_pin = 0;
+      cycles(5);
+      if (order == 0)
+        fabric_pin = 0;
+      else
+        core_pin = 0;
+      hold_low(16, 8);
+      if (order == 0)
+        core_pin = 1;
+      else
+        fabric_pin = 1;
+      cycles(7);
+      if (order == 0)
+        fabric_pin = 1;
+      else
+        core_pin = 1;
+      fabric_cycles(10);
+      begin
+        int polls;
+        deregister(keys[order][31:8], polls);
+        if (ready_seen[0])
+          note("the deregistration finished after the cache clear");
+      end
+      wait_ready();
+      background(keys, 60, 1);
+      drain();
+      check_counters();
+    end
+
     // Core reset at the minimum length at several phases against the fabric clock
     note("core resets at several phases");
     for (int i = 0; i < 4; i++) begin
@@ -1109,46 +1201,66 @@ package kvf_tb_pkg;
   // Random mixture of everything above
   static task random_test();
     bit [31:0] keys[$];
-    int lookups;
-    lookups = 1200;
-    for (int k = 0; k < 32; k++)
-      keys.push_back(add_key(k % 8, (k < 24) ? 180 + k : 180 + k - 16, 12, k % 9 == 4, k % 7 == 3 && k % 9 != 4,
+    for (int k = 0; k < 48; k++)
+      keys.push_back(add_key(k % 8, (k < 32) ? 180 + k : 180 + k - 24, 12, k % 9 == 4, k % 7 == 3 && k % 9 != 4,
                              (k % 5 == 2) ? 12'h321 : 12'h0, (k % 6 == 5) ? 4'h6 : 4'hF));
+    for (int k = 0; k < 4; k++)
+      keys.push_back({make_index(k, 240 + k, 3), 8'h77});
     set_pd(7, 12'h321);
     set_pd(19, 12'h321);
-    fetch_latency_min = 2;
-    fetch_latency_max = 90;
-    miss_ready_pct = 40 + $urandom_range(60);
-    for (int c = 0; c < 3; c++)
-      rsp_ready_pct[c] = 50 + $urandom_range(50);
     strict_order = 0;
-    for (int n = 0; n < lookups; n++)
+
+    for (int phase = 0; phase < 6; phase++) begin
+      fetch_latency_min = (phase % 2) ? 20 : 2;
+      fetch_latency_max = (phase % 2) ? 200 : 40;
+      miss_ready_pct = 20 + $urandom_range(80);
       for (int c = 0; c < 3; c++)
-        push_random(c, keys[$urandom_range(keys.size() - 1)], 12, 5'($urandom_range(31)),
-                    ($urandom_range(3) == 0) ? now + n : 0);
-    for (int i = 0; i < 4; i++) begin
-      cycles(100);
-      spurious_fill_tag = -2;
+        rsp_ready_pct[c] = 30 + $urandom_range(70);
+      note($sformatf("random phase %0d: fills after %0d to %0d cycles, miss_ready %0d%%, rsp_ready %0d%% %0d%% %0d%%",
+                     phase, fetch_latency_min, fetch_latency_max, miss_ready_pct, rsp_ready_pct[0],
+                     rsp_ready_pct[1], rsp_ready_pct[2]));
+      for (int n = 0; n < 700; n++)
+        for (int c = 0; c < 3; c++)
+          push_random(c, keys[$urandom_range(keys.size() - 1)], 12, 5'($urandom_range(31)),
+                      ($urandom_range(3) == 0) ? now + n : 0);
+      cycles(150);
+      case (phase)
+        0: begin
+          set_pd(7, 12'h0);
+          cycles(100);
+          set_pd(7, 12'h321);
+        end
+        1: begin
+          int polls;
+          deregister(keys[5][31:8], polls);
+        end
+        2:
+          for (int i = 0; i < 6; i++) begin
+            spurious_fill_tag = -2;
+            cycles(40);
+          end
+        3:
+          fabric_reset();
+        4:
+          if (seed % 2 == 0) begin
+            core_reset();
+            wait_ready();
+            set_pd(7, 12'h321);
+            set_pd(19, 12'h321);
+          end else begin
+            miss_ready_pct = 0;
+            cycles(300);
+            miss_ready_pct = 100;
+          end
+        default:
+          check_counters();
+      endcase
+      while (pending_total() > 300)
+        @(posedge core_clock);
     end
-    set_pd(7, 12'h0);
-    cycles(300);
-    begin
-      int polls;
-      deregister(keys[5][31:8], polls);
-    end
-    cycles(200);
-    fabric_reset();
-    set_pd(7, 12'h321);
-    if (seed % 2 == 0) begin
-      cycles(300);
-      core_reset();
-      wait_ready();
-      set_pd(7, 12'h321);
-      set_pd(19, 12'h321);
-    end
-    drain(40000);
     for (int c = 0; c < 3; c++)
       rsp_ready_pct[c] = 100;
+    drain(40000);
     check_counters();
   endtask
 
