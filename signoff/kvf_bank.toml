@@ -8,8 +8,25 @@ rev = "base"
 
 [files]
 synth = "build/synth/kvf_bank-$rev/synth.v"
-def = "build/kvf_bank-$rev/final.def"
-gds = "build/kvf_bank-$rev/final.gds"
+def = "build/kvf_bank-$rev/5_2_route.def"
+gds = "build/kvf_bank-$rev/6_final.gds"
+
+# Port budgets: every bank pin faces a top register across the die, and the functional mode's SDC gives the derivation
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 [[mode]]
 name = "func"

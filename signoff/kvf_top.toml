@@ -8,8 +8,22 @@ rev = "base"
 
 [files]
 synth = "build/synth/kvf_top-$rev/synth.v"
-def = "build/kvf_top-$rev/final.def"
-gds = "build/kvf_top-$rev/final.gds"
+def = "build/kvf_top-$rev/5_2_route.def"
+gds = "build/kvf_top-$rev/6_final.gds"
+
+# Budgets that the specification leaves open: the scan pins in functional mode take a client link's,
+# and in scan shift every pin takes the scan pins' 20% of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[mode]]
 name = "func"
@@ -23,8 +37,8 @@ sdc = ["constraints/kvf_top.shift.sdc"]
 [[macro]]
 name = "kvf_bank"
 lef = "build/kvf_bank-$rev/kvf_bank.lef"
-gds = "build/kvf_bank-$rev/final.gds"
-lib = { slow = "build/kvf_bank-$rev/kvf_bank_SS.lib", typical = "build/kvf_bank-$rev/kvf_bank_TT.lib", fast = "build/kvf_bank-$rev/kvf_bank_FF.lib" }
+gds = "build/kvf_bank-$rev/6_final.gds"
+lib = { slow = "build/kvf_bank-$rev/kvf_bank_slow.lib", typical = "build/kvf_bank-$rev/kvf_bank_typical.lib", fast = "build/kvf_bank-$rev/kvf_bank_fast.lib" }
 report = "build/signoff/kvf_bank-$rev/report.json"
 
 # SRAM macros inside each bank, with the project's own behavioural models
@@ -52,6 +66,17 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset pins past their synchronisers, and the tester holds them while it shifts"
+
+# AHB-Lite bridge to the core-domain register file, by a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.xfer_req", "u_regfile.xfer_ack", "u_core_reset_sync.stage"]
+reason = "the handshake's request and acknowledge, and the synchronised core reset that the bridge watches, each enter a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.xfer_addr", "u_ahb_bridge.xfer_write", "u_ahb_bridge.xfer_wdata", "u_regfile.xfer_rdata", "u_regfile.xfer_error"]
+reason = "access and result words held in flops while the request or acknowledge is up, and taken only once the synchronised handshake shows it"
 
 [[crossing]]
 scheme = "static"

@@ -1,0 +1,10 @@
+run,commit,level,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc
+check-bad-input,190a9f8,kvf_bank,check,,,,,,,
+bank-trial-1,6d56c31,kvf_bank,floorplan,32971,5606.3,,,,,
+bank-trial-1,6d56c31,kvf_bank,place,35264,5768.8,47.0,0.0,-10.7,,
+bank-trial-1,6d56c31,kvf_bank,cts,37277,6006.6,19.1,0.0,6.8,,
+bank-trial-1,6d56c31,kvf_bank,grt,38014,6083.2,9.9,0.0,6.9,26,
+bank-trial-1,6d56c31,kvf_bank,route,38014,6083.2,18.1,0.0,6.1,,0
+top-trial-1,6d56c31,kvf_top,floorplan,86085,12853.8,,,,,
+top-trial-1,6d56c31,kvf_top,place,106749,14673.4,-341.1,-297722.6,2.5,,
+top-trial-1,6d56c31,kvf_top,grt,106749,14673.4,-765.1,-1636788.8,2.7,960985,
