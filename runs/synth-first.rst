@@ -64,10 +64,11 @@ Early sign-off
 
 ``signoff run ... --early`` on each netlist gives SIGNOFF PARTIAL for the bank, with lock, sdc,
 constrained and exceptions passing in both modes (20,510 timed endpoints). The top gives SIGNOFF
-FAIL on constrained. The layout has written the bank's slow and fast views but no typical one, so
-the bank is timed with no arcs at any corner, and 480 register inputs behind the banks' outputs
-count as unconstrained. The top's sdc and exceptions checks pass (10 exceptions, 424 excepted
-endpoints).
+FAIL. The layout writes the bank's slow and fast timing views but no typical one, which the top's
+TT corner needs. The first run timed the bank with no arcs at any corner, so 480 register inputs
+behind the banks' outputs counted as unconstrained while sdc and exceptions passed (10 exceptions,
+424 excepted endpoints). Once the slow and fast views stood in the build folder, the run stopped
+on the missing typical file instead.
 
 To confirm the cause, the top's early run was repeated in a scratch copy with the slow view
 standing in for the typical one. Constrained then passed with 40,514 timed endpoints, and sdc
