@@ -31,7 +31,9 @@ Every flop maps to a DFFHQN size, apart from the four DFFASRHQNx1 of the two res
 at the top, so every other flop has an SDFH twin for the scan swap. The 48 clock gates that the
 bank's RTL instantiates are kept. The bank's latest path runs inside the replay engine
 (``u_replay.eng_reg`` to ``u_replay.limit``), and the top's runs inside the release scheduler
-(``u_release.offer_valid[0]`` to ``u_release.offer_valid[17]``).
+(``u_release.offer_valid[0]`` to ``u_release.offer_valid[17]``). A trial of the top with SLVT
+allowed as well still missed by 30 ps, with 13.6% of its cells in SLVT, so that miss lies in the
+release scheduler's logic rather than in the choice of cells, and both levels stay on LVT and RVT.
 
 Merge registers
 ---------------
