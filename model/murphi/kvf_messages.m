@@ -423,6 +423,9 @@ invariant "every listed lookup is on the retry list once"
 invariant "register within its capacity"
   forall r : Reg do reg_count(r) <= CAPACITY end;
 
+invariant "only free registers are reserved"
+  forall r : Reg do regs[r].reserved -> regs[r].state = Free end;
+
 invariant "a cancelled register holds only its own key"
   forall r : Reg do
     (regs[r].state != Free & regs[r].cancelled) -> key_of(regs[r].line) = 0
