@@ -251,8 +251,10 @@ proc check_layers {} {
       continue
     }
     set limit [[[$::block getTech] findLayer $top] getRoutingLevel]
-    foreach shape [odb::getWireShapes $wire] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         lappend above [$net getName]
         break
