@@ -147,6 +147,7 @@ module kvf_bank
   logic [XLT_W-1:0]      xlt_rdata0;
   logic [XLT_W-1:0]      xlt_rdata1;
 
+  logic [MKEY_W-1:0]     key_next_b1;
   logic [MKEY_W-1:0]     key_b1;
   logic [MKEY_W-1:0]     key_b2;
   logic [MKEY_W-1:0]     key_b3;
@@ -316,6 +317,7 @@ module kvf_bank
     .xlt_wdata     (p_xlt_wdata),
     .xlt_rdata0    (xlt_rdata0),
     .xlt_rdata1    (xlt_rdata1),
+    .key_next_b1   (key_next_b1),
     .key_b1        (key_b1),
     .key_b2        (key_b2),
     .key_b3        (key_b3),
@@ -343,6 +345,7 @@ module kvf_bank
     .clk            (core_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .key_next_b1    (key_next_b1),
     .key_b1         (key_b1),
     .key_b2         (key_b2),
     .key_b3         (key_b3),

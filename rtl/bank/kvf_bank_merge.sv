@@ -17,6 +17,7 @@ module kvf_bank_merge
   input  logic                   test_mode,
 
   // Key and page of the entries in B1 to B4, {key id, variant, va[63:12]}
+  input  logic [MKEY_W-1:0]      key_next_b1,
   input  logic [MKEY_W-1:0]      key_b1,
   input  logic [MKEY_W-1:0]      key_b2,
   input  logic [MKEY_W-1:0]      key_b3,
@@ -165,11 +166,15 @@ module kvf_bank_merge
     assign freed_vec[i] = eng_freed && (eng_reg == MREG_W'(i));
   end
 
-  // Match vector through B2..B4
-  assign same_b1 = (key_b1 == key_b4);
-  assign same_b2 = (key_b2 == key_b4);
-  assign same_b3 = (key_b3 == key_b4);
-  assign keep    = open & ~freed_vec;
+  // Match vector through B2..B4. Whether an entry has the key of the one in B4 is decided a
+  // cycle early against B3, so that the 75-bit compares stay out of the allocation loop.
+  always_ff @(posedge clk) begin
+    same_b1 <= (key_next_b1 == key_b3);
+    same_b2 <= (key_b1 == key_b3);
+    same_b3 <= (key_b2 == key_b3);
+  end
+
+  assign keep = open & ~freed_vec;
 
   always_ff @(posedge clk) begin
     vec_b2 <= (hit_b1 & ~freed_vec) | (same_b1 ? alloc_vec : '0);

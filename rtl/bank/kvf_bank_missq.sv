@@ -39,14 +39,17 @@ module kvf_bank_missq
     .head      (head_reg)
   );
 
-  assign load = queued && (!miss_valid || miss_ready);
-  assign sent = miss_valid && miss_ready;
+  // miss_ready reaches only the valid flop and the sent pulse: a new miss loads in the cycle
+  // after the last one left, so the port takes at most one miss every two cycles
+  assign load = queued && !miss_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
-    end else if (load || miss_ready) begin
-      miss_valid <= load;
+      sent       <= 1'b0;
+    end else begin
+      miss_valid <= load || (miss_valid && !miss_ready);
+      sent       <= miss_valid && miss_ready;
     end
   end
 

@@ -74,6 +74,7 @@ module kvf_bank_pipe
   input  logic [XLT_W-1:0]      xlt_rdata1,
 
   // Merge unit
+  output logic [MKEY_W-1:0]     key_next_b1,
   output logic [MKEY_W-1:0]     key_b1,
   output logic [MKEY_W-1:0]     key_b2,
   output logic [MKEY_W-1:0]     key_b3,
@@ -146,21 +147,17 @@ module kvf_bank_pipe
     end
   end
 
+  // The payload registers load whether or not a lookup is offered, so that req_valid
+  // reaches only the valid flops
   always_ff @(posedge clk) begin
-    if (b0_free && sk_valid) begin
-      b0_slot   <= sk_slot;
-      b0_key    <= sk_key;
-      b0_va     <= sk_va;
-      b0_len    <= sk_len;
-      b0_access <= sk_access;
-    end else if (b0_free && take) begin
-      b0_slot   <= req_slot;
-      b0_key    <= req_key;
-      b0_va     <= req_va;
-      b0_len    <= req_len;
-      b0_access <= req_access;
+    if (b0_free) begin
+      b0_slot   <= sk_valid ? sk_slot : req_slot;
+      b0_key    <= sk_valid ? sk_key : req_key;
+      b0_va     <= sk_valid ? sk_va : req_va;
+      b0_len    <= sk_valid ? sk_len : req_len;
+      b0_access <= sk_valid ? sk_access : req_access;
     end
-    if (!b0_free && take) begin
+    if (!sk_valid) begin
       sk_slot   <= req_slot;
       sk_key    <= req_key;
       sk_va     <= req_va;
@@ -225,34 +222,42 @@ module kvf_bank_pipe
     end
   end
 
+  // The merge unit compares the key entering B1 with B3's a cycle ahead
+  logic [KEYID_W-1:0]    in_keyid;
+  logic [VARIANT_W-1:0]  in_variant;
+  logic [VA_W-1:0]       in_va;
+
+  assign in_keyid    = back_valid ? slot_rd_hi[SLOT_KEYID_LSB +: KEYID_W] : b0_key[VARIANT_W +: KEYID_W];
+  assign in_variant  = back_valid ? slot_rd_hi[SLOT_VARIANT_LSB +: VARIANT_W] : b0_key[VARIANT_W-1:0];
+  assign in_va       = back_valid ? slot_rd_lo : b0_va;
+  assign key_next_b1 = {in_keyid, in_variant, in_va[VA_W-1:12]};
+
   always_ff @(posedge clk) begin
+    if (back_valid || b0_go) begin
+      b1_keyid   <= in_keyid;
+      b1_variant <= in_variant;
+      b1_va      <= in_va;
+    end
     if (back_valid) begin
       b1_slot    <= back_slot;
-      b1_keyid   <= slot_rd_hi[SLOT_KEYID_LSB +: KEYID_W];
-      b1_variant <= slot_rd_hi[SLOT_VARIANT_LSB +: VARIANT_W];
       b1_key_bad <= 1'b0;
-      b1_va      <= slot_rd_lo;
       b1_len     <= slot_rd_hi[SLOT_LEN_LSB +: LEN_W];
       b1_access  <= slot_rd_hi[SLOT_ACCESS_LSB +: ACCESS_W];
     end else if (b0_go) begin
       b1_slot    <= b0_slot;
-      b1_keyid   <= b0_key[VARIANT_W +: KEYID_W];
-      b1_variant <= b0_key[VARIANT_W-1:0];
       b1_key_bad <= (b0_key[BANK_KEY_W-1:VARIANT_W+KEYID_W] != '0);
-      b1_va      <= b0_va;
-      b1_len     <= b0_len;
+      b1_len     <= (b0_len == '0) ? LEN_W'(1) : b0_len;
       b1_access  <= b0_access;
     end
   end
 
-  // B1: end of the access and 4 KB crossing
-  logic [LEN_W-1:0]   b1_len_eff;
+  // B1: end of the access and 4 KB crossing. B1 holds len' (1 for a length of 0), and so does
+  // a parked slot, which gives the same checks.
   logic [VA_W:0]      b1_end;
   logic [SPAN_W-1:0]  b1_span;
 
-  assign b1_len_eff = (b1_len == '0) ? LEN_W'(1) : b1_len;
-  assign b1_end     = {1'b0, b1_va} + {{(VA_W-LEN_W+1){1'b0}}, b1_len_eff};
-  assign b1_span    = SPAN_W'(b1_va[11:0]) + {1'b0, b1_len_eff};
+  assign b1_end     = {1'b0, b1_va} + {{(VA_W-LEN_W+1){1'b0}}, b1_len};
+  assign b1_span    = SPAN_W'(b1_va[11:0]) + {1'b0, b1_len};
   assign key_b1     = {b1_keyid, b1_variant, b1_va[VA_W-1:12]};
 
   // B2

@@ -53,6 +53,7 @@ module kvf_bank_replay
 
   typedef enum logic [2:0] {
     IDLE,
+    LOAD,
     LIMIT,
     DECIDE,
     WRITE,
@@ -76,10 +77,8 @@ module kvf_bank_replay
   logic [VA_W-1:0]     base;
   logic [LEN_W-1:0]    length;
 
-  assign keyid  = eng_key[MKEY_W-1 -: KEYID_W];
-  assign page   = eng_key[PAGE_W-1:0];
-  assign base   = eng_ctx[CTX_BASE_LSB +: VA_W];
-  assign length = eng_ctx[CTX_LENGTH_LSB +: LEN_W];
+  assign base   = hold_ctx[CTX_BASE_LSB +: VA_W];
+  assign length = hold_ctx[CTX_LENGTH_LSB +: LEN_W];
 
   kvf_bank_fifo #(
     .DEPTH (MERGE_REGS),
@@ -96,14 +95,18 @@ module kvf_bank_replay
 
   assign start = (phase == IDLE) && queued;
 
-  // Write decision, over two cycles from the held fill. The context is copied once so that
-  // replays and the context write start B1 and B2 from a register, not from the register mux.
+  // Write decision, over two cycles from a copy of the register's key, page and context. The
+  // copy also lets replays and the cache write start B1 and B2 from flops, not the register mux.
   always_ff @(posedge clk) begin
+    if (phase == LOAD) begin
+      hold_ctx <= eng_ctx;
+      keyid    <= eng_key[MKEY_W-1 -: KEYID_W];
+      page     <= eng_key[PAGE_W-1:0];
+    end
     if (phase == LIMIT) begin
-      hold_ctx   <= eng_ctx;
       limit      <= {1'b0, base} + {{(VA_W-LEN_W+1){1'b0}}, length};
       rpage      <= page[RPAGE_W-1:0] - base[32:12];
-      ctx_ok     <= eng_ctx[CTX_VALID_BIT] && (eng_ctx[CTX_TAG_LSB +: CTX_TAG_W] == keyid[KEYID_W-1 -: CTX_TAG_W]);
+      ctx_ok     <= hold_ctx[CTX_VALID_BIT] && (hold_ctx[CTX_TAG_LSB +: CTX_TAG_W] == keyid[KEYID_W-1 -: CTX_TAG_W]);
       above_base <= (page >= base[VA_W-1:12]);
     end
     if (phase == DECIDE) begin
@@ -151,8 +154,11 @@ module kvf_bank_replay
       case (phase)
         IDLE: begin
           if (queued) begin
-            phase <= LIMIT;
+            phase <= LOAD;
           end
+        end
+        LOAD: begin
+          phase <= LIMIT;
         end
         LIMIT: begin
           phase <= DECIDE;
