@@ -83,6 +83,14 @@ package kvf_tb_pkg;
     #(0.05 + 0.01 * $urandom_range(20));
   endtask
 
+  // Reset pin 0 is the core's, 1 the fabric's
+  static function void set_reset(int which, bit value);
+    if (which == 0)
+      core_pin = value;
+    else
+      fabric_pin = value;
+  endfunction
+
   static task core_reset(int core_edges = 16, int fabric_edges = 8);
     core_pin = 0;
     hold_low(core_edges, fabric_edges);
@@ -294,6 +302,8 @@ package kvf_tb_pkg;
     int misses_start;
     longint window_start;
     real rate;
+    realtime window_start_ns;
+    realtime window_end_ns;
     warm = 300;
     measured = 3000;
     count = warm + measured + 400;
@@ -319,13 +329,17 @@ package kvf_tb_pkg;
     admitted_start = admitted_count;
     misses_start = miss_count;
     window_start = now;
+    window_start_ns = $realtime;
     cycles(measured);
+    window_end_ns = $realtime;
     rate = real'(admitted_count - admitted_start) / real'(now - window_start);
     note($sformatf("%0d lookups admitted in %0d cycles, %0d misses in the window", admitted_count - admitted_start,
                    now - window_start, miss_count - misses_start));
     drain();
     check_counters();
     $display("FIGURE %s %.3f", figure, rate);
+    $display("FIGURE window_start_ns %.1f", window_start_ns);
+    $display("FIGURE window_end_ns %.1f", window_end_ns);
   endtask
 
   // Misses, merges, fills, replays and retries
@@ -341,15 +355,15 @@ package kvf_tb_pkg;
     for (int b = 0; b < 8; b++)
       hot[b] = add_key(b, 200 + b, 4);
     for (int i = 0; i < 6; i++)
-      cold[i] = add_key(3, 10 + i, 64);
+      cold[i] = add_key(0, 10 + i, 64);
     for (int b = 0; b < 8; b++)
       for (int p = 0; p < 4; p++)
         push_good(p % 3, hot[b], p, 5'(28 + p));
     drain();
 
-    // Every merge register of bank 3 busy, more misses on its retry list, hits streaming past
-    note("bank 3 merge registers held busy");
-    fetch_hold_banks = 8'h08;
+    // Every merge register of bank 0 busy, more misses on its retry list, hits streaming past
+    note("bank 0 merge registers held busy");
+    fetch_hold_banks = 8'h01;
     for (int i = 0; i < 40; i++) begin
       int page;
       page = (i < 28) ? i : i - 28;
@@ -357,22 +371,22 @@ package kvf_tb_pkg;
     end
     hits_start = admitted_count;
     for (int n = 0; n < 400; n++) begin
-      push_good(0, hot[3], n % 4, 5'(n % 4));
-      push_good(2, hot[(n % 7) + ((n % 7) >= 3 ? 1 : 0)], n % 4, 5'(8 + n % 4));
+      push_good(0, hot[0], n % 4, 5'(n % 4));
+      push_good(2, hot[1 + n % 7], n % 4, 5'(8 + n % 4));
     end
     held_start = now;
     while (pending[0].size() > 0 || holding[0] || client_outstanding(0, 0) + client_outstanding(0, 1) +
            client_outstanding(0, 2) + client_outstanding(0, 3) > 0) begin
       @(posedge core_clock);
       if (now - held_start > 2000) begin
-        fail("hits into bank 3 stalled behind its held misses");
+        fail("hits into bank 0 stalled behind its held misses");
         break;
       end
     end
     held_cycles = int'(now - held_start);
-    note($sformatf("400 hits into bank 3 took %0d cycles with its misses held", held_cycles));
+    note($sformatf("400 hits into bank 0 took %0d cycles with its misses held", held_cycles));
     if (held_cycles > 600)
-      fail($sformatf("400 hits into bank 3 took %0d cycles while its merge registers were busy", held_cycles));
+      fail($sformatf("400 hits into bank 0 took %0d cycles while its merge registers were busy", held_cycles));
     for (int q = 16; q < 24; q++)
       if (client_outstanding(1, q) == 0)
         fail($sformatf("queue %0d finished although its fills are held", q));
@@ -394,7 +408,7 @@ package kvf_tb_pkg;
       bit [51:0] page;
       int counts[2] = '{9, 20};
       for (int k = 0; k < 2; k++) begin
-        key = add_key(6, 80 + k, 4);
+        key = add_key(0, 80 + k, 4);
         page = host[key[31:8]].ctx.base[63:12] + 52'd2;
         fetch_release[{key, page}] = now + 200;
         for (int i = 0; i < counts[k]; i++)
@@ -432,39 +446,24 @@ package kvf_tb_pkg;
                        gap_pages[i], page_misses.exists({gap_keys[i], gap_pages[i]}) ?
                        page_misses[{gap_keys[i], gap_pages[i]}] : 0));
 
-    // A fill replaying eight lookups in bank 2 while queue 25 streams through banks 2 and 5
+    // Fills replaying eight lookups in bank 0 while releases keep its slot memory busy, and queue 25
+    // streams through banks 0 and 5
     note("replays against releases of one queue from two banks");
     fetch_latency_min = 10;
     fetch_latency_max = 50;
-    for (int n = 0; n < 240; n++)
-      push_good(2, hot[(n % 2 == 0) ? 2 : 5], n % 4, 5'd25);
     for (int round = 0; round < 8; round++) begin
       bit [31:0] key;
-      key = add_key(2, 40 + round, 4);
+      for (int n = 0; n < 30; n++) begin
+        push_good(2, hot[(n % 2 == 0) ? 0 : 5], n % 4, 5'd25);
+        push_good(0, hot[0], n % 4, 5'd26);
+        push_good(1, hot[0], n % 4, 5'd27);
+      end
+      key = add_key(0, 40 + round, 4);
       for (int i = 0; i < 8; i++)
         push_good(i % 2, key, 1, 5'(i));
       cycles(25 + $urandom_range(10));
       spurious_fill_tag = -2;
     end
-    drain();
-
-    // Fills for every register of an idle bank while its one miss still waits on the miss channel: no miss
-    // is outstanding, so all of them are ignored
-    note("fills for registers whose miss has not yet been sent");
-    miss_ready_pct = 0;
-    begin
-      bit [31:0] key;
-      key = add_key(5, 70, 4);
-      push_good(0, key, 2, 5'd3);
-      cycles(30);
-      for (int r = 0; r < 16; r++) begin
-        spurious_fill_tag = {3'd5, 5'(r)};
-        while (spurious_fill_tag >= 0)
-          @(posedge core_clock);
-      end
-      cycles(10);
-    end
-    miss_ready_pct = 100;
     drain();
 
     // 2 MB pages in the base revision: the fill sets fill_page_2m and carries the 4 KB frame
@@ -479,6 +478,25 @@ package kvf_tb_pkg;
         push_good(i % 3, key, (i < 6) ? 5 + i : 1 + $urandom_range(1022), 5'(i % 3 + 3 * k));
       drain();
     end
+    // Fills for every register of an idle bank while its one miss still waits on the miss channel: no miss
+    // is outstanding, so all of them are ignored
+    note("fills for registers whose miss has not yet been sent");
+    miss_ready_pct = 0;
+    begin
+      bit [31:0] key;
+      key = add_key(0, 70, 4);
+      push_good(0, key, 2, 5'd3);
+      cycles(30);
+      for (int r = 0; r < 16; r++) begin
+        spurious_fill_tag = {3'd0, 5'(r)};
+        while (spurious_fill_tag >= 0)
+          @(posedge core_clock);
+      end
+      cycles(10);
+    end
+    miss_ready_pct = 100;
+    drain();
+
     check_counters();
   endtask
 
@@ -1058,25 +1076,13 @@ package kvf_tb_pkg;
     for (int order = 0; order < 2; order++) begin
       background(keys, 120, 1);
       cycles(40);
-      if (order == 0)
-        core_pin = 0;
-      else
-        fabric_pin = 0;
+      set_reset(order, 0);
       cycles(5);
-      if (order == 0)
-        fabric_pin = 0;
-      else
-        core_pin = 0;
+      set_reset(1 - order, 0);
       hold_low(16, 8);
-      if (order == 0)
-        core_pin = 1;
-      else
-        fabric_pin = 1;
+      set_reset(order, 1);
       cycles(7);
-      if (order == 0)
-        fabric_pin = 1;
-      else
-        core_pin = 1;
+      set_reset(1 - order, 1);
       fabric_cycles(10);
       begin
         int polls;
