@@ -208,7 +208,7 @@ module kvf_top
   logic [NUM_BANKS-1:0]                   credit_return;
   logic [NUM_QUEUES-1:0]                  released;
   logic [NUM_CLIENTS-1:0]                 asg_valid;
-  logic [NUM_CLIENTS-1:0][2:0]            asg_bank;
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]  asg_bank_hot;
   logic [NUM_CLIENTS-1:0][SLOT_W-1:0]     asg_slot;
   logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0] asg_key;
   logic [NUM_CLIENTS-1:0][VA_W-1:0]       asg_va;
@@ -234,7 +234,7 @@ module kvf_top
     .credit_return (credit_return),
     .released      (released),
     .asg_valid     (asg_valid),
-    .asg_bank      (asg_bank),
+    .asg_bank_hot  (asg_bank_hot),
     .asg_slot      (asg_slot),
     .asg_key       (asg_key),
     .asg_va        (asg_va),
@@ -510,7 +510,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[0]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -609,7 +609,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[1]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -708,7 +708,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[2]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -807,7 +807,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[3]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -906,7 +906,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[4]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -1005,7 +1005,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[5]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -1104,7 +1104,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[6]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),
@@ -1203,7 +1203,7 @@ module kvf_top
     .rst_n                 (core_rst_sync_n),
     .bank_rst_n             (bank_rst_n[7]),
     .asg_valid             (asg_valid),
-    .asg_bank              (asg_bank),
+    .asg_bank_hot          (asg_bank_hot),
     .asg_slot              (asg_slot),
     .asg_key               (asg_key),
     .asg_va                (asg_va),

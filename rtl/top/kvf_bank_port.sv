@@ -12,7 +12,7 @@ module kvf_bank_port
 
   // Assignment bus and credit return
   input  logic [NUM_CLIENTS-1:0]                  asg_valid,
-  input  logic [NUM_CLIENTS-1:0][2:0]             asg_bank,
+  input  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   asg_bank_hot,
   input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      asg_slot,
   input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  asg_key,
   input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        asg_va,
@@ -90,7 +90,7 @@ module kvf_bank_port
     .clk           (clk),
     .rst_n         (port_rst_n),
     .asg_valid     (asg_valid),
-    .asg_bank      (asg_bank),
+    .asg_bank_hot  (asg_bank_hot),
     .asg_slot      (asg_slot),
     .asg_key       (asg_key),
     .asg_va        (asg_va),

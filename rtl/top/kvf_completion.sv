@@ -12,7 +12,6 @@ module kvf_completion
 
   logic [NUM_SLOTS-1:0] done;
   logic [NUM_SLOTS-1:0] arriving;
-  logic [NUM_SLOTS-1:0] cleared;
 
   always_comb begin
     arriving = '0;
@@ -26,15 +25,11 @@ module kvf_completion
   // Done as the next cycle will see it, before releases clear it
   assign done_soon = done | arriving;
 
-  // A released slot's bit is cleared a cycle late, because the release comes at the end of the
-  // cycle and its queue's offer has moved past the slot by then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done    <= '0;
-      cleared <= '0;
+      done <= '0;
     end else begin
-      cleared <= clear;
-      done    <= done_soon & ~cleared;
+      done <= done_soon & ~clear;
     end
   end
 

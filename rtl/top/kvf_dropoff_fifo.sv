@@ -11,7 +11,7 @@ module kvf_dropoff_fifo
 
   // Assignment bus
   input  logic [NUM_CLIENTS-1:0]                  asg_valid,
-  input  logic [NUM_CLIENTS-1:0][2:0]             asg_bank,
+  input  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   asg_bank_hot,
   input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      asg_slot,
   input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  asg_key,
   input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        asg_va,
@@ -33,73 +33,79 @@ module kvf_dropoff_fifo
   localparam int DEPTH   = 4;
   localparam int ENTRY_W = SLOT_W + BANK_KEY_W + VA_W + LEN_W + ACCESS_W;
 
-  logic [DEPTH-1:0][ENTRY_W-1:0] entry;
-  logic [2:0]                    count;
-  logic [NUM_CLIENTS-1:0]        write;
-  logic [NUM_CLIENTS-1:0][1:0]   write_rank;
+  logic [DEPTH-1:0][ENTRY_W-1:0]       entry;
+  logic [DEPTH-1:0][ENTRY_W-1:0]       successor;
+  logic [DEPTH-1:0][ENTRY_W-1:0]       stay_data;
+  logic [DEPTH-1:0][ENTRY_W-1:0]       shift_data;
+  logic [DEPTH:0]                      filled;
+  logic [DEPTH:0]                      filled_after_leave;
+  logic [NUM_CLIENTS-1:0]              write;
   logic [NUM_CLIENTS-1:0][ENTRY_W-1:0] incoming;
-  logic [DEPTH-1:0][ENTRY_W-1:0] successor;
-  logic [DEPTH-1:0][ENTRY_W-1:0] stay_data;
-  logic [DEPTH-1:0][ENTRY_W-1:0] shift_data;
-  logic [1:0]                    written;
-  logic                          leave;
+  logic                                leave;
 
-  // Writers of this cycle, packed in client order
+  // Occupancy is kept one-hot (filled[n] while n entries are held)
   always_comb begin
-    written = '0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      write[c]      = asg_valid[c] & (asg_bank[c] == BANK);
-      write_rank[c] = written;
-      written       = written + 2'(write[c]);
-      incoming[c]   = {asg_slot[c], asg_key[c], asg_va[c], asg_len[c], asg_access[c]};
+      write[c]    = asg_valid[c] & asg_bank_hot[c][BANK];
+      incoming[c] = {asg_slot[c], asg_key[c], asg_va[c], asg_len[c], asg_access[c]};
     end
   end
 
-  assign req_valid = (count != '0);
+  assign req_valid = ~filled[0];
   assign leave     = req_valid & req_ready;
   assign {req_slot, req_key, req_va, req_len, req_access} = entry[0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count         <= '0;
-      credit_return <= 1'b0;
-    end else begin
-      count         <= count + 3'(written) - 3'(leave);
-      credit_return <= leave;
-    end
-  end
-
   always_comb begin
+    filled_after_leave = {1'b0, filled[DEPTH:1]};
     for (int i = 0; i < DEPTH - 1; i++) begin
       successor[i] = entry[i+1];
     end
     successor[DEPTH-1] = entry[DEPTH-1];
   end
 
-  // Both outcomes of every entry are formed from registers, and the bank's ready only chooses.
-  // A rank that wraps below zero matches no writer, so occupied entries keep or shift.
+  // The writers of a cycle go, in client order, to the first free entries
+  function automatic logic [ENTRY_W-1:0] place(input logic [DEPTH:0]         held,
+                                               input int                     index,
+                                               input logic [ENTRY_W-1:0]     keep);
+    logic [ENTRY_W-1:0] data;
+    data = keep;
+    if (write[0] && held[index]) begin
+      data = incoming[0];
+    end
+    if (write[1] && ((!write[0] && held[index]) || (write[0] && index > 0 && held[(index > 0) ? index - 1 : 0]))) begin
+      data = incoming[1];
+    end
+    if (write[2]) begin
+      case (2'(write[0]) + 2'(write[1]))
+        2'd0:    if (held[index]) data = incoming[2];
+        2'd1:    if (index > 0 && held[(index > 0) ? index - 1 : 0]) data = incoming[2];
+        default: if (index > 1 && held[(index > 1) ? index - 2 : 0]) data = incoming[2];
+      endcase
+    end
+    return data;
+  endfunction
+
+  // Both outcomes of every entry are formed from registers, and the bank's ready only chooses
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [2:0] stay_rank;
-      logic [2:0] shift_rank;
-      stay_rank     = 3'(i) - count;
-      shift_rank    = 3'(i + 1) - count;
-      stay_data[i]  = entry[i];
-      shift_data[i] = successor[i];
-      for (int c = 0; c < NUM_CLIENTS; c++) begin
-        if (write[c] && 3'(write_rank[c]) == stay_rank) begin
-          stay_data[i] = incoming[c];
-        end
-        if (write[c] && 3'(write_rank[c]) == shift_rank) begin
-          shift_data[i] = incoming[c];
-        end
-      end
+      stay_data[i]  = place(filled, i, entry[i]);
+      shift_data[i] = place(filled_after_leave, i, successor[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       entry[i] <= leave ? shift_data[i] : stay_data[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled        <= (DEPTH+1)'(1);
+      credit_return <= 1'b0;
+    end else begin
+      filled        <= (leave ? filled_after_leave : filled) << (2'(write[0]) + 2'(write[1]) + 2'(write[2]));
+      credit_return <= leave;
     end
   end
 

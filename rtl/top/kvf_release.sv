@@ -51,6 +51,7 @@ module kvf_release
   logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] pick;
   logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] live;
   logic [NUM_QUEUES-1:0]                  any_live;
+  logic [NUM_QUEUES-1:0]                  released_last;
   logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]  pick_bank;
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]  bank_request;
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0]  take;
@@ -126,9 +127,22 @@ module kvf_release
       issue_queue[c] = live[c] & {NUM_QUEUES{issue[c]}};
       released       = released | issue_queue[c];
     end
+  end
+
+  // A released slot's done bit is cleared a cycle late, from registers; by then its queue's offer
+  // has moved past the slot, and the slot's previous head position is the one behind the head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_last <= '0;
+    end else begin
+      released_last <= released;
+    end
+  end
+
+  always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       for (int s = 0; s < WINDOW; s++) begin
-        clear[q*WINDOW+s] = released[q] & head[q][s];
+        clear[q*WINDOW+s] = released_last[q] & head[q][(s + 1) % WINDOW];
       end
     end
   end
@@ -214,8 +228,8 @@ module kvf_release
     end else begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         credit[c] <= credit[c] + CREDIT_W'(rsp_return[c]) - CREDIT_W'(issue[c]);
-        if (|pick_next[c]) begin
-          pick_above[c] <= above(pick_next[c]);
+        if (|pick[c]) begin
+          pick_above[c] <= above(pick[c]);
         end
       end
       for (int b = 0; b < NUM_BANKS; b++) begin

@@ -28,7 +28,7 @@ module kvf_sequencer
 
   // Assignment bus
   output logic [NUM_CLIENTS-1:0]                  asg_valid,
-  output logic [NUM_CLIENTS-1:0][2:0]             asg_bank,
+  output logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   asg_bank_hot,
   output logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      asg_slot,
   output logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  asg_key,
   output logic [NUM_CLIENTS-1:0][VA_W-1:0]        asg_va,
@@ -51,6 +51,9 @@ module kvf_sequencer
   logic [NUM_BANKS-1:0][CREDITS-1:0] credit_now;
   logic [NUM_CLIENTS-1:0][2:0]       head_bank;
   logic [NUM_CLIENTS-1:0][TAG_W-1:0] asg_tag;
+  logic [NUM_CLIENTS-1:0][2:0]       asg_bank;
+  logic [NUM_CLIENTS-1:0][NUM_QUEUES-1:0] asg_queue_hot;
+  logic [NUM_CLIENTS-1:0][WINDOW-1:0]     asg_seq_hot;
 
   // Room for each head, before same-cycle admissions
   logic [NUM_CLIENTS-1:0][2:0]         head_room;
@@ -176,11 +179,14 @@ module kvf_sequencer
       asg_len[c]    <= head_len[c];
       asg_access[c] <= head_access[c];
       asg_tag[c]    <= head_tag[c];
+      asg_queue_hot[c] <= head_queue_hot[c];
+      asg_bank_hot[c]  <= head_bank_hot[c];
+      asg_seq_hot[c]   <= WINDOW'(1) << (head_tail[c] + SEQ_W'(queue_ahead[c]));
     end
   end
 
-  // Slot records, written from the bus a cycle after admission. A slot takes at most one writer
-  // a cycle, so the writers are merged by AND-OR rather than by priority.
+  // Slot records, written from the bus a cycle after admission through one-hot copies of the
+  // slot number. A slot takes at most one writer a cycle, so the writers are merged by AND-OR.
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
       logic             write;
@@ -192,7 +198,7 @@ module kvf_sequencer
       tag    = '0;
       bank   = '0;
       for (int c = 0; c < NUM_CLIENTS; c++) begin
-        if (asg_valid[c] && asg_slot[c] == SLOT_W'(i)) begin
+        if (asg_valid[c] && asg_queue_hot[c][i/WINDOW] && asg_seq_hot[c][i%WINDOW]) begin
           write  = 1'b1;
           client = client | 2'(c);
           tag    = tag | asg_tag[c];
