@@ -1,0 +1,72 @@
+#!/bin/bash
+# Landing checks: bench and mutants at both levels, the flow at full size, early sign-off on the
+# placed designs, the floorplan rules, flow slack and overflow against the open items, equivalence
+set -u
+cd "$(dirname "$0")/.."
+
+REV=${REV:-base}
+JOBS=${JOBS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one check, keeps its log, and counts it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 30 "$LOGS/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# signoff_only LEVEL WHAT CHECKS [EXTRA...]: a partial sign-off run in a folder of its own
+signoff_only() {
+  local level=$1 what=$2 checks=$3
+  shift 3
+  signoff run "signoff/$level.toml" -D rev="$REV" -j "$JOBS" --only "$checks" \
+    --out "build/signoff/ci-$level-$what" "$@"
+}
+
+signoff_early() {
+  local level=$1 database=$2
+  signoff run "signoff/$level.toml" -D rev="$REV" -j "$JOBS" --early "$database" \
+    --out "build/signoff/ci-$level-early"
+}
+
+command -v signoff > /dev/null || { echo "signoff is not installed"; echo "0 passed, 1 failed"; exit 1; }
+
+# Function: bench (and mutants) at each level
+step bench-kvf_bank signoff_only kvf_bank function lock,design,bench
+step bench-kvf_top signoff_only kvf_top function lock,design,bench
+
+# Flow at full size
+step synth make synth REV="$REV"
+step flow-kvf_bank make bank-route bank-abstract REV="$REV" THREADS="$JOBS"
+step check-kvf_bank make bank-check REV="$REV"
+step early-kvf_bank signoff_early kvf_bank "build/kvf_bank-$REV/3_3_place.def"
+step flow-kvf_top make top-grt REV="$REV" THREADS="$JOBS"
+step check-kvf_top make top-check REV="$REV"
+step early-kvf_top signoff_early kvf_top "build/kvf_top-$REV/3_3_place.def"
+step flow-gate python3 scripts/flow_gate.py signoff/pending \
+  "build/kvf_bank-$REV:5_2_route" "build/kvf_top-$REV:5_1_grt"
+
+# Equivalence of the last netlist of each level with the RTL
+step equiv make equiv REV="$REV"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
