@@ -131,6 +131,7 @@ package kvf_ref_pkg;
   int unsigned miss_count;
   int unsigned fill_count;
   int unsigned admitted_count;
+  int unsigned queue_responses[32];
   longint      last_progress;
 
   function automatic void init();
@@ -422,6 +423,7 @@ package kvf_ref_pkg;
       if (!valid[c])
         continue;
       last_progress = now;
+      queue_responses[queue[c]]++;
       if (fault[c] == FAULT_NONE)
         ok_count++;
       else
@@ -497,6 +499,8 @@ package kvf_ref_pkg;
     miss_count = 0;
     fill_count = 0;
     admitted_count = 0;
+    foreach (queue_responses[q])
+      queue_responses[q] = 0;
   endfunction
 
   function automatic void core_reset_tables();

@@ -804,6 +804,7 @@ package kvf_tb_pkg;
     ids.push_back(ahb_push(0, REG_PD_BASE + 12'h24, 0, 2, 2'b11, 1, 1, 3'd1));
     ids.push_back(ahb_push(0, REG_PD_BASE + 12'h28, 0, 2, 2'b11, 1, 1, 3'd1));
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h2C, 32'h444, 2, 2'b00, 1, 1));
+    ids.push_back(ahb_push(1, REG_PD_BASE + 12'h2C, 32'h666, 2, 2'b01, 1, 1));
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h2C, 32'h555, 2, 2'b10, 1, 0));
     foreach (ids[i])
       ahb_wait(ids[i], result);
@@ -911,6 +912,34 @@ package kvf_tb_pkg;
     end
     drain();
 
+    // A full window holds the client's later lookups of other queues behind it
+    note("one client's lookups behind a full window");
+    begin
+      bit [31:0] key;
+      bit [51:0] page;
+      int unsigned blocked_start;
+      int unsigned behind_start;
+      key = add_key(3, 130, 4);
+      page = host[key[31:8]].ctx.base[63:12] + 52'd1;
+      fetch_release[{key, page}] = now + 150;
+      for (int i = 0; i < 8; i++)
+        push_good(0, key, 1, 5'd4);
+      push_good(0, keys[1], 0, 5'd4);
+      for (int i = 0; i < 4; i++)
+        push_good(0, keys[2], 0, 5'd5);
+      blocked_start = queue_responses[4];
+      behind_start = queue_responses[5];
+      while (client_outstanding(0, 4) + client_outstanding(0, 5) + pending[0].size() > 0 || holding[0]) begin
+        @(posedge core_clock);
+        if (queue_responses[5] != behind_start && queue_responses[4] == blocked_start)
+          fail("a lookup behind a full window of its client was answered before that window moved");
+        if (now > fetch_release[{key, page}] + 2000) begin
+          fail("lookups behind a full window never finished");
+          break;
+        end
+      end
+    end
+
     // Under back-pressure the order across clients is not observable at the pins
     strict_order = 0;
     rsp_ready_pct[0] = 60;
@@ -983,6 +1012,7 @@ package kvf_tb_pkg;
     wait_ready();
     expect_read(REG_STATUS, 32'h1, "STATUS after the cache clear");
     expect_read(REG_PD_BASE, 32'h0, "PD[0] after core reset");
+    expect_read(REG_DEREG, 32'h0, "DEREG after core reset");
 
     // An access in the first fabric cycle after core reset ends, and lookups waiting at the pins
     note("accesses in the first cycle after core reset");
@@ -1004,8 +1034,10 @@ package kvf_tb_pkg;
     drain();
     check_counters();
 
-    // Fabric reset alone, with a write in flight and core traffic running
+    // Fabric reset alone, with a write in flight and core traffic running; it clears no register
     note("fabric reset in mid-traffic");
+    set_pd(1, 12'h1A5);
+    reg_write(REG_DEREG, 32'hFC00_0123);
     background(keys, 300, 1);
     cycles(20);
     pd_begin(30, 12'hABC);
@@ -1024,6 +1056,8 @@ package kvf_tb_pkg;
     if (data != 32'hABC && data != 32'h0)
       fail($sformatf("PD[30] read %08h after a write cut by fabric reset", data));
     pd_end(30, data == 32'hABC);
+    expect_read(REG_PD_BASE + 12'h4, 32'h1A5, "PD[1] after fabric reset");
+    expect_read(REG_DEREG, 32'hFC00_0123, "DEREG after fabric reset");
     drain();
     check_counters();
 
