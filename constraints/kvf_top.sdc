@@ -47,8 +47,13 @@ port_budget {miss_* fill_*} $core $fetch_budget
 # AHB-Lite
 port_budget ahb_* $fabric $ahb_budget
 
-# Scan chains
-port_budget {scan_in* scan_out*} $core $scan_budget
+# Scan chains, chain 32 on the bridge's fabric-domain flops
+set core_chains {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+port_budget $core_chains $core $scan_budget
+port_budget {scan_in[32] scan_out[32]} $fabric $scan_budget
 
 # Resets
 # Both resets are asserted asynchronously and released through the two-flop synchronisers, so their pins are
