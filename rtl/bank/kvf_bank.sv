@@ -186,12 +186,13 @@ module kvf_bank
   logic                  rp_valid;
   logic [SLOT_W-1:0]     rp_slot;
   logic                  rp_grant;
-  logic                  rt_valid;
   logic [SLOT_W-1:0]     rt_slot;
-  logic                  rt_inflight;
   logic                  rt_ok;
+  logic                  rt_waiting;
   logic                  rt_grant;
   logic                  retry_push;
+  logic                  retry_back;
+  logic                  home_open;
 
   logic                  miss_sent;
   logic [MREG_W-1:0]     miss_head_reg;
@@ -220,10 +221,10 @@ module kvf_bank
   logic [SLOT_W-1:0]     rd_slot_q;
   logic [4:0]            wait_count;
 
-  assign rt_ok    = rt_valid && !rt_inflight && !inv_block && free_any;
   assign rp_grant = !rel_q && rp_valid;
   assign rt_grant = !rel_q && !rp_valid && rt_ok;
   assign rd_back  = rp_grant || rt_grant;
+  assign retry_back = b4_retry && b4_no_reg;
 
   always_comb begin
     if (rel_q) begin
@@ -353,11 +354,12 @@ module kvf_bank
     .b4_miss        (b4_miss),
     .b4_retry       (b4_retry),
     .b4_slot        (b4_slot),
-    .retry_waiting  (rt_valid || rt_inflight),
+    .retry_waiting  (rt_waiting),
     .b4_no_reg      (b4_no_reg),
     .alloc_valid    (alloc_valid),
     .alloc_reg      (alloc_reg),
     .free_any       (free_any),
+    .home_open      (home_open),
     .fill_valid     (fill_q),
     .fill_reg       (fill_reg_q),
     .fill_status    (fill_status_q),
@@ -420,15 +422,20 @@ module kvf_bank
 
   // Retry list
   kvf_bank_retry u_retry (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .push       (retry_push),
-    .push_slot  (slot_waddr),
-    .issue      (rt_grant),
-    .pass       (b4_retry),
-    .head_valid (rt_valid),
-    .head_slot  (rt_slot),
-    .inflight   (rt_inflight)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .push         (retry_push),
+    .push_slot    (slot_waddr),
+    .blocked      (inv_block),
+    .free_any     (free_any),
+    .home_open    (home_open),
+    .request      (rt_ok),
+    .request_slot (rt_slot),
+    .waiting      (rt_waiting),
+    .issue        (rt_grant),
+    .pass         (b4_retry),
+    .back         (retry_back),
+    .back_slot    (b4_slot)
   );
 
   // Miss queue and port

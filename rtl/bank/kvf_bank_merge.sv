@@ -32,6 +32,7 @@ module kvf_bank_merge
   output logic                   alloc_valid,
   output logic [MREG_W-1:0]      alloc_reg,
   output logic                   free_any,
+  output logic                   home_open,
 
   // Fills
   input  logic                   fill_valid,
@@ -143,6 +144,21 @@ module kvf_bank_merge
   assign alloc_valid = b4_miss && (candidates == '0) && free_any
                        && (b4_retry || !retry_waiting || two_free);
   assign b4_no_reg  = b4_miss && (candidates == '0) && !alloc_valid;
+
+  // Register the last retry merged into or allocated, while it stays open with room
+  logic [N-1:0] home;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      home <= '0;
+    end else if (b4_miss && b4_retry) begin
+      home <= push_vec;
+    end else begin
+      home <= home & keep;
+    end
+  end
+
+  assign home_open = (home & open & room) != '0;
   assign merge_vec  = do_merge ? merge_pick : '0;
   assign alloc_vec  = alloc_valid ? free_pick : '0;
   assign push_vec   = merge_vec | alloc_vec;
