@@ -8,7 +8,7 @@ BENCH_RTL ?= rtl/kvf_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
              $(sort $(wildcard rtl/top/*.sv)) rtl/kvf_top.sv $(sort $(wildcard models/*.sv))
 BENCH_SOURCES := model/kvf_ref_pkg.sv tb/kvf_tb_pkg.sv tb/kvf_tb_fetch.sv tb/kvf_tb_ahb.sv tb/kvf_tb.sv
 
-# One run per entry; a run passes when its last line is BENCH PASS
+# One run per entry (test:seed); a run passes when its last line is BENCH PASS
 BENCH_RUNS ?= workload random_bank one_queue misses faults dereg registers shared_queue resets reset_xfer \
               random:1 random:2
 
@@ -18,12 +18,13 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	verilator --binary --timing -j 3 --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --top-module kvf_tb --Mdir $(BENCH_DIR)/obj -o kvf_tb $(BENCH_RTL) $(BENCH_SOURCES)
 
 # make bench-run TEST=faults SEED=3
 bench-run: $(BENCH_BIN)
-	$(BENCH_BIN) +test=$(TEST) +seed=$(or $(SEED),1) +period_ns=$(BENCH_PERIOD)
+	$(BENCH_BIN) +verilator+seed+$(or $(SEED),1) +test=$(TEST) +seed=$(or $(SEED),1) +period_ns=$(BENCH_PERIOD)
 
 bench: $(BENCH_BIN)
 	mkdir -p $(BENCH_DIR)/logs
@@ -32,7 +33,7 @@ bench: $(BENCH_BIN)
 	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
 	  log=$(BENCH_DIR)/logs/$$test-$$seed.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_BIN) +verilator+seed+$$seed +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $$log | tail -n 1); \
 	  figures=$$(grep '^FIGURE' $$log | grep -v 'FIGURE cycles' | tr '\n' ' '); \

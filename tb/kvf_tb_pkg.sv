@@ -1321,7 +1321,7 @@ package kvf_tb_pkg;
       "faults":      faults_test();
       "dereg":       dereg_test();
       "registers":   registers_test();
-      "shared_queue": shared_test();
+      "shared_queue", "shared": shared_test();
       "resets":      resets_test();
       "reset_xfer":  reset_transfer_test();
       "random":      random_test();
