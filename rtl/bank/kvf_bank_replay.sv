@@ -2,9 +2,9 @@
 //
 // For each register it first decides which cache entries the fill may write and
 // asks the pipeline for a B0 pause to write them, then reads every parked slot
-// back through the slot memory so that its result is checked against the fill,
-// and frees the register when it is empty. A register stays open for merges
-// until every lookup that read the caches before the write has passed B4.
+// back through the slot memory so that its result is checked against the fill.
+// Lookups may merge until the register frees, which waits until it is empty and
+// every lookup that read the caches before the write has passed B4.
 module kvf_bank_replay
   import kvf_pkg::*;
 #(
