@@ -9,6 +9,7 @@ TOP_DIR = $(BUILD)/kvf_top-$(REV)
 BANK_NETLIST ?= $(SYNTH_DIR)/kvf_bank-$(REV)/synth.v
 TOP_NETLIST ?= $(SYNTH_DIR)/kvf_top-$(REV)/synth.v
 BANK_SDC ?= constraints/kvf_bank.flow.sdc
+BANK_VIEWS_SDC ?= constraints/kvf_bank.views.sdc
 TOP_SDC ?= constraints/kvf_top.flow.sdc
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
@@ -45,10 +46,10 @@ $(BANK_DIR)/5_2_route.odb: flow/kvf_bank/route.tcl $(BANK_DIR)/4_cts.odb $(BANK_
 
 # Abstract of the bank for the top: LEF and timing views, one corner a session
 ABSTRACT_STAGE ?= 3_3_place
-$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP)
-	$(call flow_stage,$(BANK_DIR),$<,abstract_slow,$(BANK_SDC),$(BANK_NETLIST),FLOW_CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
-$(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP)
-	$(call flow_stage,$(BANK_DIR),$<,abstract_fast,$(BANK_SDC),$(BANK_NETLIST),FLOW_CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
+	$(call flow_stage,$(BANK_DIR),$<,abstract_slow,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
+	$(call flow_stage,$(BANK_DIR),$<,abstract_fast,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 .PHONY: top-floorplan top-pdn top-place top-grt top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -57,7 +58,8 @@ top-place: $(TOP_DIR)/3_3_place.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
-$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) bank-abstract
+$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) \
+		$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib
 	$(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/2_2_pdn.odb: flow/kvf_top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))

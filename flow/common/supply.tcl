@@ -34,3 +34,23 @@ proc kvf_strap_keepouts {x_end {layers {M5 M7}}} {
   }
   return $keepouts
 }
+
+# Bands of M6 that a bank leaves to the top's horizontal buses, one between
+# each pair of its M6 straps, as {y0 y1} in bank coordinates. The straps'
+# centre lines count from the core's lower edge.
+proc kvf_top_m6_bands {core_y0 core_y1 strap_offset strap_pitch strap_width strap_spacing band_width} {
+  set bands {}
+  if {$band_width <= 0} {
+    return $bands
+  }
+  set pair_top [expr {$strap_spacing + 1.5 * $strap_width}]
+  for {set y [expr {$core_y0 + $strap_offset}]} {$y < $core_y1} {set y [expr {$y + $strap_pitch}]} {
+    set middle [expr {$y + ($pair_top + $strap_pitch - $strap_width / 2) / 2}]
+    set y0 [expr {$middle - $band_width / 2}]
+    set y1 [expr {$middle + $band_width / 2}]
+    if {$y0 > $core_y0 && $y1 < $core_y1} {
+      lappend bands [list $y0 $y1]
+    }
+  }
+  return $bands
+}

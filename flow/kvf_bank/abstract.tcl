@@ -13,13 +13,44 @@ kvf_set_rc
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage eq "5_2_route"} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
-# The top's own drivers count in its timing, not in the view
-set_drive 0 [all_inputs]
+# The constraints of the views leave out the port drivers, which the top's
+# own timing counts
 write_timing_model -corner $corner -library_name kvf_bank_$corner $results_dir/kvf_bank_$corner.lib
 
 # Outline, pins and obstructions, all fixed by the floorplan, so p2m keeps them
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results_dir/kvf_bank.lef
+
+  # The M6 obstruction then covers the whole bank: open the bands that the
+  # bank kept free for the top
+  set bands [kvf_top_m6_bands $core_lly $core_ury $m6_strap_offset $m6_strap_pitch \
+    $m6_strap_width $m6_strap_spacing $top_m6_band]
+  if {[llength $bands] > 0} {
+    set handle [open $results_dir/kvf_bank.lef]
+    set lef [read $handle]
+    close $handle
+    set width [expr {$die_width + 0}]
+    set height [expr {$die_height + 0}]
+    set solid "    LAYER M6 ;\n     RECT  0 0 $width $height ;\n"
+    if {[string first $solid $lef] < 0} {
+      error "abstract: no solid M6 obstruction to open"
+    }
+    set rects "    LAYER M6 ;\n"
+    set y 0.0
+    foreach band $bands {
+      append rects [format "     RECT  0 %.3f %s %.3f ;\n" $y $width [lindex $band 0]]
+      set y [lindex $band 1]
+    }
+    append rects [format "     RECT  0 %.3f %s %s ;\n" $y $width $height]
+    set handle [open $results_dir/kvf_bank.lef w]
+    puts -nonewline $handle [string map [list $solid $rects] $lef]
+    close $handle
+    puts "abstract: [llength $bands] M6 bands opened for the top"
+  }
 }

@@ -68,6 +68,14 @@ for {set pair 0} {$pair < 2} {incr pair} {
     -max_density $slot_keepout_density
 }
 
+# M6 bands for the top's buses over the bank
+set top_bands [kvf_top_m6_bands $core_lly $core_ury $m6_strap_offset $m6_strap_pitch \
+  $m6_strap_width $m6_strap_spacing $top_m6_band]
+foreach band $top_bands {
+  create_obstruction -region [list $core_llx [lindex $band 0] $core_urx [lindex $band 1]] -layer M6
+}
+puts "floorplan: [llength $top_bands] M6 bands of $top_m6_band um left to the top"
+
 # Pins
 set keepouts [concat [kvf_strap_keepouts $die_width] \
   [list [list -1 $pin_corner_keepout] [list [expr {$die_width - $pin_corner_keepout}] [expr {$die_width + 1}]]]]
