@@ -8,3 +8,9 @@ bank-trial-1,6d56c31,kvf_bank,route,38014,6083.2,18.1,0.0,6.1,,0
 top-trial-1,6d56c31,kvf_top,floorplan,86085,12853.8,,,,,
 top-trial-1,6d56c31,kvf_top,place,106749,14673.4,-341.1,-297722.6,2.5,,
 top-trial-1,6d56c31,kvf_top,grt,106749,14673.4,-765.1,-1636788.8,2.7,960985,
+bank-m6-1,f975718,kvf_bank,place,35283,5774.0,52.5,0.0,-10.6,,
+bank-m6-1,f975718,kvf_bank,cts,37901,6081.2,20.5,0.0,5.6,,
+bank-m6-1,f975718,kvf_bank,grt,38674,6170.4,18.1,0.0,7.9,15,
+bank-m6-1,f975718,kvf_bank,route,38674,6170.4,31.7,0.0,4.0,,0
+top-m6-1,f975718,kvf_top,place,110051,15015.8,-262.7,-225984.7,2.4,,
+top-m6-1,f975718,kvf_top,grt,110051,15015.8,-672.7,-1552712.3,2.5,545569,
