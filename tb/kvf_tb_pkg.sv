@@ -369,6 +369,8 @@ package kvf_tb_pkg;
       page = (i < 28) ? i : i - 28;
       push_good(1, cold[page % 6], 8 + page, 5'(16 + i % 8));
     end
+    for (int i = 0; i < 10; i++)
+      push_good(1, cold[5], 60, 5'(16 + i % 8));
     hits_start = admitted_count;
     for (int n = 0; n < 400; n++) begin
       push_good(0, hot[0], n % 4, 5'(n % 4));
@@ -399,6 +401,52 @@ package kvf_tb_pkg;
       if (!page_misses.exists({key, host[key[31:8]].ctx.base[63:12] + 52'(8 + i)}) ||
           page_misses[{key, host[key[31:8]].ctx.base[63:12] + 52'(8 + i)}] != 1)
         fail($sformatf("page %0d of key %08h was not missed exactly once", 8 + i, key));
+    end
+    begin
+      bit [83:0] retried;
+      retried = {cold[5], host[cold[5][31:8]].ctx.base[63:12] + 52'd60};
+      if (!page_misses.exists(retried) || page_misses[retried] != 2)
+        fail($sformatf("ten lookups of one page behind busy registers sent %0d misses, expected 2",
+                       page_misses.exists(retried) ? page_misses[retried] : 0));
+    end
+
+    // The fetch engine holds miss_ready low: misses wait, and hits keep flowing
+    note("miss channel held");
+    miss_ready_pct = 0;
+    begin
+      bit [31:0] key;
+      longint start;
+      key = add_key(2, 20, 32);
+      for (int i = 0; i < 24; i++)
+        push_good(1, key, i, 5'(16 + i % 8));
+      for (int n = 0; n < 300; n++)
+        push_good(0, hot[1], n % 4, 5'(n % 4));
+      start = now;
+      while (pending[0].size() > 0 || holding[0] || client_outstanding(0, 0) + client_outstanding(0, 1) +
+             client_outstanding(0, 2) + client_outstanding(0, 3) > 0) begin
+        @(posedge core_clock);
+        if (now - start > 1000) begin
+          fail("hits stalled while the miss channel was held");
+          break;
+        end
+      end
+      note($sformatf("300 hits took %0d cycles with miss_ready low", now - start));
+    end
+    miss_ready_pct = 100;
+    drain();
+
+    // Translations of four keys in one set of both ways: entries are evicted and missed again
+    note("translation set conflicts");
+    begin
+      bit [31:0] keys[4];
+      for (int k = 0; k < 4; k++)
+        keys[k] = add_key(4, 96 + k, 16);
+      for (int round = 0; round < 3; round++)
+        for (int k = 0; k < 4; k++) begin
+          push_good(k % 3, keys[k], (96 + k) ^ 96 ^ 5, 5'(k));
+          push_good(k % 3, keys[k], 3, 5'(k));
+          drain();
+        end
     end
 
     // Eight lookups fill a register: nine lookups of one cold page send two misses, twenty send three
@@ -688,6 +736,8 @@ package kvf_tb_pkg;
       fetch_release[{key, first + 52'd2}] = now + 100000;
       push_good(0, key, 1, 5'd1);
       push_good(1, key, 2, 5'd2);
+      for (int i = 0; i < 6; i++)
+        push_good(1 + i % 2, key, 2, 5'(10 + i));
       for (int n = 0; n < 40; n++)
         push_good(2, bystander[n % 8], n % 4, 5'(24 + n % 4));
       cycles(40);
@@ -1031,6 +1081,8 @@ package kvf_tb_pkg;
       fail($sformatf("ID read %08h just after core reset", result.rdata));
     push_good(2, probe, 1, 5'd9);
     wait_ready();
+    if (admitted_count == 0)
+      fail("no lookup taken in the first cycle of X_req_ready after core reset, with lookups waiting");
     drain();
     check_counters();
 
