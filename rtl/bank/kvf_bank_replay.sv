@@ -70,7 +70,6 @@ module kvf_bank_replay
   logic [VA_W:0]       limit;
   logic [RPAGE_W-1:0]  rpage;
   logic                ctx_ok;
-  logic                above_base;
 
   logic [KEYID_W-1:0]  keyid;
   logic [PAGE_W-1:0]   page;
@@ -107,12 +106,11 @@ module kvf_bank_replay
       limit      <= {1'b0, base} + {{(VA_W-LEN_W+1){1'b0}}, length};
       rpage      <= page[RPAGE_W-1:0] - base[32:12];
       ctx_ok     <= hold_ctx[CTX_VALID_BIT] && (hold_ctx[CTX_TAG_LSB +: CTX_TAG_W] == keyid[KEYID_W-1 -: CTX_TAG_W]);
-      above_base <= (page >= base[VA_W-1:12]);
     end
     if (phase == DECIDE) begin
       wop_ctx_we <= ctx_ok && ((eng_status == FILL_OK) || (eng_status == FILL_PAGE_ABSENT));
-      wop_xlt_we <= ctx_ok && (eng_status == FILL_OK) && !rpage[RPAGE_W-1] && above_base
-                    && ({1'b0, page, 12'h000} < limit);
+      wop_xlt_we <= ctx_ok && (eng_status == FILL_OK) && !rpage[RPAGE_W-1]
+                    && (page >= base[VA_W-1:12]) && ({1'b0, page, 12'h000} < limit);
     end
     if (wop_grant) begin
       wop_way <= victim;
