@@ -627,6 +627,8 @@ package kvf_tb_pkg;
     // Region of 2^20 + 1 pages: its last page faults
     index = make_index(0, 40, 52);
     host_register(index, make_context(index, 8'h41, 64'h1000_0800, 32'hFFFF_FFFF));
+    twice(0, {index, 8'h41}, 64'h1_1000_0000, 32'h8, ACCESS_LOCAL_READ, 7);
+    twice(0, {index, 8'h41}, 64'h1_1000_0000, 32'h800, ACCESS_LOCAL_READ, 7);
     twice(0, {index, 8'h41}, 64'h1_1000_0000, 32'h100, ACCESS_LOCAL_READ, 7);
     twice(0, {index, 8'h41}, 64'h1_1000_07F0, 32'h10, ACCESS_LOCAL_READ, 7);
     twice(0, {index, 8'h41}, 64'h1000_0800, 32'h100, ACCESS_LOCAL_READ, 7);
