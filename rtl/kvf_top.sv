@@ -364,21 +364,23 @@ module kvf_top
   logic [NUM_BANKS-1:0][PAGE_W-1:0]       miss_held_page;
   logic [NUM_BANKS-1:0]                   miss_take;
   logic                                   miss_sent;
+  logic [MISS_TAG_W-1:0]                  miss_sent_tag;
 
   kvf_miss_arbiter u_miss_arbiter (
-    .clk        (core_clk),
-    .rst_n      (core_rst_local_n),
-    .held       (miss_held),
-    .held_reg   (miss_held_reg),
-    .held_key   (miss_held_key),
-    .held_page  (miss_held_page),
-    .take       (miss_take),
-    .miss_valid (miss_valid),
-    .miss_ready (miss_ready),
-    .miss_tag   (miss_tag),
-    .miss_key   (miss_key),
-    .miss_page  (miss_page),
-    .miss_sent  (miss_sent)
+    .clk           (core_clk),
+    .rst_n         (core_rst_local_n),
+    .held          (miss_held),
+    .held_reg      (miss_held_reg),
+    .held_key      (miss_held_key),
+    .held_page     (miss_held_page),
+    .take          (miss_take),
+    .miss_valid    (miss_valid),
+    .miss_ready    (miss_ready),
+    .miss_tag      (miss_tag),
+    .miss_key      (miss_key),
+    .miss_page     (miss_page),
+    .miss_sent     (miss_sent),
+    .miss_sent_tag (miss_sent_tag)
   );
 
   // Fills
@@ -403,6 +405,8 @@ module kvf_top
     .fill_frame    (fill_frame),
     .fill_page_2m  (fill_page_2m),
     .fill_accepted (fill_accepted),
+    .miss_sent     (miss_sent),
+    .miss_sent_tag (miss_sent_tag),
     .bus_valid     (fill_bus_valid),
     .bus_reg       (fill_bus_reg),
     .bus_status    (fill_bus_status),

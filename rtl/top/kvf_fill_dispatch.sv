@@ -1,5 +1,7 @@
 // Fill dispatch: the fill port's skid buffer sends each fill to the bank named by fill_tag[7:5].
-// One fill is out at a time, because its payload register feeds every bank until that bank takes it.
+// A miss is outstanding from its transfer on the miss port until its fill is sent on, and a fill
+// whose tag has none is taken and dropped here. One fill is out at a time, because its payload
+// register feeds every bank until that bank takes it.
 module kvf_fill_dispatch
   import kvf_pkg::*;
 (
@@ -15,6 +17,10 @@ module kvf_fill_dispatch
   input  logic [FRAME_W-1:0]    fill_frame,
   input  logic                  fill_page_2m,
   output logic                  fill_accepted,
+
+  // Misses sent on the miss port
+  input  logic                  miss_sent,
+  input  logic [MISS_TAG_W-1:0] miss_sent_tag,
 
   // Fill bus to the bank ports
   output logic [NUM_BANKS-1:0]  bus_valid,
@@ -37,6 +43,10 @@ module kvf_fill_dispatch
   logic [NUM_BANKS-1:0]    busy;
   logic [NUM_BANKS-1:0]    target;
   logic                    send;
+  logic                    drop;
+  logic [255:0]            outstanding;
+  logic [255:0]            sent_hot;
+  logic [255:0]            send_hot;
 
   kvf_skid #(
     .WIDTH (FILL_W)
@@ -47,7 +57,7 @@ module kvf_fill_dispatch
     .in_valid   (fill_valid),
     .in_ready   (fill_ready),
     .in_data    ({fill_tag, fill_status, fill_context, fill_frame, fill_page_2m}),
-    .pop        (send),
+    .pop        (send | drop),
     .head_valid (head_valid),
     .head_data  ({head_tag, head_status, head_context, head_frame, head_page_2m})
   );
@@ -56,7 +66,19 @@ module kvf_fill_dispatch
 
   // Busy from dispatch until the bank port reports the fill taken
 
-  assign send = head_valid & ~|busy;
+  assign send = head_valid & ~|busy & outstanding[head_tag];
+  assign drop = head_valid & ~outstanding[head_tag];
+
+  assign sent_hot = miss_sent ? 256'(1) << miss_sent_tag : '0;
+  assign send_hot = send ? 256'(1) << head_tag : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= (outstanding & ~send_hot) | sent_hot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -16,7 +16,8 @@ module kvf_miss_arbiter
   output logic [MISS_TAG_W-1:0]                 miss_tag,
   output logic [KEY_W-1:0]                      miss_key,
   output logic [PAGE_W-1:0]                     miss_page,
-  output logic                                  miss_sent
+  output logic                                  miss_sent,
+  output logic [MISS_TAG_W-1:0]                 miss_sent_tag
 );
 
   localparam int DEPTH  = 2;
@@ -79,6 +80,10 @@ module kvf_miss_arbiter
         grant_above <= grant_above_next;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_sent_tag <= miss_tag;
   end
 
   kvf_out_fifo #(
