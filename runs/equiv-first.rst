@@ -2,7 +2,7 @@ First equivalence runs of the bank
 ==================================
 
 The equivalence job of ``make equiv`` was first run on the netlists of run synth-first (commit
-a0d74fe) and on the bank's layout of that netlist, with ``scan_en`` held at 0 and the scan outputs
+a0d74fe) and on two layouts of the bank from that netlist, with ``scan_en`` held at 0 and the scan outputs
 taken off both designs.
 
 ======================================  ================  =======
@@ -21,6 +21,14 @@ The floorplan netlist could not be compared, because its scan inputs are still o
 registers that the checker reports without a partner (``u_pipe.b3_rpage[7:0]``) are unread bits
 that synthesis already removed, and they are not the cause.
 
-The difference therefore enters between the floorplan and the end of placement, where the scan
-chains are stitched and the first repair runs. It has not been traced further here. The top's
-layout netlist was not compared.
+The difference therefore entered between the floorplan and the end of placement, where the scan
+chains are stitched and the first repair runs. The bank was laid out again at 09:17 from the same
+netlist, with the layout scripts of commit f975718, and that routed netlist is equivalent to the
+RTL (8 s). The cause of the earlier difference was not traced. The top's layout netlist was not
+compared.
+
+======================================  ================  =======
+Netlist                                 Verdict           Time
+======================================  ================  =======
+``kvf_bank`` after routing, f975718     equivalent        8 s
+======================================  ================  =======
