@@ -850,21 +850,21 @@ package kvf_tb_pkg;
       fail("back-to-back transfers got wrong responses");
     ids.delete();
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h20, 32'h111, 2, 2'b10, 0, 1, 3'd1));
+    ids.push_back(ahb_push(1, REG_PD_BASE + 12'h24, 32'h999, 2, 2'b01, 1, 1, 3'd1));
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h24, 32'h222, 2, 2'b11, 1, 1, 3'd1));
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h28, 32'h333, 2, 2'b11, 1, 1, 3'd1));
     ids.push_back(ahb_push(0, REG_PD_BASE + 12'h20, 0, 2, 2'b10, 1, 1, 3'd1));
     ids.push_back(ahb_push(0, REG_PD_BASE + 12'h24, 0, 2, 2'b11, 1, 1, 3'd1));
     ids.push_back(ahb_push(0, REG_PD_BASE + 12'h28, 0, 2, 2'b11, 1, 1, 3'd1));
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h2C, 32'h444, 2, 2'b00, 1, 1));
-    ids.push_back(ahb_push(1, REG_PD_BASE + 12'h2C, 32'h666, 2, 2'b01, 1, 1));
     ids.push_back(ahb_push(1, REG_PD_BASE + 12'h2C, 32'h555, 2, 2'b10, 1, 0));
     foreach (ids[i])
       ahb_wait(ids[i], result);
     pd_table[8] = 12'h111;
     pd_table[9] = 12'h222;
     pd_table[10] = 12'h333;
-    if (ahb_results[ids[3]].rdata != 32'h111 || ahb_results[ids[4]].rdata != 32'h222 ||
-        ahb_results[ids[5]].rdata != 32'h333)
+    if (ahb_results[ids[4]].rdata != 32'h111 || ahb_results[ids[5]].rdata != 32'h222 ||
+        ahb_results[ids[6]].rdata != 32'h333)
       fail("burst read back wrong data");
     expect_read(REG_PD_BASE + 12'h2C, {20'h0, values[11][11:0]}, "PD[11] after idle and unselected writes");
 
