@@ -8,7 +8,7 @@
 module kvf_bank
   import kvf_pkg::*;
 #(
-  parameter int MERGE_REGS = 16
+  parameter int MERGE_REGS = 20
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
