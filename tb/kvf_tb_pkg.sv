@@ -351,6 +351,7 @@ package kvf_tb_pkg;
     int hits_start;
     longint held_start;
     int held_cycles;
+    int longest;
 
     for (int b = 0; b < 8; b++)
       hot[b] = add_key(b, 200 + b, 4);
@@ -499,19 +500,33 @@ package kvf_tb_pkg;
     note("replays against releases of one queue from two banks");
     fetch_latency_min = 10;
     fetch_latency_max = 50;
+    longest = 0;
+    for (int n = 0; n < 1200; n++) begin
+      push_good(2, hot[(n % 2 == 0) ? 0 : 5], n % 4, 5'd25);
+      push_good(1, hot[0], n % 4, 5'd26);
+    end
     for (int round = 0; round < 8; round++) begin
       bit [31:0] key;
-      for (int n = 0; n < 30; n++) begin
-        push_good(2, hot[(n % 2 == 0) ? 0 : 5], n % 4, 5'd25);
-        push_good(0, hot[0], n % 4, 5'd26);
-        push_good(1, hot[0], n % 4, 5'd27);
-      end
+      longint start;
+      int parked;
       key = add_key(0, 40 + round, 4);
       for (int i = 0; i < 8; i++)
-        push_good(i % 2, key, 1, 5'(i));
-      cycles(25 + $urandom_range(10));
+        push_good(0, key, 1, 5'(i));
+      start = now;
+      do begin
+        @(posedge core_clock);
+        parked = pending[0].size() + holding[0];
+        for (int q = 0; q < 8; q++)
+          parked += client_outstanding(0, q);
+      end while (parked > 0 && now - start < 400);
+      if (parked > 0 && pending[1].size() > 0)
+        fail("replays of a fill in bank 0 starved by its releases for 400 cycles");
+      if (now - start > longest)
+        longest = int'(now - start);
       spurious_fill_tag = -2;
     end
+    note($sformatf("eight parked lookups finished at most %0d cycles after they were sent, %0d stream lookups left",
+                   longest, pending[1].size()));
     drain();
 
     // 2 MB pages in the base revision: the fill sets fill_page_2m and carries the 4 KB frame
@@ -1061,6 +1076,8 @@ package kvf_tb_pkg;
     reg_access(0, REG_STATUS, 0, error, data);
     if (!error && data[0])
       fail("STATUS.READY set during the cache clear");
+    fabric_cycles(10);
+    expect_read(REG_STATUS, 32'h0, "STATUS during the cache clear");
     wait_ready();
     expect_read(REG_STATUS, 32'h1, "STATUS after the cache clear");
     expect_read(REG_PD_BASE, 32'h0, "PD[0] after core reset");
