@@ -1,6 +1,8 @@
 // Fill dispatch: the fill port's skid buffer sends each fill to the bank named by fill_tag[7:5].
 // A miss is outstanding from its transfer on the miss port until its fill is sent on, and a fill
-// whose tag has none is taken and dropped here. One fill is out at a time, because its payload
+// whose tag has none is taken and dropped here. The outstanding bit is cleared from the fill bus a
+// cycle after the send, which no later fill can see, because none is sent while one is out. Tags are kept for the plan's largest bank, of 20
+// merge registers; a tag above that never has a miss. One fill is out at a time, because its payload
 // register feeds every bank until that bank takes it.
 module kvf_fill_dispatch
   import kvf_pkg::*;
@@ -44,9 +46,13 @@ module kvf_fill_dispatch
   logic [NUM_BANKS-1:0]    target;
   logic                    send;
   logic                    drop;
-  logic [255:0]            outstanding;
-  logic [255:0]            sent_hot;
-  logic [255:0]            send_hot;
+
+  localparam int TAG_REGS = 20;
+
+  logic [NUM_BANKS-1:0][TAG_REGS-1:0] outstanding;
+  logic [NUM_BANKS-1:0][TAG_REGS-1:0] sent_hot;
+  logic [NUM_BANKS-1:0][TAG_REGS-1:0] send_hot;
+  logic                               head_outstanding;
 
   kvf_skid #(
     .WIDTH (FILL_W)
@@ -64,13 +70,27 @@ module kvf_fill_dispatch
 
   assign target = NUM_BANKS'(1) << head_tag[MISS_TAG_W-1:MREG_W];
 
-  // Busy from dispatch until the bank port reports the fill taken
+  // Misses outstanding on the port
+  always_comb begin
+    head_outstanding = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int r = 0; r < TAG_REGS; r++) begin
+        head_outstanding = head_outstanding | (outstanding[b][r] & (head_tag == MISS_TAG_W'(b * 32 + r)));
+      end
+    end
+  end
 
-  assign send = head_valid & ~|busy & outstanding[head_tag];
-  assign drop = head_valid & ~outstanding[head_tag];
+  assign send = head_valid & ~|busy & head_outstanding;
+  assign drop = head_valid & ~head_outstanding;
 
-  assign sent_hot = miss_sent ? 256'(1) << miss_sent_tag : '0;
-  assign send_hot = send ? 256'(1) << head_tag : '0;
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int r = 0; r < TAG_REGS; r++) begin
+        sent_hot[b][r] = miss_sent & (miss_sent_tag == MISS_TAG_W'(b * 32 + r));
+        send_hot[b][r] = bus_valid[b] & (bus_reg == MREG_W'(r));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,6 +100,7 @@ module kvf_fill_dispatch
     end
   end
 
+  // Busy from dispatch until the bank port reports the fill taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy          <= '0;
@@ -92,8 +113,9 @@ module kvf_fill_dispatch
     end
   end
 
+  // The payload follows the head while no fill is out, and holds while one is
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (~|busy) begin
       bus_reg     <= head_tag[MREG_W-1:0];
       bus_status  <= head_status;
       bus_context <= head_context;

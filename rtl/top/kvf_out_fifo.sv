@@ -34,6 +34,8 @@ module kvf_out_fifo #(
   logic               advance;
   logic               take;
   logic [WIDTH-1:0]   next_data;
+  logic [COUNT_W-1:0] pending_kept;
+  logic [COUNT_W-1:0] pending_taken;
 
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
     if (ptr == PTR_W'(STORE - 1)) begin
@@ -47,6 +49,10 @@ module kvf_out_fifo #(
   assign next_data = waiting ? store[(STORE > 1) ? rd_ptr : '0] : wr_data;
   assign advance   = out_ready | ~out_valid;
   assign take      = advance & (waiting | wr_valid);
+
+  // Both counts are ready before the port's ready selects one
+  assign pending_kept  = pending + COUNT_W'(wr_valid);
+  assign pending_taken = pending_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,7 +70,7 @@ module kvf_out_fifo #(
       if (wr_valid) begin
         wr_ptr <= next_ptr(wr_ptr);
       end
-      pending <= pending + COUNT_W'(wr_valid) - COUNT_W'(take);
+      pending <= take ? pending_taken : pending_kept;
     end
   end
 
