@@ -335,6 +335,11 @@ package kvf_tb_pkg;
     rate = real'(admitted_count - admitted_start) / real'(now - window_start);
     note($sformatf("%0d lookups admitted in %0d cycles, %0d misses in the window", admitted_count - admitted_start,
                    now - window_start, miss_count - misses_start));
+
+    // Every context and translation of the working set has a set of its own, so after warm-up nothing can
+    // displace it and a miss means a fill did not install its entries
+    if (miss_count != misses_start)
+      fail($sformatf("%0d misses after warm-up in a working set that fits the caches", miss_count - misses_start));
     drain();
     check_counters();
     $display("FIGURE %s %.3f", figure, rate);
