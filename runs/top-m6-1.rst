@@ -64,8 +64,8 @@ Decision
 --------
 
 The bands stay in the flow (``top_m6_band`` in the bank's settings): they
-cost the bank nothing measurable and halve the top's overflow, and they
-change no pin. They do not close the top on their own. The trial top is
+cost the bank 87 um2 of cells (0.8 points of partition utilization) and cut
+the top's overflow by 43%, and they change no pin. They do not close the top on their own. The trial top is
 about twice the plan's area, and its cells crowd the channels, so the next
 step is the top's size (a question for its RTL), then routability-driven
 placement of the top. Not run: detailed routing of the top, any sign-off

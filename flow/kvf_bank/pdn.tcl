@@ -28,4 +28,19 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Feed points for the bank's own drop run: where the top's M7 straps cross
+# the bank's M6 strap pins, net by net, in bank coordinates
+set sources [open $reports_dir/supply_sources.txt w]
+foreach net {VDD VSS} m7_shift [list 0.0 [expr {$m7_strap_width + $m7_strap_spacing}]] \
+    m6_shift [list 0.0 [expr {$m6_strap_width + $m6_strap_spacing}]] {
+  set points {}
+  for {set x [expr {$m7_strap_offset + $m7_shift}]} {$x < $die_width} {set x [expr {$x + $m7_strap_pitch}]} {
+    for {set y [expr {$core_lly + $m6_strap_offset + $m6_shift}]} {$y < $core_ury} {set y [expr {$y + $m6_strap_pitch}]} {
+      lappend points [format {["M6", %.3f, %.3f]} $x $y]
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+
 kvf_save 2_2_pdn
