@@ -16,13 +16,21 @@ const
   REPLAY_WAIT : 2;
 
   -- The queue also holds one lookup of another bank, which hits there.
+  OTHER : true;
   QUEUE : LOOKUPS + 1;
+
+  -- Deregistration of the key of page 0, with the sweep cut to two cycles.
+  -- The make fragment runs it as a second configuration.
+  DEREG : false;
+  SWEEP : 2;
 
   -- Seeded faults, set by the make fragment: 1 drops the B2..B4 match
   -- update, 2 lets the replay engine and the retry list read a reference
   -- before B5 has written its slot, 3 re-enters a retry only in the cycle
   -- after a register frees and reserves nothing for it, 4 gives the slot
-  -- read port to replays ahead of releases.
+  -- read port to replays ahead of releases, 5 leaves a freed register's
+  -- bit in carried match vectors, 6 lets a release come one cycle earlier,
+  -- 7 lets a cancelled register's fill write the caches.
   FAULT : 0;
 
 type
@@ -39,6 +47,7 @@ type
   Kind : enum { Bubble, Fresh, Retry, Replay, Write };
   RegState : enum { Free, Waiting, Filled, Writing, Replaying };
   Reference : enum { NoRef, Unwritten, Written };
+  Phase : enum { Registered, HostCleared, Sweeping, Deregistered };
 
   LookupRecord : record
     place : Place;
@@ -48,6 +57,8 @@ type
     slot : SlotData;
     retried : boolean;
     done_sent : boolean;
+    after_dereg : boolean;
+    ok : boolean;
   end;
 
   -- Fresh and Retry carry hit, match and stale. Retry also carries its
@@ -57,6 +68,7 @@ type
     id : Lookup;
     line : Line;
     hit : boolean;
+    ok : boolean;
     parks : boolean;
     reg : Reg;
     match : array [Reg] of boolean;
@@ -70,6 +82,8 @@ type
     reserved : boolean;
     miss_out : boolean;
     fill_ok : boolean;
+    cancelled : boolean;
+    after_clear : boolean;
   end;
 
   RetryEntry : record
@@ -103,6 +117,8 @@ var
   retry_count : 0..LOOKUPS;
 
   cache : array [Line] of boolean;
+  phase : Phase;
+  sweep_left : 0..SWEEP;
 
   replay_wait : 0..REPLAY_WAIT;
   stat_replay_wait : boolean;
@@ -113,7 +129,7 @@ var
 
 function live(r : Reg) : boolean;
 begin
-  return regs[r].state != Free;
+  return regs[r].state != Free & !regs[r].cancelled;
 end;
 
 function reg_count(r : Reg) : 0..LOOKUPS;
@@ -164,19 +180,20 @@ begin
   for l : Lookup do regs[r].refs[l] := NoRef; end;
   for s : Stage do
     if is_lookup(pipe[s]) then
-      pipe[s].match[r] := false;
+      if FAULT != 5 then pipe[s].match[r] := false; end;
       pipe[s].stale[r] := false;
     end;
   end;
 end;
 
-procedure send_done(l : Lookup);
+procedure send_done(l : Lookup; ok : boolean);
 begin
   assert lookups[l].place = InPipe "done for a lookup not in the pipeline";
   assert !lookups[l].done_sent "second done for one slot";
   lookups[l].done_sent := true;
   lookups[l].place := Done;
   lookups[l].age := 0;
+  if DEREG then lookups[l].ok := ok; end;
 end;
 
 -- B4 merge or allocate
@@ -224,6 +241,8 @@ begin
       regs[target].reserved := false;
       regs[target].refs[e.id] := Unwritten;
       regs[target].miss_out := true;
+      regs[target].cancelled := false;
+      regs[target].after_clear := phase != Registered;
       last_alloc_valid := true;
       last_alloc := target;
       lookups[e.id].place := Parked;
@@ -241,7 +260,8 @@ end;
 -- one core_clk cycle
 
 procedure cycle(admit_line : 0..LINES; admit_other : boolean;
-                fill_reg : 0..REGS; fill_ok : boolean; release : boolean);
+                fill_reg : 0..REGS; fill_ok : boolean; release : boolean;
+                dereg : boolean);
 var port_busy : boolean;
 var b0 : Entry;
 var b0_taken : boolean;
@@ -258,7 +278,7 @@ var release_here : boolean;
 var out : Lookup;
 begin
   clear_entry(b0);
-  b0_taken := false;
+  b0_taken := phase = Sweeping;
   port_busy := false;
   alloc_before := last_alloc_valid;
   last_alloc_valid := false;
@@ -301,6 +321,9 @@ begin
           if lookups[l].seq = next_release then head := l; end;
         end;
       end;
+      if lookups[head].after_dereg & lookups[head].line = 0 then
+        assert !lookups[head].ok "deregistered key returned an address";
+      end;
       lookups[head].place := Released;
       undefine lookups[head].age;
       release_here := true;
@@ -330,7 +353,9 @@ begin
 
   -- B1 fill write bubble
   if pipe[1].kind = Write then
-    if regs[pipe[1].reg].fill_ok then cache[regs[pipe[1].reg].line] := true; end;
+    if regs[pipe[1].reg].fill_ok & (FAULT = 7 | !regs[pipe[1].reg].cancelled) then
+      cache[regs[pipe[1].reg].line] := true;
+    end;
     for s := 2 to 4 do
       if is_lookup(pipe[s]) then pipe[s].stale[pipe[1].reg] := true; end;
     end;
@@ -338,7 +363,7 @@ begin
   end;
 
   -- B2..B4 compare with last cycle's allocation
-  if FAULT != 1 & alloc_before then
+  if FAULT != 1 & alloc_before & live(last_alloc) then
     for s := 2 to 4 do
       if is_lookup(pipe[s]) & regs[last_alloc].line = pipe[s].line then
         pipe[s].match[last_alloc] := true;
@@ -348,7 +373,7 @@ begin
 
   -- B3 done for hits and replays
   if (is_lookup(pipe[3]) & pipe[3].hit) | pipe[3].kind = Replay then
-    send_done(pipe[3].id);
+    send_done(pipe[3].id, pipe[3].kind != Replay | DEREG & pipe[3].ok);
   end;
 
   -- B4 loop
@@ -387,12 +412,13 @@ begin
   replay_pending := picked;
   if picked & !port_busy & !b0_taken then
     assert lookups[pick_id].slot = Request "replay read a slot before its lookup was written";
-    assert regs[pick_reg].line = lookups[pick_id].line "replay took another page's fill";
+    assert regs[pick_reg].line = lookups[pick_id].line "replay took the fill of another page";
     regs[pick_reg].refs[pick_id] := NoRef;
     lookups[pick_id].place := InPipe;
     b0.kind := Replay;
     b0.id := pick_id;
     b0.line := regs[pick_reg].line;
+    if DEREG then b0.ok := regs[pick_reg].fill_ok & !regs[pick_reg].cancelled; end;
     b0_taken := true;
     port_busy := true;
     replay_pending := false;
@@ -451,6 +477,7 @@ begin
     lookups[next_admit].retried := false;
     lookups[next_admit].done_sent := false;
     lookups[next_admit].seq := next_seq;
+    lookups[next_admit].after_dereg := phase = Deregistered;
     new_lookup_entry(b0, Fresh, next_admit);
     next_admit := next_admit + 1;
     next_seq := next_seq + 1;
@@ -495,6 +522,28 @@ begin
     regs[fill_reg].fill_ok := fill_ok;
   end;
 
+  -- deregistration, host table first, then cancel and sweep with B0 paused
+  if dereg & phase = Registered then
+    phase := HostCleared;
+  elsif dereg then
+    for r : Reg do
+      if live(r) & regs[r].line = 0 then
+        regs[r].cancelled := true;
+        for s : Stage do
+          if is_lookup(pipe[s]) then pipe[s].match[r] := false; end;
+        end;
+      end;
+    end;
+    phase := Sweeping;
+    sweep_left := SWEEP;
+  elsif phase = Sweeping then
+    sweep_left := sweep_left - 1;
+    if sweep_left = 0 then
+      cache[0] := false;
+      phase := Deregistered;
+    end;
+  end;
+
   -- register frees once replayed and no earlier cache reader is left before B4
   freed_last := false;
   for r : Reg do
@@ -526,7 +575,8 @@ begin
   if other_place = Done & other_seq = next_release then return true; end;
   if stat_replay_wait | held.valid then return false; end;
   return exists l : Lookup do
-    lookups[l].place = Done & lookups[l].seq = next_release & lookups[l].age = RELEASE_GAP
+    lookups[l].place = Done & lookups[l].seq = next_release
+    & (lookups[l].age = RELEASE_GAP | FAULT = 6 & lookups[l].age = RELEASE_GAP - 1)
   end;
 end;
 
@@ -540,7 +590,7 @@ begin
   next_seq := 0;
   next_release := 0;
   next_response := 0;
-  other_place := Idle;
+  if OTHER then other_place := Idle; else other_place := Complete; end;
   undefine other_seq;
   undefine held;
   held.valid := false;
@@ -558,6 +608,8 @@ begin
   undefine retry;
   retry_count := 0;
   for n : Line do cache[n] := false; end;
+  phase := Registered;
+  undefine sweep_left;
   replay_wait := 0;
   stat_replay_wait := false;
   for k : ResStage do
@@ -586,15 +638,19 @@ ruleset admit_other : boolean do
 ruleset fill_reg : 0..REGS do
 ruleset fill_ok : boolean do
 ruleset release : boolean do
+ruleset dereg : boolean do
   rule "cycle"
     (admit_line = LINES | next_admit < LOOKUPS)
-    & (!admit_other | other_place = Idle)
+    & (!admit_other | OTHER & other_place = Idle)
     & (fill_reg = REGS & fill_ok | fill_reg < REGS & regs[fill_reg].miss_out)
     & (!release | can_release())
+    & (!dereg | DEREG & (phase = Registered | phase = HostCleared))
+    & (!fill_ok | fill_reg = REGS | !(regs[fill_reg].after_clear & regs[fill_reg].line = 0))
   ==>
   begin
-    cycle(admit_line, admit_other, fill_reg, fill_ok, release);
+    cycle(admit_line, admit_other, fill_reg, fill_ok, release, dereg);
   end;
+end;
 end;
 end;
 end;

@@ -9,8 +9,8 @@ const
   LINES : 3;
 
   -- Seeded faults, set by the make fragment: 1 completes a cancelled
-  -- register's lookups and frees it at once, 2 keeps the cache write of a fill that was
-  -- taken before the cancel.
+  -- register's lookups and frees it at once, 2 keeps the cache write of a
+  -- fill that was taken before the cancel.
   FAULT : 0;
 
 type

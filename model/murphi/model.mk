@@ -5,13 +5,21 @@ MODEL_BUILD := $(BUILD)/model
 MODEL_TIMEOUT := 300
 MODEL_CC := gcc
 MODEL_CFLAGS := -O2 -mcx16
-MODEL_NAMES := kvf_messages kvf_bank_pipe
 
 # The message model ends in a state with no rule enabled, so its deadlock
 # check is left to the liveness property. The pipeline model restarts when
 # drained, so any state it cannot leave is a stuttering deadlock.
 MODEL_DEADLOCK_kvf_messages := off
 MODEL_DEADLOCK_kvf_bank_pipe := stuttering
+
+# States are kept unpacked, which trades memory (under 400 MB) for about a
+# fifth of the run time.
+
+# Clean runs. A run other than a model's own name is a configuration of
+# that model, made by editing its constants in a copy.
+MODEL_RUNS := kvf_messages kvf_bank_pipe kvf_bank_pipe_dereg
+MODEL_SOURCE_kvf_bank_pipe_dereg := kvf_bank_pipe
+MODEL_EDIT_kvf_bank_pipe_dereg := s/^  LOOKUPS : 4;/  LOOKUPS : 3;/; s/^  OTHER : true;/  OTHER : false;/; s/^  DEREG : false;/  DEREG : true;/
 
 # Each seeded fault must stop its run with this message
 MODEL_EXPECT_kvf_messages-1 := miss on a tag whose fill is still outstanding
@@ -20,14 +28,17 @@ MODEL_EXPECT_kvf_bank_pipe-1 := second miss for a page whose register has room
 MODEL_EXPECT_kvf_bank_pipe-2 := replay read a slot before its lookup was written
 MODEL_EXPECT_kvf_bank_pipe-3 := deadlock
 MODEL_EXPECT_kvf_bank_pipe-4 := queue results out of order
+MODEL_EXPECT_kvf_bank_pipe-5 := replay took the fill of another page
+MODEL_EXPECT_kvf_bank_pipe-6 := release read a slot without its result
+MODEL_EXPECT_kvf_bank_pipe_dereg-7 := deregistered key returned an address
 MODEL_FAULTS := kvf_messages-1 kvf_messages-2 \
-	kvf_bank_pipe-1 kvf_bank_pipe-2 kvf_bank_pipe-3 kvf_bank_pipe-4
+	kvf_bank_pipe-1 kvf_bank_pipe-2 kvf_bank_pipe-3 kvf_bank_pipe-4 \
+	kvf_bank_pipe-5 kvf_bank_pipe-6 kvf_bank_pipe_dereg-7
 
 # usage: $(call model_run,run name,model name,source,expected message or empty)
 define model_run
 @command -v rumur >/dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
-@mkdir -p $(MODEL_BUILD)
-rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$(2)) --output $(MODEL_BUILD)/$(1).c $(3)
+rumur --quiet --threads 1 --pack-state off --deadlock-detection $(MODEL_DEADLOCK_$(2)) --output $(MODEL_BUILD)/$(1).c $(3)
 $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 @log=$(MODEL_BUILD)/$(1).log; rc=0; start=$$(date +%s); \
 timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $$log 2>&1 || rc=$$?; \
@@ -50,16 +61,31 @@ endef
 
 .PHONY: model model-fault
 
-model: $(addprefix model-run-,$(MODEL_NAMES))
+model: $(addprefix model-run-,$(MODEL_RUNS))
 
-model-run-%: $(MODEL_DIR)/%.m
-	$(call model_run,$*,$*,$<,)
+model_source = $(or $(MODEL_SOURCE_$(1)),$(1))
+model_edits = $(MODEL_EDIT_$(1))$(if $(and $(MODEL_EDIT_$(1)),$(2)),; )$(2)
+
+# usage: $(call model_copy,run name,extra sed edit,copy); the copy must differ
+# from the model in exactly one line per edit
+define model_copy
+@mkdir -p $(MODEL_BUILD)
+sed '$(call model_edits,$(1),$(2))' $(MODEL_DIR)/$(call model_source,$(1)).m > $(3)
+@edits=$$(printf '%s' '$(call model_edits,$(1),$(2))' | grep -o 's/\^' | wc -l); \
+changed=$$(diff $(MODEL_DIR)/$(call model_source,$(1)).m $(3) | grep -c '^>' || true); \
+[ $$edits = $$changed ] || { echo "model: $$edits edits for $(3) changed $$changed lines"; exit 1; }
+endef
+
+model-run-%:
+	$(call model_copy,$*,,$(MODEL_BUILD)/$*.m)
+	$(call model_run,$*,$(call model_source,$*),$(MODEL_BUILD)/$*.m,)
 
 model-fault: $(addprefix model-fault-,$(MODEL_FAULTS))
 
-# The fault number replaces FAULT in a copy of the model under the build folder.
+# The fault number replaces FAULT in a copy of the run's model.
+fault_run = $(firstword $(subst -, ,$(1)))
+fault_number = $(lastword $(subst -, ,$(1)))
+
 model-fault-%:
-	@mkdir -p $(MODEL_BUILD)
-	sed 's/^  FAULT : 0;/  FAULT : $(lastword $(subst -, ,$*));/' $(MODEL_DIR)/$(firstword $(subst -, ,$*)).m > $(MODEL_BUILD)/$*.m
-	@grep -q '^  FAULT : $(lastword $(subst -, ,$*));' $(MODEL_BUILD)/$*.m || { echo "model: no FAULT constant in $(firstword $(subst -, ,$*)).m"; exit 1; }
-	$(call model_run,$*,$(firstword $(subst -, ,$*)),$(MODEL_BUILD)/$*.m,$(MODEL_EXPECT_$*))
+	$(call model_copy,$(call fault_run,$*),s/^  FAULT : 0;/  FAULT : $(call fault_number,$*);/,$(MODEL_BUILD)/$*.m)
+	$(call model_run,$*,$(call model_source,$(call fault_run,$*)),$(MODEL_BUILD)/$*.m,$(MODEL_EXPECT_$*))
