@@ -22,8 +22,9 @@ equiv_boxes = $(filter-out $(notdir $(basename $(call equiv_macro_libs,$(1)))),$
 equiv_libs = $(realpath $(EQUIV_CELL_LIBS) $(call equiv_macro_libs,$(1)))
 
 # The top's RTL leaves x in the AHB bridge's ready logic and in reads past
-# the seventh entry of the response FIFOs, and synthesis gives them values, so
-# the top takes an x of the RTL as any value. The bank passes the stricter claim.
+# the seventh entry of the response FIFOs. Under golden_x free the top's proof
+# found no answer, so the top lets an x of the RTL take any value, and the
+# bank keeps the stricter claim, which it passes.
 EQUIV_GOLDEN_X_kvf_bank := free
 EQUIV_GOLDEN_X_kvf_top := dont_care
 
