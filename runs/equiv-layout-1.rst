@@ -11,12 +11,12 @@ commit ``fdbe2cf`` were then run on that build, also at three threads::
 Both levels pass, and the whole target took 28 s. Writing a netlist takes about a second and a
 reference less than one, so nearly all the time goes to the proofs.
 
-=========  =========  ========================================  =====  ======  ======
-Level      Database   Compared                                  Exit   Time    Memory
-=========  =========  ========================================  =====  ======  ======
-kvf_bank   5_2_route  35,704 cells, 148 outputs, 873 macro pins  0       8 s   0.9 GB
-kvf_top    5_1_grt    86,871 cells, 329 outputs, 2,896 bank pins 0      16 s   1.9 GB
-=========  =========  ========================================  =====  ======  ======
+=========  =========  ============================================  ====  ======  ======
+Level      Database   Compared                                      Exit  Time    Memory
+=========  =========  ============================================  ====  ======  ======
+kvf_bank   5_2_route  35,704 cells, 148 outputs, 873 macro pins     0     8 s     0.9 GB
+kvf_top    5_1_grt    86,871 cells, 329 outputs, 2,896 bank pins    0     16 s    1.9 GB
+=========  =========  ============================================  ====  ======  ======
 
 The cell counts leave out taps, fill and decaps (the bank's full netlist has 74,946 cells). The
 bank's seven macros and the top's eight banks are compared at their pins.
@@ -25,16 +25,20 @@ Damaged netlists
 ----------------
 
 A script in the build folder changed one gate of the compared netlist (``in/net.v``), and the
-copy was proved with ``EQUIV_CANDIDATE``. The script is not part of the project.
+copy was proved with ``EQUIV_CANDIDATE``. The script is not part of the project. The last row
+swaps two connections by hand instead.
 
-==========  ==========================================================  =====  ======
-Level       Change                                                      Exit   Time
-==========  ==========================================================  =====  ======
-kvf_bank    ``_30383_`` INVx4 made a BUFx4, before the slot memory's         1    50 s
-            read address (reported at ``u_slot_rf0.u_rf.raddr_in[0]``)
-kvf_top     ``_070546_`` INVx2 made a BUFx2, before ``u_bank3.rel_slot[6]``  1    81 s
-kvf_bank    ``_31345_`` AND2x2 made an OR2x2, deep in the logic              2   261 s
-==========  ==========================================================  =====  ======
+==========  ==============================================================  ====  ======
+Level       Change                                                          Exit  Time
+==========  ==============================================================  ====  ======
+kvf_bank    ``_30383_`` INVx4 made a BUFx4, before the slot memory's read     1     50 s
+            address (reported at ``u_slot_rf0.u_rf.raddr_in[0]``)
+kvf_top     ``_070546_`` INVx2 made a BUFx2, before the bank pin          1     81 s
+            ``u_bank3.rel_slot[6]``
+kvf_bank    ``_31345_`` AND2x2 made an OR2x2, deep in the logic               2     261 s
+kvf_top     ``u_bank0`` scan inputs 0 and 1 swapped, as a mis-stitched chain  1     78 s
+            would leave them once the chain is traced back
+==========  ==============================================================  ====  ======
 
 Every change fails the target. The third one ends without an answer, because the checker finds
 no relation between the registers and no trace to an output within the 300 s budget. It also
