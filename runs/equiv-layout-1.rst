@@ -28,17 +28,17 @@ A script in the build folder changed one gate of the compared netlist (``in/net.
 copy was proved with ``EQUIV_CANDIDATE``. The script is not part of the project. The last row
 swaps two connections by hand instead.
 
-==========  ==============================================================  ====  ======
-Level       Change                                                          Exit  Time
-==========  ==============================================================  ====  ======
-kvf_bank    ``_30383_`` INVx4 made a BUFx4, before the slot memory's read     1     50 s
+==========  ==================================================================  ====  ======
+Level       Change                                                              Exit  Time
+==========  ==================================================================  ====  ======
+kvf_bank    ``_30383_`` INVx4 made a BUFx4, before the slot memory's read       1     50 s
             address (reported at ``u_slot_rf0.u_rf.raddr_in[0]``)
-kvf_top     ``_070546_`` INVx2 made a BUFx2, before the bank pin          1     81 s
+kvf_top     ``_070546_`` INVx2 made a BUFx2, before the bank pin                1     81 s
             ``u_bank3.rel_slot[6]``
-kvf_bank    ``_31345_`` AND2x2 made an OR2x2, deep in the logic               2     261 s
-kvf_top     ``u_bank0`` scan inputs 0 and 1 swapped, as a mis-stitched chain  1     78 s
+kvf_bank    ``_31345_`` AND2x2 made an OR2x2, deep in the logic                 2     261 s
+kvf_top     ``u_bank0`` scan inputs 0 and 1 swapped, as a mis-stitched chain    1     78 s
             would leave them once the chain is traced back
-==========  ==============================================================  ====  ======
+==========  ==================================================================  ====  ======
 
 Every change fails the target. The third one ends without an answer, because the checker finds
 no relation between the registers and no trace to an output within the 300 s budget. It also
