@@ -1,5 +1,6 @@
-// Two-entry skid buffer at an input port. Ready comes from a register, and the pins load an entry
-// that ready guarantees free, so the valid pin itself reaches only the occupancy flops.
+// Two-entry skid buffer at an input port. Ready comes from a register, and the head entry is a
+// register of its own, so its user reads it without a multiplexer. While ready is high the second
+// entry is free and takes the pins in every cycle, and the valid pin reaches only the valid flops.
 module kvf_skid #(
   parameter int WIDTH = 8
 ) (
@@ -14,36 +15,41 @@ module kvf_skid #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic [1:0][WIDTH-1:0] entry;
-  logic                  wr_ptr;
-  logic                  rd_ptr;
-  logic [1:0]            count;
-  logic [1:0]            count_next;
-  logic                  push;
+  logic             second_valid;
+  logic [WIDTH-1:0] second_data;
+  logic             push;
+  logic             head_valid_next;
+  logic             second_valid_next;
+  logic [WIDTH-1:0] refill;
+  logic [WIDTH-1:0] keep;
 
-  assign push       = in_valid & in_ready;
-  assign count_next = count + 2'(push) - 2'(pop);
-  assign head_valid = (count != '0);
-  assign head_data  = entry[rd_ptr];
+  assign push              = in_valid & in_ready;
+  assign head_valid_next   = pop ? (second_valid | push) : (head_valid | push);
+  assign second_valid_next = pop ? (second_valid & push) : (second_valid | (head_valid & push));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count    <= '0;
-      wr_ptr   <= 1'b0;
-      rd_ptr   <= 1'b0;
-      in_ready <= 1'b0;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
+      in_ready     <= 1'b0;
     end else begin
-      count    <= count_next;
-      wr_ptr   <= wr_ptr ^ push;
-      rd_ptr   <= rd_ptr ^ pop;
-      in_ready <= open & (count_next != 2'd2);
+      head_valid   <= head_valid_next;
+      second_valid <= second_valid_next;
+      in_ready     <= open & ~second_valid_next;
     end
   end
 
-  // While ready is high the entry at the write pointer is free, so it may take the pins in any cycle
+  // An empty head takes the pins, which is harmless when nothing arrives; the pop chooses last
+  assign refill = second_valid ? second_data : in_data;
+  assign keep   = head_valid ? head_data : in_data;
+
+  always_ff @(posedge clk) begin
+    head_data <= pop ? refill : keep;
+  end
+
   always_ff @(posedge clk) begin
     if (in_ready) begin
-      entry[wr_ptr] <= in_data;
+      second_data <= in_data;
     end
   end
 
