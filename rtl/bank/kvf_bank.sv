@@ -1,7 +1,9 @@
 // Bank partition: key-context and translation caches, merge registers and slot memory
 //
 // Inputs are registered at the edge, apart from miss_ready, and every output comes from a
-// register. Lookups run through the pipeline B0 to B5, and misses wait in merge registers until
+// register. Up to three lookups a cycle enter a four-entry drop-off FIFO, which feeds the
+// pipeline B0 to B5 one a cycle and returns a credit for each lookup it gives up. Lookups run
+// through the pipeline, and misses wait in merge registers until
 // their fill returns, when the replay engine reads each parked lookup back from the slot memory.
 // The slot memory's read port serves releases first, so that a result leaves exactly three
 // cycles after its release, then replays and retries.
@@ -21,14 +23,14 @@ module kvf_bank
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]             scan_out,
 
-  // Lookups from the drop-off FIFO
-  input  logic                   req_valid,
-  output logic                   req_ready,
-  input  logic [SLOT_W-1:0]      req_slot,
-  input  logic [BANK_KEY_W-1:0]  req_key,
-  input  logic [VA_W-1:0]        req_va,
-  input  logic [LEN_W-1:0]       req_len,
-  input  logic [ACCESS_W-1:0]    req_access,
+  // Request lanes (gather, placement, atomic) and the drop-off FIFO's credit
+  input  logic [NUM_CLIENTS-1:0]                  req_valid,
+  input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      req_slot,
+  input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  req_key,
+  input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        req_va,
+  input  logic [NUM_CLIENTS-1:0][LEN_W-1:0]       req_len,
+  input  logic [NUM_CLIENTS-1:0][ACCESS_W-1:0]    req_access,
+  output logic                                    req_credit,
 
   // Completion of a slot's result
   output logic                   done_valid,
@@ -271,19 +273,47 @@ module kvf_bank
 
   assign stat_replay_wait = wait_count[4];
 
+  // Drop-off FIFO
+  logic                  head_valid;
+  logic                  head_ready;
+  logic [SLOT_W-1:0]     head_slot;
+  logic [BANK_KEY_W-1:0] head_key;
+  logic [VA_W-1:0]       head_va;
+  logic [LEN_W-1:0]      head_len;
+  logic [ACCESS_W-1:0]   head_access;
+
+  kvf_bank_dropoff u_dropoff (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .lane_valid  (req_valid),
+    .lane_slot   (req_slot),
+    .lane_key    (req_key),
+    .lane_va     (req_va),
+    .lane_len    (req_len),
+    .lane_access (req_access),
+    .req_valid   (head_valid),
+    .req_ready   (head_ready),
+    .req_slot    (head_slot),
+    .req_key     (head_key),
+    .req_va      (head_va),
+    .req_len     (head_len),
+    .req_access  (head_access),
+    .credit      (req_credit)
+  );
+
   // Lookup pipeline
   kvf_bank_pipe u_pipe (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .ready         (stat_ready),
     .inv_block     (inv_block),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req_slot      (req_slot),
-    .req_key       (req_key),
-    .req_va        (req_va),
-    .req_len       (req_len),
-    .req_access    (req_access),
+    .req_valid     (head_valid),
+    .req_ready     (head_ready),
+    .req_slot      (head_slot),
+    .req_key       (head_key),
+    .req_va        (head_va),
+    .req_len       (head_len),
+    .req_access    (head_access),
     .cfg_valid     (cfg_valid),
     .cfg_queue     (cfg_queue),
     .cfg_pd        (cfg_pd),

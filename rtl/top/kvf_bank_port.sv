@@ -1,6 +1,6 @@
-// Top-side registers at one bank's pins: drop-off FIFO, release, result, completion, miss holding
-// register, fill valid, status and the bank's reset. The fill payload, deregistration and
-// protection-domain writes come straight from registers of their own units, which hold them.
+// Top-side registers at one bank's pins: credit, release, result, completion, miss holding
+// register, fill valid, status and the bank's reset. The request lanes, fill payload,
+// deregistration and protection-domain writes come straight from registers of their own units.
 module kvf_bank_port
   import kvf_pkg::*;
 #(
@@ -13,11 +13,6 @@ module kvf_bank_port
   // Assignment bus and credit return
   input  logic [NUM_CLIENTS-1:0]                  asg_valid,
   input  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   asg_bank_hot,
-  input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      asg_slot,
-  input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  asg_key,
-  input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        asg_va,
-  input  logic [NUM_CLIENTS-1:0][LEN_W-1:0]       asg_len,
-  input  logic [NUM_CLIENTS-1:0][ACCESS_W-1:0]    asg_access,
   output logic                                    credit_return,
 
   // Release bus, and the result and completion seen at the pins
@@ -46,13 +41,8 @@ module kvf_bank_port
   output logic                                    status_replay_wait,
 
   // Bank pins
-  output logic                                    bank_req_valid,
-  input  logic                                    bank_req_ready,
-  output logic [SLOT_W-1:0]                       bank_req_slot,
-  output logic [BANK_KEY_W-1:0]                   bank_req_key,
-  output logic [VA_W-1:0]                         bank_req_va,
-  output logic [LEN_W-1:0]                        bank_req_len,
-  output logic [ACCESS_W-1:0]                     bank_req_access,
+  output logic [NUM_CLIENTS-1:0]                  bank_req_valid,
+  input  logic                                    bank_req_credit,
   input  logic                                    bank_done_valid,
   input  logic [SLOT_W-1:0]                       bank_done_slot,
   output logic                                    bank_rel_valid,
@@ -84,27 +74,12 @@ module kvf_bank_port
 
   assign bank_rst_n = port_rst_n;
 
-  kvf_dropoff_fifo #(
-    .BANK (BANK)
-  ) u_dropoff (
-    .clk           (clk),
-    .rst_n         (port_rst_n),
-    .asg_valid     (asg_valid),
-    .asg_bank_hot  (asg_bank_hot),
-    .asg_slot      (asg_slot),
-    .asg_key       (asg_key),
-    .asg_va        (asg_va),
-    .asg_len       (asg_len),
-    .asg_access    (asg_access),
-    .req_valid     (bank_req_valid),
-    .req_ready     (bank_req_ready),
-    .req_slot      (bank_req_slot),
-    .req_key       (bank_req_key),
-    .req_va        (bank_req_va),
-    .req_len       (bank_req_len),
-    .req_access    (bank_req_access),
-    .credit_return (credit_return)
-  );
+  // Lane valids; the payload lanes are the assignment bus itself
+  always_comb begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      bank_req_valid[c] = asg_valid[c] & asg_bank_hot[c][BANK];
+    end
+  end
 
   // Release: at most one client names this bank in a cycle
   always_comb begin
@@ -122,12 +97,14 @@ module kvf_bank_port
     if (!port_rst_n) begin
       bank_rel_valid     <= 1'b0;
       complete_valid     <= 1'b0;
+      credit_return      <= 1'b0;
       status_ready       <= 1'b0;
       status_inv_busy    <= 1'b0;
       status_replay_wait <= 1'b0;
     end else begin
       bank_rel_valid     <= rel_hit;
       complete_valid     <= bank_done_valid;
+      credit_return      <= bank_req_credit;
       status_ready       <= bank_stat_ready;
       status_inv_busy    <= bank_stat_inv_busy;
       status_replay_wait <= bank_stat_replay_wait;

@@ -1,9 +1,11 @@
 // Queue sequencer: gives each client's oldest lookup the next sequence number of its queue.
 // A lookup is admitted when its queue's eight-deep window and its bank's drop-off FIFO have
 // room; clients admitted in one cycle to one queue or bank are counted in the order gather,
-// placement, atomic. FIFO room is tracked by credits that the bank ports return a cycle after
-// each lookup leaves for its bank. Admitted lookups go out on a registered assignment bus, which
-// also writes the client, tag and bank kept for each slot.
+// placement, atomic. FIFO room is tracked by credits, which each bank returns from a register
+// when a lookup leaves its FIFO and its port registers once more. A credit is out for four
+// cycles, so the four entries keep one bank at one lookup a cycle. Admitted lookups go out on a
+// registered assignment bus, which is also every bank's request lanes and writes the client, tag
+// and bank kept for each slot.
 module kvf_sequencer
   import kvf_pkg::*;
 (

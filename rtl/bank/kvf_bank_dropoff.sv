@@ -1,24 +1,21 @@
-// Drop-off FIFO in front of one bank: up to three lookups written a cycle, one given to the bank.
-// Entry 0 drives the bank's request port straight from its register. The sequencer's credits
-// guarantee room, and a credit goes back a cycle after each lookup leaves.
-module kvf_dropoff_fifo
+// Drop-off FIFO at the bank's request lanes: up to three lookups written a cycle, in lane order,
+// and one given to B0. Entry 0 drives B0's input straight from its register. The top's credits
+// guarantee room, and a credit goes back on a register the cycle after each lookup leaves.
+module kvf_bank_dropoff
   import kvf_pkg::*;
-#(
-  parameter logic [2:0] BANK = 3'd0
-) (
+(
   input  logic                                    clk,
   input  logic                                    rst_n,
 
-  // Assignment bus
-  input  logic [NUM_CLIENTS-1:0]                  asg_valid,
-  input  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0]   asg_bank_hot,
-  input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      asg_slot,
-  input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  asg_key,
-  input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        asg_va,
-  input  logic [NUM_CLIENTS-1:0][LEN_W-1:0]       asg_len,
-  input  logic [NUM_CLIENTS-1:0][ACCESS_W-1:0]    asg_access,
+  // Request lanes
+  input  logic [NUM_CLIENTS-1:0]                  lane_valid,
+  input  logic [NUM_CLIENTS-1:0][SLOT_W-1:0]      lane_slot,
+  input  logic [NUM_CLIENTS-1:0][BANK_KEY_W-1:0]  lane_key,
+  input  logic [NUM_CLIENTS-1:0][VA_W-1:0]        lane_va,
+  input  logic [NUM_CLIENTS-1:0][LEN_W-1:0]       lane_len,
+  input  logic [NUM_CLIENTS-1:0][ACCESS_W-1:0]    lane_access,
 
-  // Bank request port
+  // B0 input
   output logic                                    req_valid,
   input  logic                                    req_ready,
   output logic [SLOT_W-1:0]                       req_slot,
@@ -27,7 +24,7 @@ module kvf_dropoff_fifo
   output logic [LEN_W-1:0]                        req_len,
   output logic [ACCESS_W-1:0]                     req_access,
 
-  output logic                                    credit_return
+  output logic                                    credit
 );
 
   localparam int DEPTH   = 4;
@@ -46,8 +43,8 @@ module kvf_dropoff_fifo
   // Occupancy is kept one-hot (filled[n] while n entries are held)
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      write[c]    = asg_valid[c] & asg_bank_hot[c][BANK];
-      incoming[c] = {asg_slot[c], asg_key[c], asg_va[c], asg_len[c], asg_access[c]};
+      write[c]    = lane_valid[c];
+      incoming[c] = {lane_slot[c], lane_key[c], lane_va[c], lane_len[c], lane_access[c]};
     end
   end
 
@@ -102,10 +99,10 @@ module kvf_dropoff_fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled        <= (DEPTH+1)'(1);
-      credit_return <= 1'b0;
+      credit        <= 1'b0;
     end else begin
       filled        <= (leave ? filled_after_leave : filled) << (2'(write[0]) + 2'(write[1]) + 2'(write[2]));
-      credit_return <= leave;
+      credit        <= leave;
     end
   end
 
