@@ -234,3 +234,18 @@ as the runs are made. The bench runs are named as in the specification
        clients split their accesses at 4 KB boundaries.
      - faults (page crossing)
      - planned
+   * - 21
+     - The top's first synthesis gave about 70,000 cells (10,200 um2, about
+       15,000 um2 placed) against the planned 30,000 cells and 7,000 um2,
+       all of it to be placed in the channels, which hold about 20,000 um2
+       of rows at the 12 um limit. At 74% of the channel rows the top's
+       global route overflowed. The eight drop-off FIFOs alone took about
+       18,000 cells.
+     - serious
+     - The drop-off FIFO moves into the bank. The bank takes the three
+       client buses on three request lanes, each with its own valid, and
+       returns a credit from a register for each lookup that leaves the
+       FIFO. The top sends a lookup only against a credit.
+     - the top's global route (overflow and congestion map), workload,
+       random_bank
+     - planned

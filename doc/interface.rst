@@ -582,8 +582,9 @@ The bank partition
 ==================
 
 Each of the eight banks ``u_bank0`` to ``u_bank7`` is a hardened block with
-the ports below. All are on ``core_clk``. The top's drop-off FIFO drives
-``req_``, the completion collector reads ``done_``, the release scheduler
+the ports below. All are on ``core_clk``. The top's assignment bus drives
+the three ``req_`` lanes of every bank, the queue sequencer reads
+``req_credit``, the completion collector reads ``done_``, the release scheduler
 drives ``rel_`` and reads ``res_``, and the top drives ``inv_`` and ``cfg_``
 and reads ``stat_``.
 
@@ -597,13 +598,14 @@ scan_en            1      in     Scan shift enable
 test_mode          1      in     Test mode
 scan_in            4      in     Scan chain inputs
 scan_out           4      out    Scan chain outputs, 0 in RTL
-req_valid          1      in     A lookup is offered
-req_ready          1      out    The bank takes it, driven from bank registers only
-req_slot           8      in     {queue[4:0], seq[2:0]}
-req_key            29     in     {index[23:3], variant}
-req_va             64     in     Virtual address
-req_len            32     in     Length
-req_access         3      in     Access type
+req_valid          3      in     Lane c (0 gather, 1 placement, 2 atomic) carries a lookup
+                                 for this bank
+req_slot           3x8    in     Each lane's {queue[4:0], seq[2:0]}
+req_key            3x29   in     Each lane's {index[23:3], variant}
+req_va             3x64   in     Each lane's virtual address
+req_len            3x32   in     Each lane's length
+req_access         3x3    in     Each lane's access type
+req_credit         1      out    One drop-off FIFO entry has been freed
 done_valid         1      out    A slot's result is complete
 done_slot          8      out    That slot
 rel_valid          1      in     Release of a slot
@@ -633,12 +635,22 @@ stat_inv_busy      1      out    A deregistration is in progress
 stat_replay_wait   1      out    A replay has waited 16 cycles for the slot memory
 =================  =====  =====  ===========================================================
 
-``req_``, ``miss_`` and ``fill_`` follow the valid and ready rules of
-`Handshakes`_. ``done_valid``, ``res_valid`` and the ``stat_`` outputs come
-from registers. The bank has 514 ports.
+``miss_`` and ``fill_`` follow the valid and ready rules of
+`Handshakes`_. ``req_credit``, ``done_valid``, ``res_valid`` and the
+``stat_`` outputs come from registers. The bank has 788 ports.
 
-The bank's timing is fixed by these rules, with a lookup admitted at the
-edge that ends cycle n (``req_valid`` and ``req_ready`` high in cycle n).
+The request lanes have no ready. Each lane's lookup is written into the
+bank's four-entry drop-off FIFO in the cycle in which its valid is high,
+and lookups of one cycle are stored in lane order, gather first. The FIFO
+gives B0 one lookup a cycle. The top holds four credits for each bank,
+spends one for each lookup it sends and gets one back for each cycle in
+which ``req_credit`` is high, so it never sends a lookup that the FIFO
+cannot store. After a core reset the FIFO is empty and the top holds all
+four credits.
+
+The bank's timing is fixed by these rules, with a lookup admitted to B0 at
+the edge that ends cycle n. A lookup sent in cycle n-1 into an empty FIFO
+is admitted at the end of cycle n unless B0 pauses.
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +658,11 @@ edge that ends cycle n (``req_valid`` and ``req_ready`` high in cycle n).
 
    * - event
      - rule
+   * - Credit
+     - A lookup admitted to B0 at the end of cycle n gives ``req_credit``
+       high in cycle n+1. The top registers it once more, so a lookup sent
+       in cycle s frees its credit for a lookup sent in cycle s+4 at the
+       earliest, and four entries keep one bank at one lookup a cycle.
    * - Hit or immediate fault
      - The lookup passes B0 to B5 in cycles n+1 to n+6 without stalling.
        ``done_valid`` names its slot in cycle n+5, and the result is in the
@@ -676,11 +693,13 @@ edge that ends cycle n (``req_valid`` and ``req_ready`` high in cycle n).
        (reset 0). Lookups whose check stage comes after the write use the
        new value.
    * - Reset
-     - ``req_ready``, ``fill_ready``, ``done_valid``, ``res_valid``,
+     - ``req_credit``, ``fill_ready``, ``done_valid``, ``res_valid``,
        ``miss_valid`` and the ``stat_`` outputs are low from the second
-       cycle after ``core_rst_n`` falls for as long as it stays low.
-       ``stat_ready`` rises 256 to 264 cycles after ``core_rst_n`` rises,
-       and ``req_ready`` and ``fill_ready`` stay low until then.
+       cycle after ``core_rst_n`` falls for as long as it stays low, and
+       the drop-off FIFO is emptied. ``stat_ready`` rises 256 to 264
+       cycles after ``core_rst_n`` rises, and B0 admits nothing and
+       ``fill_ready`` stays low until then. The top sends no lookup until
+       ``stat_ready`` is high.
 
 The p2m revision
 ================

@@ -48,14 +48,16 @@ Client ingress
 Queue sequencer
   An eight-deep window for each queue. Each cycle it takes the head of
   every client's skid buffer, checks the queue's window and the bank's
-  drop-off FIFO, and gives up to three lookups a sequence number, in client
+  drop-off FIFO credits, and gives up to three lookups a sequence number, in client
   order when they share a queue. It keeps the client, the client's tag and
   the bank for each sequence number, so none of them crosses the die.
 
 Request path
-  The three client buses run along the south channel to a drop-off slice
-  for each bank. The slice holds a four-entry FIFO that takes up to three
-  lookups a cycle and gives the bank one.
+  The sequencer's registered assignment bus, one lane for each client, runs
+  along the south channel to every bank's ``req_`` lanes, with a valid for
+  each bank and lane. The drop-off FIFO is in the bank. The sequencer keeps
+  four credits for each bank and takes back one for each cycle in which
+  the bank's ``req_credit`` is high, registered once at the bank's pins.
 
 Completion collector and release scheduler
   The collector keeps a done bit for each of the 256 slots. Each cycle the
@@ -94,7 +96,9 @@ Resets, clock gates and scan
 Bank
 ----
 
-The bank holds three memories, each behind a wrapper.
+The bank's drop-off FIFO takes up to three lookups a cycle on its three
+request lanes, stores those of one cycle in lane order and gives B0 one a
+cycle, and the bank holds three memories, each behind a wrapper.
 
 =================================  ===================  ===============================  =================
 instance                           macro                contents                         ports
@@ -184,8 +188,8 @@ cycle  step                                                                    R
 =====  ======================================================================  ==========
 0      ``X_req_valid`` and ``X_req_ready`` high, lookup into the skid buffer   --
 1      sequencer gives the window entry (L counts from here)                   --
-2      request bus to the drop-off slice, FIFO write                           --
-3      FIFO head on ``req_``, the bank takes it                                --
+2      assignment bus on the bank's ``req_`` lanes, drop-off FIFO write         --
+3      FIFO head at B0's input, B0 takes it                                    --
 4      B0                                                                      --
 5      B1                                                                      --
 6      B2                                                                      --
@@ -211,6 +215,13 @@ window, which 8/9 a cycle does with four queues per client. With the bank
 drawn at random, two of a cycle's three lookups meet in one bank in 34% of
 cycles (1 - 8*7*6/8^3 = 0.34), and the drop-off FIFO's three writes a cycle
 and four entries absorb them.
+
+The FIFO's depth follows from the credit loop. A lookup sent on the lanes
+in cycle s is written at the end of s, leaves for B0 at the end of s+1,
+raises ``req_credit`` in s+2, and the top's register at the bank's pins
+hands the credit back to the sequencer in s+3, which sends against it in
+s+4. A credit is therefore out for four cycles, and four entries keep one
+bank at one lookup a cycle when it is fed alone.
 
 Misses
 ======
@@ -337,10 +348,10 @@ ways against the west edge, mirrored, with their pins toward the logic in the
 middle. The slot macros stand along the north edge in two facing pairs, with
 the gap between facing pins kept for their wires. The merge registers and
 checks fill the middle, between the cache outputs and the slot memory, and
-the ingress and egress registers sit along the pins. All 514 bank pins are
+the ingress and egress registers sit along the pins. All 788 bank pins are
 on the south edge on M5, grouped by bus, with ``core_clk`` in the middle. M5
 has 2,666 tracks on the 128 um edge, so the pins take about one track in
-five.
+three and a half. The three request lanes (412 pins) are most of them.
 
 Top
 ---
