@@ -639,10 +639,10 @@ stat_replay_wait   1      out    A replay has waited 16 cycles for the slot memo
 `Handshakes`_. ``req_credit``, ``done_valid``, ``res_valid`` and the
 ``stat_`` outputs come from registers. The bank has 788 ports.
 
-The request lanes have no ready. Each lane's lookup is written into the
-bank's four-entry drop-off FIFO in the cycle in which its valid is high,
-and lookups of one cycle are stored in lane order, gather first. The FIFO
-gives B0 one lookup a cycle. The top holds four credits for each bank,
+The request lanes have no ready. The bank takes each lane's lookup in the
+cycle in which its valid is high, into a lane register at its edge, and
+from there into B0 or its four-entry drop-off FIFO. Lookups of one cycle
+enter B0 in lane order, gather first, and B0 takes one a cycle. The top holds four credits for each bank,
 spends one for each lookup it sends and gets one back for each cycle in
 which ``req_credit`` is high, so it never sends a lookup that the FIFO
 cannot store. After a core reset the FIFO is empty and the top holds all

@@ -47,9 +47,9 @@ Client ingress
 
 Queue sequencer
   An eight-deep window for each queue. Each cycle it takes the head of
-  every client's skid buffer, checks the queue's window and the bank's
-  drop-off FIFO credits, and gives up to three lookups a sequence number, in client
-  order when they share a queue. It keeps the client, the client's tag and
+  every client's skid buffer, checks the queue's window and the credits
+  of the bank's drop-off FIFO, and gives up to three lookups a sequence
+  number, in client order when they share a queue. It keeps the client, the client's tag and
   the bank for each sequence number, so none of them crosses the die.
 
 Request path
@@ -96,9 +96,11 @@ Resets, clock gates and scan
 Bank
 ----
 
-The bank's drop-off FIFO takes up to three lookups a cycle on its three
-request lanes, stores those of one cycle in lane order and gives B0 one a
-cycle, and the bank holds three memories, each behind a wrapper.
+The bank takes up to three lookups a cycle on its three request lanes, each
+into a lane register at its edge. B0 takes one a cycle, from the four-entry
+drop-off FIFO or, while the FIFO is empty, the oldest lane register, and
+the other landed lookups go into the FIFO in lane order. The bank holds
+three memories, each behind a wrapper.
 
 =================================  ===================  ===============================  =================
 instance                           macro                contents                         ports
@@ -188,8 +190,8 @@ cycle  step                                                                    R
 =====  ======================================================================  ==========
 0      ``X_req_valid`` and ``X_req_ready`` high, lookup into the skid buffer   --
 1      sequencer gives the window entry (L counts from here)                   --
-2      assignment bus on the bank's ``req_`` lanes, drop-off FIFO write         --
-3      FIFO head at B0's input, B0 takes it                                    --
+2      assignment bus on the bank's ``req_`` lanes, lane register loaded        --
+3      lane register or FIFO head at B0's input, B0 takes it                   --
 4      B0                                                                      --
 5      B1                                                                      --
 6      B2                                                                      --
@@ -217,7 +219,8 @@ cycles (1 - 8*7*6/8^3 = 0.34), and the drop-off FIFO's three writes a cycle
 and four entries absorb them.
 
 The FIFO's depth follows from the credit loop. A lookup sent on the lanes
-in cycle s is written at the end of s, leaves for B0 at the end of s+1,
+in cycle s lands in its lane register at the end of s, leaves for B0 at
+the end of s+1 at the earliest, from that register or from the FIFO,
 raises ``req_credit`` in s+2, and the top's register at the bank's pins
 hands the credit back to the sequencer in s+3, which sends against it in
 s+4. A credit is therefore out for four cycles, and four entries keep one
@@ -362,7 +365,7 @@ the rows and the south channel along the south edge, each at most 12 um
 wide. With 128 x 125 um banks the die is 4 x 128 + 3 x 12 = 548 um wide and
 2 x 125 + 2 x 12 = 274 um tall. The channels cover
 548 x 274 - 8 x 16,000 = 22,150 um2. The top's 30,000 cells (about 11,000
-flops, most of them in the drop-off FIFOs, windows, skids and response FIFOs)
+flops, most of them in the windows, skids and response FIFOs)
 take about 6,300 um2 with their tree, 28% of the channels, mostly in the
 south channel near the pins and in the row channel near the north row's
 pins. This is an estimate, to be redone from the top's first synthesis.
