@@ -216,7 +216,15 @@ that each bank takes one lookup a cycle and that every queue stays below its
 window, which 8/9 a cycle does with four queues per client. With the bank
 drawn at random, two of a cycle's three lookups meet in one bank in 34% of
 cycles (1 - 8*7*6/8^3 = 0.34), and the drop-off FIFO's three writes a cycle
-and four entries absorb them.
+and four entries absorb them on the way in. The releases meet the same
+collisions on the way out, and there nothing absorbs them. Each client
+releases one lookup a cycle from the queue it picked, and each bank takes
+one release a cycle because its slot memory has one read port, so a client
+whose pick loses its bank releases nothing in that cycle. Three picks on
+random banks fall on 8 x (1 - (7/8)^3) = 2.64 banks on average, which is
+the rate of the random_bank run (2.634 a cycle), and a drop-off FIFO of
+eight entries gave the same rate. Going past it needs a scheduler that
+picks, for a client whose pick lost, another queue on a free bank.
 
 The FIFO's depth follows from the credit loop. A lookup sent on the lanes
 in cycle s lands in its lane register at the end of s, leaves for B0 at
