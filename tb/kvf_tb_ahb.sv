@@ -87,7 +87,8 @@ module kvf_tb_ahb
       note($sformatf("ahb %s %03h data %08h: %s after %0d waits%s", data_command.write ? "write" : "read",
                      data_command.addr, data_command.write ? data_command.wdata : rdata,
                      aborted ? "aborted" : error ? "ERROR" : "OKAY", data_waits,
-                     data_result.reset_error ? ", core in reset" : data_result.reset_free ? ", near a core reset" : ""));
+                     data_result.reset_error ? ", core in reset" :
+                     data_result.reset_free ? ", near a core reset" : ""));
     if (judging && !aborted && is_transfer(data_command) && data_result.reset_error && !error)
       fail($sformatf("access to %03h while the core domain is in reset got OKAY", data_command.addr));
   endfunction
