@@ -14,3 +14,6 @@ bank-m6-1,f975718,kvf_bank,grt,38674,6170.4,18.1,0.0,7.9,15,
 bank-m6-1,f975718,kvf_bank,route,38674,6170.4,31.7,0.0,4.0,,0
 top-m6-1,f975718,kvf_top,place,110051,15015.8,-262.7,-225984.7,2.4,,
 top-m6-1,f975718,kvf_top,grt,110051,15015.8,-672.7,-1552712.3,2.5,545569,
+bank-base-1,aa2e733,kvf_bank,route,39158,6189.3,22.3,0.0,5.3,25,0
+top-base-1,aa2e733,kvf_top,grt,108089,14861.9,-615.7,-1310447.5,3.9,507776,
+bank-mr20-1,wip,kvf_bank,route,43248,7045.8,24.6,0.0,3.1,1,137

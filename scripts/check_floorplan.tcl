@@ -310,6 +310,31 @@ proc scan_source {iterm} {
   return [list none $inversions]
 }
 
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      return none
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return cell:[$cell getName]
+    }
+  }
+  return none
+}
+
 proc check_chains {chains no_end_patterns} {
   set flops {}
   foreach inst [$::block getInsts] {
@@ -359,6 +384,7 @@ proc check_chains {chains no_end_patterns} {
   set seen 0
   set lengths {}
   set through {}
+  set domains [dict create]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set source "port:scan_in\[$chain\]"
     set length 0
@@ -369,7 +395,7 @@ proc check_chains {chains no_end_patterns} {
         lassign $successor - name pin
         lappend through "$chain:$name"
         foreach pattern $no_end_patterns {
-          if {$last ne "" && [string match $pattern [$last getName]]} {
+          if {$last ne "" && [string match $pattern [string map {\\ ""} [$last getName]]]} {
             lappend bad "chain $chain leaves [$last getName], a synchroniser's first stage, for $name"
           }
         }
@@ -380,6 +406,7 @@ proc check_chains {chains no_end_patterns} {
       set inst $successor
       set last $inst
       incr length
+      dict set domains $chain [clock_of $inst] 1
       set source flop:[$inst getName]
       if {$length > [llength $flops]} {
         lappend bad "chain $chain loops"
@@ -397,7 +424,7 @@ proc check_chains {chains no_end_patterns} {
       lappend bad "scan_out\[$chain\] is driven by $end, not by the chain's last flop"
     } else {
       foreach pattern $no_end_patterns {
-        if {[string match $pattern [$last getName]]} {
+        if {[string match $pattern [string map {\\ ""} [$last getName]]]} {
           lappend bad "chain $chain ends on [$last getName], a synchroniser's first stage"
         }
       }
@@ -406,9 +433,28 @@ proc check_chains {chains no_end_patterns} {
   if {[llength $through] > 0} {
     pass chains "[llength $through] chains continue through block chains: [lrange $through 0 3] ..."
   }
+  set mixed {}
+  dict for {chain clocks} $domains {
+    if {[dict size $clocks] != 1} {
+      lappend mixed "$chain: [dict keys $clocks]"
+    }
+  }
+  check chains [expr {[llength $mixed] == 0}] "chains on more than one clock: [expr {[llength $mixed] ? $mixed : "none"}]"
   check chains [expr {$seen == [llength $flops]}] "$chains chains hold $seen of [llength $flops] scan flops, lengths $lengths"
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  check chains [expr {$spread <= 1}] "chain lengths differ by $spread"
+  # Chains of the main clock are balanced; a chain kept for another clock is as long as its flops
+  set counts [dict create]
+  dict for {chain clocks} $domains {
+    dict incr counts [lindex [dict keys $clocks] 0]
+  }
+  set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set balanced {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {[dict exists $domains $chain] && [lindex [dict keys [dict get $domains $chain]] 0] eq $main} {
+      lappend balanced [lindex $lengths $chain]
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]}]
+  check chains [expr {$spread <= 1}] "the [llength $balanced] chains on $main differ in length by $spread"
   check chains [expr {[llength $bad] == 0}] "chain links: [expr {[llength $bad] ? [lrange $bad 0 4] : "each scan input reaches its scan output"}]"
 }
 

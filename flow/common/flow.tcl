@@ -102,8 +102,37 @@ proc kvf_place_macro {inst x y orientation} {
     $orientation [expr {[$box xMin] / double([kvf_dbu])}] [expr {[$box yMin] / double([kvf_dbu])}]]
 }
 
-# Figures of a stage for the run table
-proc kvf_report {stage} {
+# Global route, keeping the overflow of its final congestion table for the run table
+proc kvf_global_route {args} {
+  tee -variable output [list global_route {*}$args]
+  set ::route_overflow {}
+  foreach line [split $output \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set ::route_overflow $total
+    }
+  }
+  if {$::route_overflow eq ""} {
+    error "global route: no final congestion table to read the overflow from"
+  }
+}
+
+# Nets with two or more pins and no wire after detailed routing
+proc kvf_unrouted_nets {} {
+  set count 0
+  foreach net [[kvf_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Figures of a stage for the run table; extra holds further name value pairs
+proc kvf_report {stage {extra {}}} {
   global reports_dir
   set block [kvf_block]
   set dbu [kvf_dbu]
@@ -124,6 +153,9 @@ proc kvf_report {stage} {
   puts $report [format "wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
   puts $report [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
   puts $report [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  foreach {name value} $extra {
+    puts $report "$name $value"
+  }
   close $report
   report_design_area
   report_worst_slack -max

@@ -15,7 +15,7 @@ proc kvf_swap_scan_flops {scan_enable_port} {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
       continue
     }
-    if {[lsearch -glob $::scan_exclude [$inst getName]] >= 0} {
+    if {[kvf_matches_any [$inst getName] $::scan_exclude]} {
       continue
     }
     kvf_replace_flop $inst [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $enable_net
@@ -41,6 +41,47 @@ proc kvf_replace_flop {inst scan_master enable_net} {
     }
   }
   [$flop findITerm SE] connect $enable_net
+}
+
+# Instance names carry escaped brackets; patterns are matched without them
+proc kvf_matches_any {name patterns} {
+  set plain [string map {\\ ""} $name]
+  foreach pattern $patterns {
+    if {[string match $pattern $plain]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock port that reaches a flop's CLK pin through buffers, inverters and clock gates
+proc kvf_clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return {}
 }
 
 proc kvf_scan_flops {} {
@@ -127,36 +168,57 @@ proc kvf_free_output_port {bterm} {
   }
 }
 
-# Stitch by placed location: the core is cut into as many stripes as there are
-# chains, west to east, with equal flop counts. Stripe s takes chain
-# [lindex $stripe_chains s]. A chain in blocks continues through the chain of a
-# block instance, {instance input output}, before it reaches its scan output.
-proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}}} {
+# Stitch by placed location. Flops of a clock named in clock_chains (port to
+# chain) form that chain alone, so that no chain mixes clock domains. The rest
+# are cut into stripes west to east, one a remaining chain, with equal flop
+# counts; stripe s takes chain [lindex $stripe_chains s]. A chain in blocks
+# goes on through the chain of a block instance, {instance input output},
+# before it reaches its scan output.
+proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {clock_chains {}}} {
   set block [kvf_block]
   set band_dbu [expr {round($band_um * [kvf_dbu])}]
-  set flops [lsort -integer -index 1 [lmap inst [kvf_scan_flops] {list $inst [lindex [kvf_location $inst] 0]}]]
-  set count [llength $flops]
-  if {$count < $chains} {
-    error "scan: $count scan flops for $chains chains"
+  set members [dict create]
+  set striped {}
+  foreach inst [kvf_scan_flops] {
+    set clock [kvf_clock_source $inst]
+    if {[dict exists $clock_chains $clock]} {
+      dict lappend members [dict get $clock_chains $clock] $inst
+    } else {
+      lappend striped [list $inst [lindex [kvf_location $inst] 0]]
+    }
   }
   if {$stripe_chains eq ""} {
     for {set chain 0} {$chain < $chains} {incr chain} {
-      lappend stripe_chains $chain
+      if {$chain ni [dict values $clock_chains]} {
+        lappend stripe_chains $chain
+      }
     }
   }
-  set report [open $::reports_dir/scan_chains.txt w]
-  for {set stripe 0} {$stripe < $chains} {incr stripe} {
-    set chain [lindex $stripe_chains $stripe]
-    set first [expr {$stripe * $count / $chains}]
-    set last [expr {($stripe + 1) * $count / $chains - 1}]
-    set members [lmap item [lrange $flops $first $last] {lindex $item 0}]
-    set order [kvf_order_stripe $members $band_dbu]
+  set striped [lsort -integer -index 1 $striped]
+  set count [llength $striped]
+  set stripes [llength $stripe_chains]
+  if {$count < $stripes} {
+    error "scan: $count scan flops for $stripes chains"
+  }
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set first [expr {$stripe * $count / $stripes}]
+    set last [expr {($stripe + 1) * $count / $stripes - 1}]
+    dict set members [lindex $stripe_chains $stripe] [lmap item [lrange $striped $first $last] {lindex $item 0}]
+  }
 
-    # A synchroniser's first stage never ends a chain
-    set tail [lindex $order end]
-    if {[lsearch -glob $::scan_no_chain_end [$tail getName]] >= 0} {
+  set report [open $::reports_dir/scan_chains.txt w]
+  set total 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {![dict exists $members $chain]} {
+      error "scan: chain $chain has no flops"
+    }
+    set order [kvf_order_stripe [dict get $members $chain] $band_dbu]
+    incr total [llength $order]
+
+    # A synchroniser's first stage never ends a chain or a segment
+    if {[kvf_matches_any [[lindex $order end] getName] $::scan_no_chain_end]} {
       for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-        if {[lsearch -glob $::scan_no_chain_end [[lindex $order $index] getName]] < 0} {
+        if {![kvf_matches_any [[lindex $order $index] getName] $::scan_no_chain_end]} {
           break
         }
       }
@@ -194,11 +256,12 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}}} {
     kvf_free_output_port $out_term
     $out_term connect $net
 
-    puts $report "chain $chain length [llength $order]$through first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+    set clock [kvf_clock_source [lindex $order 0]]
+    puts $report "chain $chain length [llength $order] clock $clock$through first [[lindex $order 0] getName] last [[lindex $order end] getName]"
     foreach inst $order {
       puts $report "  [$inst getName]"
     }
   }
   close $report
-  puts "scan: $count flops stitched into $chains chains"
+  puts "scan: $total flops stitched into $chains chains"
 }

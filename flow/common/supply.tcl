@@ -1,17 +1,17 @@
 # Supply geometry that both levels share
 
-# The top's M7 straps repeat at 15.552 um, a ninth of the bank pitch, so each
+# The top's M7 straps repeat at 16.128 um, a ninth of the bank pitch, so each
 # bank column sees them at the same offsets from its own origin (bank x origins
 # are multiples of 0.192 um, where M5 and M7 tracks meet).
 set m7_strap_width 0.544
 set m7_strap_spacing 0.416
-set m7_strap_pitch 15.552
+set m7_strap_pitch 16.128
 set m7_strap_offset 6.912
 
 # The bank's M5 straps fall under every M7 pair and halfway between
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 7.776
+set m5_strap_pitch 8.064
 set m5_strap_offset [expr {$m7_strap_offset + 0.384}]
 
 # Pins stay off the tracks that these straps take: the bank's under both

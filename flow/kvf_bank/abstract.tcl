@@ -35,8 +35,8 @@ if {$corner eq "slow"} {
     set handle [open $results_dir/kvf_bank.lef]
     set lef [read $handle]
     close $handle
-    set width [expr {$die_width + 0}]
-    set height [expr {$die_height + 0}]
+    set width [expr {round($die_width * 1000) / 1000.0}]
+    set height [expr {round($die_height * 1000) / 1000.0}]
     set solid "    LAYER M6 ;\n     RECT  0 0 $width $height ;\n"
     if {[string first $solid $lef] < 0} {
       error "abstract: no solid M6 obstruction to open"

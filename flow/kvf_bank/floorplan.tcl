@@ -40,32 +40,20 @@ kvf_place_macro [lindex $translation_rams 1] $core_llx [expr {$core_ury - $way_h
 set upper_way_y [expr {[[[lindex $translation_rams 1] getBBox] yMin] / double([kvf_dbu])}]
 kvf_place_macro [lindex $translation_rams 0] $core_llx [expr {$upper_way_y - $way_gap - $way_height}] MY
 
-# Slot macros in two facing pairs, centred between the cache columns
+# Slot macros in a row, each with its pins toward a gap of logic on its west
+# side and a last gap in front of the context macro's read data. Mirrored
+# slot macros broke M4 spacing between their pin stubs and the ends of their
+# own supply bars, so all four stand upright.
 set slot_master [[lindex $slot_rams 0] getMaster]
 set slot_width [expr {[$slot_master getWidth] / double([kvf_dbu])}]
 set slot_height [expr {[$slot_master getHeight] / double([kvf_dbu])}]
 set west_inner [expr {$core_llx + $context_width + $macro_halo}]
 set east_inner [expr {$core_urx - $context_width - $macro_halo}]
-set pair_width [expr {2 * $slot_width + $slot_pair_gap}]
-set outer_gap [expr {($east_inner - $west_inner - 2 * $pair_width) / 3.0}]
+set slot_gap [expr {($east_inner - $west_inner - 4 * $slot_width) / 5.0}]
 set slot_y [expr {$core_ury - $slot_height}]
-for {set pair 0} {$pair < 2} {incr pair} {
-  set x [expr {$west_inner + $outer_gap + $pair * ($pair_width + $outer_gap)}]
-  kvf_place_macro [lindex $slot_rams [expr {2 * $pair}]] $x $slot_y MY
-  kvf_place_macro [lindex $slot_rams [expr {2 * $pair + 1}]] \
-    [expr {$x + $slot_width + $slot_pair_gap}] $slot_y R0
-}
-
-# Thin out cells in the gap between facing slot pins, where the escape wires
-# run; the row ends stay free for the endcaps
-set slot_keepout_density 30
-set endcap_room 0.5
-for {set pair 0} {$pair < 2} {incr pair} {
-  set west_box [[lindex $slot_rams [expr {2 * $pair}]] getBBox]
-  set x0 [expr {[$west_box xMax] / double([kvf_dbu]) + $macro_halo + $endcap_room}]
-  set x1 [expr {$x0 + $slot_pair_gap - 2 * ($macro_halo + $endcap_room)}]
-  create_blockage -region [list $x0 [expr {$slot_y - $macro_halo}] $x1 $core_ury] \
-    -max_density $slot_keepout_density
+for {set slot 0} {$slot < 4} {incr slot} {
+  set x [expr {$west_inner + ($slot + 1) * $slot_gap + $slot * $slot_width}]
+  kvf_place_macro [lindex $slot_rams $slot] $x $slot_y R0
 }
 
 # M6 bands for the top's buses over the bank

@@ -4,18 +4,19 @@ kvf_load 4_cts
 
 # Global route, with the congestion report kept for the picture
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
-global_route -verbose -congestion_report_file $reports_dir/congestion.rpt -guide_file $results_dir/route.guide
+kvf_global_route -verbose -congestion_report_file $reports_dir/congestion.rpt -guide_file $results_dir/route.guide
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
-kvf_report 5_1_grt
+kvf_report 5_1_grt [list overflow $::route_overflow]
 kvf_save 5_1_grt
 
 # Detailed route, then fill
 detailed_route -output_drc $reports_dir/route_drc.rpt
+set route_figures [list drc [detailed_route_num_drvs] unrouted [kvf_unrouted_nets]]
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -23,4 +24,4 @@ kvf_save 5_2_route
 
 # Timing on extracted wires, after the database is written
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-kvf_report 5_2_route
+kvf_report 5_2_route $route_figures

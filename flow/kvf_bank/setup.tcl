@@ -20,14 +20,16 @@ foreach corner {slow fast} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
-# The outline is 667 x 0.192 um wide so that bank columns sit on the tracks
-# where M5 and M7 meet; the height gives 455 rows inside a 1.08 um margin.
-set die_width 128.064
-set die_height 125.010
+# The outline is 694 x 0.192 um wide, so that with an 11.904 um channel the
+# bank columns repeat every 756 x 0.192 um, on the tracks where M5 and M7
+# meet; the height is core_rows rows inside a 1.08 um margin.
 set core_margin 1.08
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
+set core_rows 477
+set die_width 133.248
+set die_height [expr {2 * $core_margin + $core_rows * $row_height}]
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [kvf_snap [expr {$die_width - $core_margin}] $site_width $core_llx]
@@ -35,7 +37,6 @@ set core_ury [kvf_snap [expr {$die_height - $core_margin}] $row_height $core_lly
 set macro_halo 2.0
 set macro_step_x $site_width
 set macro_step_y 0.048
-set slot_pair_gap 12.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 

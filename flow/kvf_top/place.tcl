@@ -8,8 +8,9 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 # First placement, to stitch the chains by location
 global_placement -density $place_density
 
-# Stripes west to east take the eight chains of each bank column in turn, the
-# south bank's four before the north bank's, and the top's own chain last
+# Chain 32 holds the bridge's fabric-domain flops alone. Stripes of the core
+# flops, west to east, take the eight chains of each bank column in turn, the
+# south bank's four before the north bank's.
 set stripe_chains {}
 set blocks [dict create]
 for {set column 0} {$column < $bank_columns} {incr column} {
@@ -22,8 +23,8 @@ for {set column 0} {$column < $bank_columns} {incr column} {
     }
   }
 }
-lappend stripe_chains [expr {$scan_chains - 1}]
-kvf_stitch_scan_chains $scan_chains $scan_band $stripe_chains $blocks
+kvf_stitch_scan_chains $scan_chains $scan_band $stripe_chains $blocks \
+  [dict create fabric_clk [expr {$scan_chains - 1}]]
 
 # Placement with the chains in, timed at the slow corner
 global_placement -timing_driven -density $place_density

@@ -3,8 +3,8 @@ kvf_load 3_3_place
 
 # First global route of the channels, judged by its overflow and congestion map
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
-global_route -allow_congestion -verbose \
+kvf_global_route -allow_congestion -verbose \
   -congestion_report_file $reports_dir/congestion.rpt -guide_file $results_dir/route.guide
 estimate_parasitics -global_routing
-kvf_report 5_1_grt
+kvf_report 5_1_grt [list overflow $::route_overflow]
 kvf_save 5_1_grt

@@ -15,9 +15,10 @@ foreach corner {slow fast} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
-# Bank columns repeat every 729 x 0.192 um (bank and an 11.904 um channel), so
+# Bank columns repeat every 756 x 0.192 um (bank and an 11.904 um channel), so
 # the bank pins and the top's M7 straps line up in every column. The die is
-# twice as wide as tall, which leaves 11.982 um for the row and south channels.
+# twice as wide as tall, and the row and south channels take what the two bank
+# rows leave of its height.
 set bank_columns 4
 set bank_rows 2
 set column_channel 11.904
@@ -61,12 +62,13 @@ set tap_distance 25
 set m6_m7_cut_pitch {0.34 0.08}
 
 # Scan: one chain a scan port; chain k runs through a segment of the top's
-# flops and then through bank k/4's chain k%4, chain 32 through top flops alone
+# core-domain flops and then through bank k/4's chain k%4, chain 32 through
+# the fabric-domain flops alone
 set scan_chains 33
 set bank_chains 4
 set scan_band 2.16
 set scan_exclude {}
-set scan_no_chain_end {*u_*sync*stage_q[0]*}
+set scan_no_chain_end {*u_sync.stage\[0\]*}
 
 # Placement
 set place_density 0.75
