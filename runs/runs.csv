@@ -17,3 +17,7 @@ top-m6-1,f975718,kvf_top,grt,110051,15015.8,-672.7,-1552712.3,2.5,545569,
 bank-base-1,aa2e733,kvf_bank,route,39158,6189.3,22.3,0.0,5.3,25,0
 top-base-1,aa2e733,kvf_top,grt,108089,14861.9,-615.7,-1310447.5,3.9,507776,
 bank-mr20-1,wip,kvf_bank,route,43248,7045.8,24.6,0.0,3.1,1,137
+synth-second,65a6405,kvf_bank,synthesis,36580,6021.5,0,,,,
+synth-second,65a6405,kvf_top,synthesis,44980,7000.7,1,,,,
+synth-second-merge18,65a6405,kvf_bank,synthesis,34840,,6,,,,
+synth-second-merge19,65a6405,kvf_bank,synthesis,35841,,2,,,,

@@ -78,3 +78,21 @@ failed only because a typical view equal to the slow one reads as typical-only a
 10% derate on the banks. A real typical view from the layout is needed at the top.
 
 Not checked here: timing after placement, hold, and the top's paths into and out of the banks.
+
+Resynthesis at commit 65a6405
+-----------------------------
+
+``MERGE_REGS`` was then set to 20, and the RTL of both levels grew and shrank with later fixes.
+At commit 65a6405 the bank has 36,580 cells (11,963 flops, 60 clock gates, 6,021.5 um2 of cells)
+and meets the clock by 0 ps, and the top's own logic has fallen to 44,980 cells (11,399 flops,
+7,000.7 um2) and meets it by 1 ps, both by the synthesis estimate.
+
+================  ========  ==========  ===============
+``MERGE_REGS``    Cells     Flops       Estimated slack
+================  ========  ==========  ===============
+18                34,840    11,309      +6 ps
+19                35,841    11,636      +2 ps
+20                36,580    11,963      0 ps
+================  ========  ==========  ===============
+
+At this commit 18 comes nearest 35,000 cells a bank (160 under), and 20 is 1,580 over.
