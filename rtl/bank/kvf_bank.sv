@@ -10,7 +10,7 @@
 module kvf_bank
   import kvf_pkg::*;
 #(
-  parameter int MERGE_REGS = 20
+  parameter int MERGE_REGS = 18
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
