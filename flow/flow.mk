@@ -31,7 +31,8 @@ bank-pdn: $(BANK_DIR)/2_2_pdn.odb
 bank-place: $(BANK_DIR)/3_3_place.odb
 bank-cts: $(BANK_DIR)/4_cts.odb
 bank-route: $(BANK_DIR)/5_2_route.odb
-bank-abstract: $(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib
+bank-abstract: $(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_typical.lib \
+	$(BANK_DIR)/kvf_bank_fast.lib
 
 $(BANK_DIR)/2_1_floorplan.odb: flow/kvf_bank/floorplan.tcl $(BANK_SETUP) $(BANK_NETLIST) $(BANK_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,2_1_floorplan,$(BANK_SDC),$(BANK_NETLIST))
@@ -50,6 +51,8 @@ $(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib: flow/kvf_bank/abstract.t
 	$(call flow_stage,$(BANK_DIR),$<,abstract_slow,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_fast,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+$(BANK_DIR)/kvf_bank_typical.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
+	$(call flow_stage,$(BANK_DIR),$<,abstract_typical,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 .PHONY: top-floorplan top-pdn top-place top-grt top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb

@@ -19,9 +19,10 @@ proc kvf_read_libraries {} {
   }
 
   # FLOW_CORNERS picks one corner for a session that writes timing views
+  # The typical corner serves only the top's views of a block
   set corners {slow SS fast FF}
   if {[info exists ::env(FLOW_CORNERS)]} {
-    set corners [dict filter $corners key {*}$::env(FLOW_CORNERS)]
+    set corners [dict filter {slow SS typical TT fast FF} key {*}$::env(FLOW_CORNERS)]
   }
   define_corners {*}[dict keys $corners]
   foreach {corner tag} $corners {

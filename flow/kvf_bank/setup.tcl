@@ -11,7 +11,7 @@ set block_lefs [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram_256x64.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set block_libs($corner) [list \
     $platform_dir/lib/NLDM/fakeram_256x128.lib \
     $platform_dir/lib/NLDM/fakeram_256x64.lib \
@@ -40,9 +40,11 @@ set macro_step_y 0.048
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Pins on the south edge, west to east; core_clk takes the middle slot
+# Pins on the south edge, west to east; core_clk takes the middle slot.
+# The three request lanes need about 800 pins, so they stand on every
+# second M5 track; every other pin lines up with an M7 track.
 set pin_layer M5
-set pin_pitch 0.192
+set pin_pitch 0.096
 set pin_size {0.024 0.384}
 set pin_group_gap 2
 set pin_corner_keepout 1.0
