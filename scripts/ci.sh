@@ -46,9 +46,9 @@ signoff_early() {
 
 command -v signoff > /dev/null || { echo "signoff is not installed"; echo "0 passed, 1 failed"; exit 1; }
 
-# Function: bench (and mutants) at each level
+# Function: bench at each level; the mutants draw over every module from the top, where each bank is tested as it stands
 step bench-kvf_bank signoff_only kvf_bank function lock,design,bench
-step bench-kvf_top signoff_only kvf_top function lock,design,bench
+step bench-kvf_top signoff_only kvf_top function lock,design,bench,mutants
 
 # Flow at full size
 step synth make synth REV="$REV"
