@@ -21,3 +21,10 @@ synth-second,65a6405,kvf_bank,synthesis,36580,6021.5,0,,,,
 synth-second,65a6405,kvf_top,synthesis,44980,7000.7,1,,,,
 synth-second-merge18,65a6405,kvf_bank,synthesis,34840,,6,,,,
 synth-second-merge19,65a6405,kvf_bank,synthesis,35841,,2,,,,
+base-mr18-1,ec645aa,kvf_bank,synthesis,34840,9584.6,-6.4,,,,
+base-mr18-1,ec645aa,kvf_top,synthesis,44980,7000.7,-84.6,,,,
+base-mr18-1,ec645aa,kvf_bank,place,40285,6839.6,81.4,0.0,-10.6,,
+base-mr18-1,ec645aa,kvf_bank,grt,44998,7354.0,11.6,0.0,7.1,1,
+base-mr18-1,ec645aa,kvf_bank,route,44998,7354.0,22.1,0.0,5.0,,161
+base-mr18-1,ec645aa,kvf_top,place,69415,9615.4,-114.2,-3902.6,-6.0,,
+base-mr18-1,ec645aa,kvf_top,grt,69415,9615.4,-546.8,-739600.4,-5.4,515262,
