@@ -182,30 +182,31 @@ again. The table follows one hit from the pins with no conflicts. The cycles
 are derived from the units above with one register for each step, and with
 two registers after the scheduler's release register, which take the release
 across the die and give the four cycles between done and release that the
-bank needs. The right-hand column is filled from the top's RTL and the
-one-queue bench run.
+bank needs. The cycles are those of the RTL, and the one-queue bench run confirms the
+rate.
 
-=====  ======================================================================  ==========
-cycle  step                                                                    RTL
-=====  ======================================================================  ==========
-0      ``X_req_valid`` and ``X_req_ready`` high, lookup into the skid buffer   --
-1      sequencer gives the window entry (L counts from here)                   --
-2      assignment bus on the bank's ``req_`` lanes, lane register loaded        --
-3      lane register or FIFO head at B0's input, B0 takes it                   --
-4      B0                                                                      --
-5      B1                                                                      --
-6      B2                                                                      --
-7      B3, done register loaded                                                --
-8      B4, ``done_valid`` at the bank's port, done bit set in the collector    --
-9      B5 writes the slot, the scheduler issues the release, entry freed       --
-10     sequencer gives the freed entry to the next lookup (L = 9)              --
-11     release on its way across the die                                       --
-12     ``rel_valid`` at the bank's port (done + 4)                             --
-15     ``res_valid`` at the bank's port (release + 3)                          --
-=====  ======================================================================  ==========
+=====  ======================================================================
+cycle  step (from the admission cycle; the RTL gives L = 10)
+=====  ======================================================================
+0      sequencer gives the window entry
+1      assignment bus, lookup sent on the bank's ``req_`` lane
+2      lane register loaded at the bank's edge, B0 takes it
+3      B0
+4      B1
+5      B2
+6      B3, done register loaded
+7      ``done_valid`` at the bank's port, top-side register
+8      the scheduler's offer and pick registers load
+9      release issued, window entry freed
+10     the sequencer can give the freed entry again (L = 10)
+11     release on its way across the die
+12     ``rel_valid`` at the bank's port (done + 4 or later)
+15     ``res_valid`` at the bank's port (release + 3)
+=====  ======================================================================
 
-With L = 9 one queue streams at 8/9 = 0.89 lookups a cycle, and three
-clients, each on a queue of its own, give 2.67 a cycle in all. L = 8, and
+With L = 10 one queue streams at 8/10 = 0.8 lookups a cycle, and three
+clients, each on a queue of its own, give 2.4 a cycle in all, as the
+one-queue bench run measures (2.400). L = 8, and
 one lookup a cycle per queue, needs the sequencer to reuse an entry in the
 cycle in which its release is issued. Responses reach the client's pins a
 few cycles after ``res_valid``, which does not change L.
@@ -213,7 +214,7 @@ few cycles after ``res_valid``, which does not change L.
 The sustained rate of three lookups a cycle (keys spread so that each
 cycle's three lookups reach three banks, four queues per client) needs only
 that each bank takes one lookup a cycle and that every queue stays below its
-window, which 8/9 a cycle does with four queues per client. With the bank
+window, which 0.8 a cycle does with four queues per client. With the bank
 drawn at random, two of a cycle's three lookups meet in one bank in 34% of
 cycles (1 - 8*7*6/8^3 = 0.34), and the drop-off FIFO's three writes a cycle
 and four entries absorb them on the way in. The releases meet the same
