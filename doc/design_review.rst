@@ -11,9 +11,8 @@ changed architecture was then reviewed again, and findings 16 to 20 come
 from that second review. Findings that more than one reader reported are
 listed once.
 
-The last column gives the state of the covering test or run. "Planned"
-means that it has not been run yet, and the column is brought up to date
-as the runs are made. The bench runs are named as in the specification
+The last column gives the state of the covering test or run, with the run
+or commit that gave it. The bench runs are named as in the specification
 (section Verification).
 
 .. list-table::
@@ -37,8 +36,8 @@ as the runs are made. The bench runs are named as in the specification
        B1 when a register is free.
      - misses (every register of one bank busy while hits stream into it
        and the others), pipeline model. A run at ``MERGE_REGS`` = 4 is not
-       planned, because the instances take the default of 16.
-     - planned
+       run, because the instances take the default of 18.
+     - bench run passes (commit b8211f2)
    * - 2
      - Lookups A, B and C of one cold page on consecutive cycles. C's
        compare ran in B1 before A's register existed, so C allocated a
@@ -49,7 +48,7 @@ as the runs are made. The bench runs are named as in the specification
        cleared.
      - pipeline model, misses (same-page misses at gaps of one to four
        cycles, exactly one miss per page)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 3
      - A fill with eight parked slots held bank 2's read port for eight
        cycles while release (4, 0) waited there and (4, 1) went through bank
@@ -61,7 +60,7 @@ as the runs are made. The bench runs are named as in the specification
        that has waited 16 cycles makes the scheduler skip that bank once.
      - misses (a replay overlapping releases of one queue from two banks,
        with the order check), pipeline model
-     - planned
+     - bench run passes (commit b8211f2)
    * - 4
      - Gather and placement sent on queue 9 in one cycle (sequences 3 and
        4). The top kept only bank and done, so sequence 4 could be released
@@ -71,7 +70,7 @@ as the runs are made. The bench runs are named as in the specification
        and the scheduler picks for each client only queues whose head is
        that client's.
      - shared_queue
-     - planned
+     - bench run passes (commit b8211f2)
    * - 5
      - With one FIFO write a cycle per bank and keys drawn at random, two of
        a cycle's three lookups share a bank in 34% of cycles, which held
@@ -80,7 +79,7 @@ as the runs are made. The bench runs are named as in the specification
      - Each bank's drop-off FIFO takes up to three lookups a cycle and has
        four entries.
      - random_bank (``FIGURE random_lookups_per_cycle``)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 6
      - Key K missed into register 5, then was deregistered. Freeing the
        register gave its tag to another key, which took K's fill. Keeping
@@ -94,7 +93,7 @@ as the runs are made. The bench runs are named as in the specification
        the command completes fault.
      - dereg (every cycle offset against a miss, a merge and a fill),
        message model
-     - planned
+     - bench run passes (commit b8211f2)
    * - 7
      - The cache macros hold random bits after power-up and scan, and a
        core reset could cut a deregistration sweep short, so the first
@@ -104,7 +103,7 @@ as the runs are made. The bench runs are named as in the specification
        and the top holds every ``X_req_ready`` low until all banks are done.
      - resets (ready low through the clear, first lookups miss, random start
        state)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 8
      - Base 0x1000_0800 with length 0xFFFF_FFFF spans 2^20 + 1 pages. On a
        20-bit region page the first and last pages both gave 0, so the last
@@ -113,7 +112,7 @@ as the runs are made. The bench runs are named as in the specification
      - The region page is 21 bits wide, and a lookup with bit 20 set faults
        with REGION.
      - faults (the region's last page)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 9
      - The plan's 40 um strip between the south row and the die edge is a
        top channel, against the 12 um limit.
@@ -124,7 +123,7 @@ as the runs are made. The bench runs are named as in the specification
        fallback, decided before RTL freeze.
      - channel-width check, the top's first global route (overflow and
        congestion map)
-     - planned
+     - open: overflow 515,262 at the top's global route (run base-mr18-1)
    * - 10
      - The p2m bank adds about 670 flops and a rebuilt tree, so its
        insertion moves and every top-to-bank path shifts, while the plan
@@ -135,7 +134,7 @@ as the runs are made. The bench runs are named as in the specification
        re-balances the tree and repairs hold, with outline, bank placements
        and pins frozen.
      - clock tree runs of both revisions (insertion), p2m top sign-off
-     - planned
+     - not run: the p2m revision is not built yet
    * - 11
      - About 560 signals of a north bank need 36 to 108 um of M7 over the
        bank below, where no strap lands, so the middle of that bank was fed
@@ -148,7 +147,7 @@ as the runs are made. The bench runs are named as in the specification
        in the specification, about 260 signals of a north bank take about
        16.5 um of M7.
      - bank drop run with those sources, top drop run
-     - planned
+     - not run: no drop analysis yet
    * - 12
      - With an 18-cycle loop and an eight-deep window one queue streamed at
        8/18 of a lookup a cycle.
@@ -157,14 +156,14 @@ as the runs are made. The bench runs are named as in the specification
        issued, and the loop is shortened toward eight cycles. The
        specification gives it cycle by cycle (9 cycles as derived there).
      - one_queue (``FIGURE queue_lookups_per_cycle``)
-     - planned
+     - measured 2.400 a cycle, L = 10 (one_queue run)
    * - 13
      - Bank pins on M4 on a south edge. M4 is horizontal, so the pin placer
        puts M4 pins only on the east and west edges.
      - minor
      - Bank pins are on M5 only.
      - floorplan placement check (pin sides and layers)
-     - planned
+     - floorplan check passes (run base-mr18-1)
    * - 14
      - The 64% utilization did not say what it counts, and sign-off's
        figure, which counts macros, gives 66% for p2m.
@@ -172,7 +171,7 @@ as the runs are made. The bench runs are named as in the specification
      - The 64% binds standard cells and taps over the core less the macros
        and their halos inside it, and both figures are reported.
      - utilization check
-     - planned
+     - 55.3% after placement (run bank-mr20-1); the check reports both figures
    * - 15
      - A fill with a 2 MB frame was installed in the base revision as the
        4 KB translation, 0x5000 short at that offset.
@@ -180,7 +179,7 @@ as the runs are made. The bench runs are named as in the specification
      - ``fill_frame`` is always the missed 4 KB page's frame, and p2m takes
        the 2 MB frame from its bits [35:9].
      - misses (a fill with ``fill_page_2m`` set), on both revisions
-     - planned
+     - bench run passes (commit b8211f2)
    * - 16
      - A key with base 0x1000_0000 and length 0x1000 was not cached. A
        lookup at 0x2_1000_0000 missed without a check, and its region page
@@ -191,7 +190,7 @@ as the runs are made. The bench runs are named as in the specification
        page is clear and the page overlaps the region on full 64-bit
        addresses.
      - faults (fills that alias a region page)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 17
      - A miss with tag (2, 3) was outstanding when the core was reset. After
        the clear a new miss of another key took tag (2, 3), and the fill for
@@ -202,7 +201,7 @@ as the runs are made. The bench runs are named as in the specification
        Ashford-KVF interface and in the integration notes, and the bench's
        fetch-engine model keeps it.
      - resets (core reset with misses outstanding)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 18
      - With every register busy, a miss went on the retry list in the cycle
        in which the last register freed. Retries re-entered only when a
@@ -213,7 +212,7 @@ as the runs are made. The bench runs are named as in the specification
        register is free, and that register is reserved for it until it has
        passed B4.
      - pipeline model, misses (retries)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 19
      - A retried lookup was read back from its slot, which held the VA,
        length, access type and domain but not the key, so it could not be
@@ -223,7 +222,7 @@ as the runs are made. The bench runs are named as in the specification
        each bank keeps its own protection-domain table, from which every
        check takes the queue's domain.
      - misses (retries), registers (PD writes against traffic)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 20
      - A lookup at 0x1000_0FF8 with length 16 in a large region passed the
        bounds check and got the frame of page 0x10000 with offset 0xFF8.
@@ -233,7 +232,7 @@ as the runs are made. The bench runs are named as in the specification
      - A lookup with ``va[11:0] + len' > 4096`` faults with CROSSING, and
        clients split their accesses at 4 KB boundaries.
      - faults (page crossing)
-     - planned
+     - bench run passes (commit b8211f2)
    * - 21
      - The top's first synthesis gave about 70,000 cells (10,200 um2, about
        15,000 um2 placed) against the planned 30,000 cells and 7,000 um2,
@@ -248,4 +247,4 @@ as the runs are made. The bench runs are named as in the specification
        FIFO. The top sends a lookup only against a credit.
      - the top's global route (overflow and congestion map), workload,
        random_bank
-     - planned
+     - open: overflow 515,262 (run base-mr18-1)
