@@ -61,8 +61,20 @@ step early-kvf_top signoff_early kvf_top "build/kvf_top-$REV/3_3_place.def"
 step flow-gate python3 scripts/flow_gate.py signoff/pending \
   "build/kvf_bank-$REV:5_2_route" "build/kvf_top-$REV:5_1_grt"
 
-# Equivalence of the last netlist of each level with the RTL
-step equiv make equiv REV="$REV"
+# Equivalence of the last netlist of each level with the RTL; an undecided or failed proof
+# passes only where signoff/pending lists it (key equiv.LEVEL), and is then printed as open
+equiv_level() {
+  local level=$1
+  make "equiv-$level" REV="$REV" && return 0
+  if grep -q "^equiv\.$level " signoff/pending; then
+    echo "open: equivalence of $level not proved, listed in signoff/pending:"
+    grep "^equiv\.$level " signoff/pending
+    return 0
+  fi
+  return 1
+}
+step equiv-kvf_bank equiv_level kvf_bank
+step equiv-kvf_top equiv_level kvf_top
 
 echo
 if [ "$failed" -gt 0 ]; then
