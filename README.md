@@ -84,6 +84,9 @@ listed in tools/README.rst.
   feedthrough ports on M6 through the banks has not been tried.
 - Top timing at placement is -114 ps (release scheduler, `miss_ready` input).
 - The bank has 161 router violations at the slot macros' pin stubs.
+- The routed bank's equivalence proof against the RTL ended undecided (exit 2
+  at its 292 s budget, run base-mr18-1); the top's netlist after global route
+  was proved equal in 10 s.
 - Not built yet: clock trees at the top, routing and GDS at the top, hand-off
   views, scan shift simulation, four-state reset check, flat timing, IR drop,
   the p2m revision, coverage.
