@@ -36,4 +36,25 @@ logic) and on the ``miss_ready`` input into the miss FIFO.
 
 The bank routes with +22 ps of setup slack and +5 ps of hold, but with 161
 router violations at the pin stubs of the slot macros along the north edge.
+Sign-off excerpts (partial runs only; no whole sign-off has been run)::
+
+    kvf_bank --early 3_3_place.def (commit ec645aa):
+    PASS  placement    2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    figures: timed_endpoints=46848 exceptions=2 excepted_endpoints=0
+    kvf_top --early 3_3_place.def (commit ec645aa):
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: timed_endpoints=56430 exceptions=10 excepted_endpoints=424
+    kvf_top --only mutants (commit 65a6405):
+    PASS  mutants      2 of 2 items passed, 1193 s
+          8 survivors noted, in kvf_bank, kvf_bank_dropoff, kvf_clock_gate,
+          kvf_sram_256x64, kvf_out_fifo, kvf_bank_clear and kvf_bank_retry
+
+Equivalence: the top's netlist after global route was proved equal to the RTL
+in 10 s; the routed bank's proof ended undecided (exit 2) at its 292 s budget,
+listed in signoff/pending.
+
 Not run: clock tree and detailed routing at the top, sign-off of either level.

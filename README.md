@@ -26,20 +26,20 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, commit b8211f2 |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, commit b8211f2 (signoff bench and mutants: PASS, clean-clone CI run at cd4aed4 and later) |
 | lookups a cycle, random bank | reported against 3 | 2.634 | bench `random_bank`, commit b8211f2 |
 | lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.400 (loop of 10 cycles, 0.8 a queue) | bench `one_queue`, commit b8211f2 |
-| bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1 |
-| top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1 |
-| bank setup slack, routed (0.833 ns) | >= 0 | +22.1 ps | base-mr18-1 |
-| bank hold slack, routed | >= 0 | +5.0 ps | base-mr18-1 |
-| bank router violations | 0 | 161 (open) | base-mr18-1 |
-| bank partition utilization (base) | about 59% | 55.3% placed (133.248 x 130.950 um outline) | bank-mr20-1 |
-| top setup slack at placement | within 5% of the period (-42 ps) | -114.2 ps (open) | base-mr18-1 |
-| top global-route overflow | 0 | 515,262 (open) | base-mr18-1 |
-| top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | bank-mr20-1 floorplan |
-| die | twice as wide as tall | 568.704 x 284.352 um | bank-mr20-1 floorplan |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | base-mr18-1 |
+| bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
+| top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1, commit ec645aa |
+| bank setup slack, routed (0.833 ns) | >= 0 | +22.1 ps | base-mr18-1, commit ec645aa |
+| bank hold slack, routed | >= 0 | +5.0 ps | base-mr18-1, commit ec645aa |
+| bank router violations | 0 | 161 (open) | base-mr18-1, commit ec645aa |
+| bank partition utilization (base) | about 59% | 55.3% placed (133.248 x 130.950 um outline, at 20 merge registers) | bank-mr20-1, uncommitted trial RTL; not yet rerun at 18 |
+| top setup slack at placement | within 5% of the period (-42 ps) | -114.2 ps (open) | base-mr18-1, commit ec645aa |
+| top global-route overflow | 0 | 515,262 (open) | base-mr18-1, commit ec645aa |
+| top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c, used by base-mr18-1 |
+| die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c, used by base-mr18-1 |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | base-mr18-1, commit ec645aa |
 | static IR drop, timing at FF, DRC, LVS, power | specification's limits | not run | |
 
 ## Layout
