@@ -99,16 +99,22 @@ proc kvf_location {inst} {
   return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
 }
 
-# Order one stripe of flops: up its west half and back down its east half, in
-# bands of rows that alternate direction, so each link stays short and the chain
-# ends where it started, at the south pins.
-proc kvf_order_stripe {flops band_dbu} {
+# Order one stripe of flops in bands of rows that alternate direction, so each
+# link stays short. A loop goes up the west half and back down the east half and
+# ends where it started, at the south pins; a climb goes south to north and ends
+# nearest the north edge.
+proc kvf_order_stripe {flops band_dbu {shape loop}} {
   set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [kvf_location $inst] 0]}]]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lrange $by_x 0 [expr {$half - 1}]]
-  set east [lrange $by_x $half end]
+  if {$shape eq "climb"} {
+    set columns [list $by_x]
+    set directions up
+  } else {
+    set half [expr {[llength $by_x] / 2}]
+    set columns [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+    set directions {up down}
+  }
   set order {}
-  foreach column [list $west $east] direction {up down} {
+  foreach column $columns direction $directions {
     set bands [dict create]
     foreach item $column {
       set inst [lindex $item 0]
@@ -172,8 +178,9 @@ proc kvf_free_output_port {bterm} {
 # chain) form that chain alone, so that no chain mixes clock domains. The rest
 # are cut into stripes west to east, one a remaining chain, with equal flop
 # counts; stripe s takes chain [lindex $stripe_chains s]. A chain in blocks
-# goes on through the chain of a block instance, {instance input output},
-# before it reaches its scan output.
+# starts with the chain of a block instance, {instance input output}, and its
+# own flops follow south to north, so that the last flop, not the block, drives
+# the scan output at the north edge.
 proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {clock_chains {}}} {
   set block [kvf_block]
   set band_dbu [expr {round($band_um * [kvf_dbu])}]
@@ -212,7 +219,8 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
     if {![dict exists $members $chain]} {
       error "scan: chain $chain has no flops"
     }
-    set order [kvf_order_stripe [dict get $members $chain] $band_dbu]
+    set shape [expr {[dict exists $blocks $chain] ? "climb" : "loop"}]
+    set order [kvf_order_stripe [dict get $members $chain] $band_dbu $shape]
     incr total [llength $order]
 
     # A synchroniser's first stage never ends a chain or a segment
@@ -234,10 +242,6 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
       set net [odb::dbNet_create $block "scan_in_chain$chain"]
       $in_term connect $net
     }
-    foreach inst $order {
-      kvf_connect_input $inst SI $net
-      set net [kvf_output_net $inst]
-    }
     set through {}
     if {[dict exists $blocks $chain]} {
       lassign [dict get $blocks $chain] inst in_pin out_pin
@@ -251,6 +255,10 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
         $out_iterm connect $net
       }
       set through " through [$inst getName]/$in_pin to $out_pin"
+    }
+    foreach inst $order {
+      kvf_connect_input $inst SI $net
+      set net [kvf_output_net $inst]
     }
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     kvf_free_output_port $out_term
