@@ -10,6 +10,8 @@ BANK_NETLIST ?= $(SYNTH_DIR)/kvf_bank-$(REV)/synth.v
 TOP_NETLIST ?= $(SYNTH_DIR)/kvf_top-$(REV)/synth.v
 BANK_SDC ?= constraints/kvf_bank.flow.sdc
 BANK_VIEWS_SDC ?= constraints/kvf_bank.views.sdc
+# Width of the M6 bands that the bank leaves to the top; empty keeps the bank's setting
+TOP_M6_BAND ?=
 TOP_SDC ?= constraints/kvf_top.flow.sdc
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
@@ -21,7 +23,7 @@ define flow_stage
 	@test -n "$(ROUTER)" || { echo "ROUTER is unset: tools/tools.mk names the router"; exit 1; }
 	mkdir -p $(1)/logs $(1)/reports
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(1)) REPORTS_DIR=$(abspath $(1))/reports \
-	NUM_CORES=$(THREADS) SDC_FILE=$(abspath $(4)) SYNTH_NETLIST_FILES=$(abspath $(5)) $(6) \
+	NUM_CORES=$(THREADS) SDC_FILE=$(abspath $(4)) SYNTH_NETLIST_FILES=$(abspath $(5)) TOP_M6_BAND=$(TOP_M6_BAND) $(6) \
 	$(ROUTER) -exit $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
 endef
 

@@ -67,6 +67,9 @@ set m6_strap_offset 0.513
 # M6 between the strap pairs is split: the bank routes in part of it, and
 # a band of top_m6_band in each gap is left to the top's horizontal buses
 set top_m6_band 2.4
+if {[info exists ::env(TOP_M6_BAND)] && $::env(TOP_M6_BAND) ne ""} {
+  set top_m6_band $::env(TOP_M6_BAND)
+}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
