@@ -1,5 +1,8 @@
-# Synthesis of one level at the slow corner: gatesyn tools/synth.tcl LEVEL FOLDER THREADS
-lassign $argv level folder threads
+# Synthesis of one level at the slow corner: gatesyn tools/synth.tcl LEVEL FOLDER THREADS [RTL_FOLDER]
+lassign $argv level folder threads rtl
+if {$rtl eq ""} {
+    set rtl rtl
+}
 file mkdir $folder
 set_thread_count $threads
 
@@ -30,9 +33,9 @@ if {$level eq "kvf_top"} {
 }
 
 # Sources
-set files [concat rtl/kvf_pkg.sv [lsort [glob -nocomplain rtl/lib/*.sv]] [lsort [glob -nocomplain rtl/bank/*.sv]]]
+set files [concat $rtl/kvf_pkg.sv [lsort [glob -nocomplain $rtl/lib/*.sv]] [lsort [glob -nocomplain $rtl/bank/*.sv]]]
 if {$level eq "kvf_top"} {
-    lappend files {*}[lsort [glob -nocomplain rtl/top/*.sv]] rtl/kvf_top.sv
+    lappend files {*}[lsort [glob -nocomplain $rtl/top/*.sv]] $rtl/kvf_top.sv
     read_rtl -top kvf_top -blackbox kvf_bank {*}$files
 } else {
     read_rtl -top kvf_bank {*}$files

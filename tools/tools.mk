@@ -7,9 +7,10 @@ EQUIVALENCE := eqcheck
 
 SYNTH_THREADS ?= 3
 
-# Synthesis of each level at the slow corner, from the checkout's RTL
+# Synthesis of each level at the slow corner, from the checkout's RTL or from SYNTH_RTL_DIR
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_RTL := $(wildcard rtl/*.sv rtl/*/*.sv)
+SYNTH_RTL_DIR ?= rtl
+SYNTH_RTL := $(wildcard $(SYNTH_RTL_DIR)/*.sv $(SYNTH_RTL_DIR)/*/*.sv)
 
 .PHONY: synth synth-kvf_bank synth-kvf_top
 synth: synth-kvf_bank synth-kvf_top
@@ -18,5 +19,5 @@ synth-kvf_top: $(SYNTH_DIR)/kvf_top-$(REV)/synth.v
 
 $(SYNTH_DIR)/%-$(REV)/synth.v: tools/synth.tcl constraints/%.sdc constraints/%.func.sdc $(SYNTH_RTL)
 	mkdir -p $(@D)
-	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(SYNTH_RTL_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
