@@ -65,8 +65,10 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 # M6 between the strap pairs is split: the bank routes in part of it, and
-# a band of top_m6_band in each gap is left to the top's horizontal buses
-set top_m6_band 2.4
+# a band of top_m6_band in each gap is left to the top's horizontal buses.
+# 3.6 um bands took the top's first global route overflow from 560k to 375k,
+# and the bank still routes with them.
+set top_m6_band 3.6
 if {[info exists ::env(TOP_M6_BAND)] && $::env(TOP_M6_BAND) ne ""} {
   set top_m6_band $::env(TOP_M6_BAND)
 }
