@@ -1,0 +1,70 @@
+# Targets that the sign-off command does not measure: scan shift, SLVT share, utilization and
+# channels, clock insertion. Each prints a PASS or FAIL line and fails when it cannot run.
+
+-include tools/scan.mk
+
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_DIR = $(BUILD)/checks
+CHECKS_THREADS ?= 2
+CHECKS_BANK_STAGE ?= 5_2_route
+CHECKS_TOP_STAGE ?= 3_3_place
+CHECKS_CLOCK_STAGE ?= 4_cts
+
+CHECKS_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+CHECKS_MACRO_LEFS = $(foreach macro,$(CHECKS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CHECKS_MACRO_LIBS = $(foreach macro,$(CHECKS_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SCAN_MODELS = $(foreach macro,$(CHECKS_MACROS),models/$(macro).sv)
+
+.PHONY: checks checks-bank checks-top
+.PHONY: check-scan-bank check-scan-top check-slvt-bank check-slvt-top check-utilization-bank
+.PHONY: check-channels-top check-clock-bank check-clock-top
+checks: checks-bank checks-top
+checks-bank: check-scan-bank check-slvt-bank check-utilization-bank check-clock-bank
+checks-top: check-scan-top check-slvt-top check-channels-top check-clock-top
+
+# Scan shift: $(call scan_check,LEVEL,NETLISTS)
+define scan_check
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_shift.py prepare --top $(1) --out $(CHECKS_DIR)/scan-$(1) $(addprefix --netlist ,$(2)) \
+		$(addprefix --model ,$(SCAN_MODELS)) --cells $(PLATFORM_DIR)/verilog/stdcell --design designs/$(1).json
+	$(call scan_simulate,$(CHECKS_DIR)/scan-$(1))
+	$(PYTHON) scripts/scan_shift.py compare --top $(1) --out $(CHECKS_DIR)/scan-$(1)
+endef
+check-scan-bank:
+	$(call scan_check,kvf_bank,$(BANK_DIR)/$(CHECKS_BANK_STAGE).v)
+check-scan-top:
+	$(call scan_check,kvf_top,$(TOP_DIR)/$(CHECKS_TOP_STAGE).v $(BANK_DIR)/$(CHECKS_BANK_STAGE).v)
+
+check-slvt-bank:
+	$(PYTHON) scripts/slvt_share.py --level kvf_bank $(BANK_DIR)/$(CHECKS_BANK_STAGE).def
+check-slvt-top:
+	$(PYTHON) scripts/slvt_share.py --level kvf_top $(TOP_DIR)/$(CHECKS_TOP_STAGE).def
+
+# A script in the router: $(call router_check,SCRIPT,NAME,ENVIRONMENT). The
+# router's log is kept, and only the script's own lines are printed.
+define router_check
+	@test -n "$(ROUTER)" || { echo "FAIL $(2): ROUTER is unset, tools/tools.mk names the router"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(3) $(ROUTER) -threads $(CHECKS_THREADS) -exit $(1) > $(CHECKS_DIR)/$(2).log 2>&1; \
+	status=$$?; grep -E '^(pass|PASS|FAIL|clock) ' $(CHECKS_DIR)/$(2).log; \
+	if ! grep -q '^FAIL ' $(CHECKS_DIR)/$(2).log && ! grep -q '^PASS ' $(CHECKS_DIR)/$(2).log; then \
+		tail -5 $(CHECKS_DIR)/$(2).log; echo "FAIL $(2): the router stopped with no verdict (exit $$status)"; exit 1; fi; \
+	test $$status -eq 0 && grep -q '^PASS ' $(CHECKS_DIR)/$(2).log
+endef
+
+check-utilization-bank:
+	$(call router_check,scripts/utilization.tcl,utilization-kvf_bank,\
+		LEVEL=kvf_bank DEF=$(BANK_DIR)/$(CHECKS_BANK_STAGE).def LEFS="$(CHECKS_MACRO_LEFS)")
+check-channels-top:
+	$(call router_check,scripts/channels.tcl,channels-kvf_top,\
+		LEVEL=kvf_top BLOCK_MASTER=kvf_bank DEF=$(TOP_DIR)/$(CHECKS_TOP_STAGE).def LEFS="$(BANK_DIR)/kvf_bank.lef")
+
+check-clock-bank:
+	$(call router_check,scripts/clock_latency.tcl,clock-kvf_bank,\
+		LEVEL=kvf_bank DATABASE=$(BANK_DIR)/$(CHECKS_CLOCK_STAGE).odb SDC=constraints/kvf_bank.func.sdc \
+		MACRO_LIBS="$(CHECKS_MACRO_LIBS)")
+check-clock-top:
+	$(call router_check,scripts/clock_latency.tcl,clock-kvf_top,\
+		LEVEL=kvf_top DATABASE=$(TOP_DIR)/$(CHECKS_CLOCK_STAGE).odb SDC=constraints/kvf_top.func.sdc \
+		MACRO_LIBS= BLOCK_VIEWS="$(BANK_DIR)/kvf_bank_slow.lib")
