@@ -189,9 +189,12 @@ def prepare(args):
             print(f"FAIL scan: chain {chain} broken after {len(flops)} flops from scan_out: {fault}")
     every = all_scan_flops(args.top, "", levels, modules)
     missing = [flop for flop in every if flop not in traced]
+    shared = sum(record["length"] for record in records) - len(traced)
     print(f"scan: {len(every)} scan flops, {len(traced)} on the {chains} chains as traced")
     for flop in missing[:5]:
         print(f"FAIL scan: {flop} is on no chain")
+    if shared:
+        print(f"FAIL scan: {shared} scan flops are on two chains")
 
     # Pattern, one random bit a chain each shift clock
     length = max(record["length"] for record in records)
@@ -247,8 +250,8 @@ def prepare(args):
     files.append(str(out / "scan_shift_tb.sv"))
     (out / "files.f").write_text("\n".join(files) + "\n")
     (out / "chains.json").write_text(json.dumps({"cycles": cycles, "chains": records}, indent=1) + "\n")
-    if broken or missing:
-        fail(f"{broken} of {chains} chains broken, {len(missing)} scan flops on no chain")
+    if broken or missing or shared:
+        fail(f"{broken} of {chains} chains broken, {len(missing)} scan flops on no chain, {shared} on two")
     print(f"scan: {chains} chains traced, lengths {min(r['length'] for r in records)} to {length}, "
           f"{cycles} shift clocks to simulate")
 
