@@ -19,6 +19,7 @@ module kvf_tb;
   assign core_rst_n = core_pin;
   assign fabric_rst_n = fabric_pin;
   assign judging_now = judging;
+  assign test_mode = test_pin;
 
   always @(core_clk)
     core_clock = core_clk;
@@ -228,7 +229,6 @@ module kvf_tb;
     core_pin = 0;
     fabric_pin = 0;
     scan_en = 0;
-    test_mode = 0;
     scan_in = '0;
     core_low = 0;
     core_high = 1 << 20;
@@ -248,6 +248,7 @@ module kvf_tb;
       holding[c] = 0;
       next_tag[c] = '0;
       rsp_ready_pct[c] = 100;
+      rsp_offered[c] = 0;
       rsp_ready_next[c] = 1;
       rsp_waiting[c] = 0;
       waiting_queue[c] = '0;
@@ -342,6 +343,8 @@ module kvf_tb;
         end
         rsp_waiting[c] = 0;
         if (rsp_valid[c] === 1'b1) begin
+          if (rsp_ready[c] !== 1'b1)
+            rsp_offered[c] = 1;
           if (rsp_ready[c])
             seen_valid[c] = 1;
           else begin

@@ -12,15 +12,22 @@ package kvf_tb_pkg;
   localparam int CLEAR_MIN = 256;
   localparam int CLEAR_MAX = 280;
 
+  // Deregistration sweep: translations of one key in its bank, and the cycles allowed beyond the sweep's own
+  // for the pipeline to drain before it and for a waiting lookup to reach its client after it
+  localparam int SWEPT_PAGES = 64;
+  localparam int SWEEP_SLACK = 32;
+
   // Bench state shared by the top module and the tests
   bit core_clock;
   bit fabric_clock;
   bit core_pin;
   bit fabric_pin;
+  bit test_pin;
   bit judging;
   bit holding[3];
   bit ready_seen[3];
   int rsp_ready_pct[3];
+  bit rsp_offered[3];
 
   // Tests are class methods, so that the simulator compiles each once rather than at every call
   class kvf_tests;
@@ -291,6 +298,7 @@ package kvf_tb_pkg;
       int position[3];
       int admitted_start;
       int misses_start;
+      int misses_warm;
       longint window_start;
       real rate;
       realtime window_start_ns;
@@ -306,6 +314,7 @@ package kvf_tb_pkg;
           for (int p = 0; p < 4; p++)
             push_good((b + k + p) % 3, keys[b][k], p, 5'(28 + p));
       drain();
+      misses_warm = miss_count;
       for (int c = 0; c < 3; c++)
         position[c] = 0;
       for (int n = 0; n < count; n++)
@@ -327,15 +336,35 @@ package kvf_tb_pkg;
       note($sformatf("%0d lookups admitted in %0d cycles, %0d misses in the window", admitted_count - admitted_start,
                      now - window_start, miss_count - misses_start));
 
-      // Every context and translation of the working set has a set of its own, so after warm-up nothing can
-      // displace it and a miss means a fill did not install its entries
-      if (miss_count != misses_start)
-        fail($sformatf("%0d misses after warm-up in a working set that fits the caches", miss_count - misses_start));
       drain();
+
+      // Every context and translation of the working set has a set of its own, so after warm-up nothing can
+      // displace it and a miss means a fill did not install its entries. Counted over the whole stream, because
+      // an entry written wrongly is missed again early and may then land in the other way.
+      if (miss_count != misses_warm)
+        fail($sformatf("%0d misses after warm-up in a working set that fits the caches", miss_count - misses_warm));
       check_counters();
       $display("FIGURE %s %.3f", figure, rate);
       $display("FIGURE window_start_ns %.1f", window_start_ns);
       $display("FIGURE window_end_ns %.1f", window_end_ns);
+    endtask
+
+    // Eight lookups of one cold page from the gather client, on queues 0 to 7, while client 1 streams hits
+    // into the same bank: they must not wait longer than the limit while that stream still runs
+    static task park_eight(bit [31:0] key, int limit);
+      longint start;
+      int parked;
+      for (int i = 0; i < 8; i++)
+        push_good(0, key, 1, 5'(i));
+      start = now;
+      do begin
+        @(posedge core_clock);
+        parked = pending[0].size() + holding[0];
+        for (int q = 0; q < 8; q++)
+          parked += client_outstanding(0, q);
+      end while (parked > 0 && now - start < limit);
+      if (parked > 0 && pending[1].size() > 0)
+        fail($sformatf("replays of a fill in bank %0d starved by its releases for %0d cycles", key[10:8], limit));
     endtask
 
     // Misses, merges, fills, replays and retries
@@ -502,19 +531,9 @@ package kvf_tb_pkg;
       for (int round = 0; round < 8; round++) begin
         bit [31:0] key;
         longint start;
-        int parked;
         key = add_key(0, 40 + round, 4);
-        for (int i = 0; i < 8; i++)
-          push_good(0, key, 1, 5'(i));
         start = now;
-        do begin
-          @(posedge core_clock);
-          parked = pending[0].size() + holding[0];
-          for (int q = 0; q < 8; q++)
-            parked += client_outstanding(0, q);
-        end while (parked > 0 && now - start < 400);
-        if (parked > 0 && pending[1].size() > 0)
-          fail("replays of a fill in bank 0 starved by its releases for 400 cycles");
+        park_eight(key, 400);
         if (now - start > longest)
           longest = int'(now - start);
         spurious_fill_tag = -2;
@@ -522,6 +541,18 @@ package kvf_tb_pkg;
       note($sformatf("eight parked lookups finished at most %0d cycles after they were sent, %0d stream lookups left",
                      longest, pending[1].size()));
       drain();
+
+      // The same in banks 1 to 7, each fed alone so that its releases keep its slot memory's read port busy
+      note("replays against releases in each bank");
+      for (int bank = 1; bank < 8; bank++) begin
+        for (int n = 0; n < 400; n++) begin
+          push_good(1, hot[bank], n % 4, 5'd26);
+          push_good(2, hot[(n % 2 == 0) ? bank : (bank + 5) % 8], n % 4, 5'd25);
+        end
+        cycles(40);
+        park_eight(add_key(bank, 140, 4), 300);
+        drain();
+      end
 
       // 2 MB pages in the base revision: the fill sets fill_page_2m and carries the 4 KB frame
       note("fills with fill_page_2m set");
@@ -553,6 +584,64 @@ package kvf_tb_pkg;
       end
       miss_ready_pct = 100;
       drain();
+
+      // Every merge register of seven banks waits on a held fill, with more misses on their retry lists,
+      // while the eighth bank's one miss is kept off the miss channel. A fill for that unsent miss must be
+      // dropped whichever registers have misses outstanding, and the retries must all finish once the
+      // fills come.
+      note("merge registers of seven banks held busy, and a fill for an unsent miss");
+      fetch_latency_min = 2;
+      fetch_latency_max = 30;
+      for (int round = 0; round < 2; round++) begin
+        int target;
+        int stable;
+        int last_outstanding;
+        longint start;
+        bit [31:0] key;
+        target = (round == 0) ? 7 : 0;
+        fetch_hold_banks = ~(8'd1 << target);
+        for (int b = 0; b < 8; b++)
+          if (b != target) begin
+            key = add_key(b, 150 + round, 32);
+            for (int p = 0; p < 24; p++)
+              push_good(p % 3, key, p, 5'((24 * b + p) % 32));
+          end
+        start = now;
+        stable = 0;
+        last_outstanding = -1;
+        while (stable < 40 || pending_total() > 0 || holding[0] || holding[1] || holding[2]) begin
+          @(posedge core_clock);
+          stable = (fetch_outstanding == last_outstanding) ? stable + 1 : 0;
+          last_outstanding = fetch_outstanding;
+          if (now - start > 3000) begin
+            fail("lookups into banks with busy merge registers were not all admitted");
+            break;
+          end
+        end
+        note($sformatf("%0d misses held in seven banks", fetch_outstanding));
+        if (fetch_outstanding < 7 * 16)
+          fail($sformatf("only %0d misses outstanding from seven banks of 24 cold pages each", fetch_outstanding));
+        miss_ready_pct = 0;
+        cycles(4);
+        key = add_key(target, 150 + round, 4);
+        push_good(1, key, 1, 5'd31);
+        cycles(30);
+        spurious_fill_tag = {3'(target), 5'd0};
+        while (spurious_fill_tag >= 0)
+          @(posedge core_clock);
+        cycles(10);
+        miss_ready_pct = 100;
+        fetch_hold_banks = '0;
+        start = now;
+        while (!quiet()) begin
+          @(posedge core_clock);
+          if (now - start > 3000) begin
+            fail("lookups behind busy merge registers not finished 3000 cycles after their fills were let go");
+            break;
+          end
+        end
+        drain();
+      end
 
       check_counters();
     endtask
@@ -807,6 +896,74 @@ package kvf_tb_pkg;
           fail("the miss of a register cancelled before it was sent did not go out exactly once");
       end
 
+      // A key with many translations in each bank: the bank admits nothing for the sweep, which takes 256
+      // cycles and one more for each entry it clears. Lookups of another key wait in the bank meanwhile, two
+      // on the gather lane and then the placement and atomic lanes alone. The key is then registered again
+      // with new frames, and none of its old translations may answer.
+      note("deregistration sweeps with lookups waiting, and the key registered again");
+      for (int bank = 0; bank < 8; bank++) begin
+        bit [31:0] key;
+        bit [31:0] other;
+        bit [23:0] index;
+        host_key_t old_entry;
+        longint issued;
+        longint stall;
+        int unsigned answered;
+        int id;
+        ahb_result_t result;
+        key = add_key(bank, 120, SWEPT_PAGES);
+        other = add_key(bank, 121, 4);
+        index = key[31:8];
+        for (int p = 0; p < SWEPT_PAGES; p++)
+          push_good(p % 3, key, p, 5'(p % 24));
+        for (int p = 0; p < 2; p++)
+          push_good(p, other, p, 5'd24);
+        drain();
+
+        dereg_begin(index);
+        old_entry = dereg_old;
+        id = ahb_push(1, REG_DEREG, key);
+        ahb_wait(id, result);
+        if (result.error)
+          fail("DEREG write got an ERROR response");
+        issued = now;
+        answered = queue_responses[25];
+        push_good(0, other, 0, 5'd25, issued);
+        push_good(0, other, 1, 5'd25, issued + 1);
+        push_good(1, other, 0, 5'd26, issued + 3);
+        push_good(1, other, 1, 5'd26, issued + 5);
+        push_good(2, other, 0, 5'd27, issued + 7);
+        push_good(2, other, 1, 5'd27, issued + 9);
+        while (queue_responses[25] == answered && now - issued < 2000)
+          @(posedge core_clock);
+        stall = now - issued;
+        note($sformatf("bank %0d: first lookup behind the sweep of %0d translations answered %0d cycles after the command",
+                       bank, SWEPT_PAGES, stall));
+        if (stall > 256 + SWEPT_PAGES + SWEEP_SLACK)
+          fail($sformatf("bank %0d: a lookup waited %0d cycles behind the sweep of %0d translations, more than %0d",
+                         bank, stall, SWEPT_PAGES, 256 + SWEPT_PAGES + SWEEP_SLACK));
+        begin
+          bit [31:0] status;
+          int polls;
+          polls = 0;
+          do begin
+            reg_read(REG_STATUS, status);
+            polls++;
+          end while (status[1] && polls < 200);
+          if (status[1])
+            fail("STATUS.DEREG_BUSY never fell");
+        end
+        dereg_end();
+        drain();
+
+        host_register(index, old_entry.ctx);
+        push_good(0, key, 0, 5'd28);
+        drain();
+        for (int p = 1; p < SWEPT_PAGES; p += 9)
+          push_good(p % 3, key, p, 5'(28 + p % 4));
+        drain();
+      end
+
       // An index with bits [23:18] set sends nothing and completes at once
       reg_write(REG_DEREG, 32'hFC00_0011);
       expect_read(REG_STATUS, 32'h1, "STATUS after a deregistration of an out-of-range index");
@@ -999,6 +1156,25 @@ package kvf_tb_pkg;
             break;
           end
         end
+      end
+
+      // A response goes out on X_rsp_valid without waiting for X_rsp_ready
+      note("responses offered while rsp_ready is low");
+      for (int c = 0; c < 3; c++) begin
+        longint start;
+        rsp_ready_pct[c] = 0;
+        cycles(3);
+        rsp_offered[c] = 0;
+        for (int i = 0; i < 3; i++)
+          push_good(c, keys[(c + 3 * i) % 8], 0, 5'(12 + c));
+        start = now;
+        while (!rsp_offered[c] && now - start < 200)
+          @(posedge core_clock);
+        if (!rsp_offered[c])
+          fail($sformatf("%s_rsp_valid stayed low for 200 cycles after three hits while rsp_ready was low",
+                         client_name[c]));
+        rsp_ready_pct[c] = 100;
+        drain();
       end
 
       // Under back-pressure the order across clients is not observable at the pins
@@ -1205,6 +1381,24 @@ package kvf_tb_pkg;
         wait_ready();
         drain();
       end
+      check_counters();
+
+      // In test mode the reset pins act past their synchronisers; the clock gates are held open too, so the
+      // block is left idle until test mode ends after the release
+      note("both resets in test mode");
+      test_pin = 1;
+      cycles(2);
+      core_pin = 0;
+      fabric_pin = 0;
+      hold_low(16, 8);
+      core_pin = 1;
+      fabric_pin = 1;
+      cycles(8);
+      test_pin = 0;
+      wait_ready();
+      background(keys, 60, 1);
+      drain();
+      expect_read(REG_STATUS, 32'h1, "STATUS after both resets in test mode");
       check_counters();
     endtask
 
