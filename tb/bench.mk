@@ -41,3 +41,6 @@ bench: $(BENCH_BIN)
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# Four-state reset check; its simulator commands stand with the tools
+include tools/sim.mk
