@@ -14,6 +14,8 @@ all: ci
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
+-include scripts/checks.mk
+-include eco/eco.mk
 
 # Landing checks, as CI runs them
 ci:

@@ -33,7 +33,13 @@ interp eval $settings {
   proc source {args} {}
   proc set_thread_count {args} {}
   proc file {args} { return . }
-  proc info {args} { return . }
+  rename info settings_info
+  proc info {args} {
+    if {[lindex $args 0] eq "script"} {
+      return .
+    }
+    return [uplevel 1 [list settings_info {*}$args]]
+  }
 }
 interp alias $settings kvf_snap {} kvf_snap
 proc kvf_snap {value step {origin 0.0}} {
@@ -41,6 +47,11 @@ proc kvf_snap {value step {origin 0.0}} {
 }
 interp eval $settings [list set platform_dir $::env(PLATFORM_DIR)]
 interp eval $settings {set ::env(BANK_DIR) .}
+foreach name {TOP_M6_BAND} {
+  if {[info exists ::env($name)]} {
+    interp eval $settings [list set ::env($name) $::env($name)]
+  }
+}
 foreach file [list [file join [file dirname $::env(SETTINGS)] .. common supply.tcl] $::env(SETTINGS)] {
   set handle [open $file]
   interp eval $settings [read $handle]
@@ -300,7 +311,7 @@ proc scan_source {iterm} {
     }
     if {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
     } else {
