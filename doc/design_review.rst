@@ -123,7 +123,9 @@ or commit that gave it. The bench runs are named as in the specification
        fallback, decided before RTL freeze.
      - channel-width check, the top's first global route (overflow and
        congestion map)
-     - open: overflow 515,262 at the top's global route (run base-mr18-1)
+     - bank pins frozen with 3.6 um M6 bands over the banks and no
+       feedthrough ports (run top-channel-1); open: overflow 373,205 at
+       the top's global route (run top-channel-1)
    * - 10
      - The p2m bank adds about 670 flops and a rebuilt tree, so its
        insertion moves and every top-to-bank path shifts, while the plan

@@ -418,9 +418,25 @@ done and release (8 x (9 + 9))           144      row
 
 The south channel carries 508 signals (66% of its tracks) and the row
 channel 522 (68%). This is the hardest routing in the block, and it is
-judged at the top's first global route. If it overflows, the fallback is
-horizontal feedthroughs on M6 through the banks, which changes the bank's
-pins, so it must be decided before RTL freeze.
+judged at the top's first global route.
+
+That route showed the estimate far short. The channels also carry the
+wiring of the top's own 70,000 placed cells, and repair splits each long
+bus into buffer trees, so about 1,200 long nets cross the middle of the die
+in the south half and 860 in the north half. The router counts about 300
+horizontal tracks in a 12 um channel once the cells' own wiring and its
+25% margin are taken off. We took the plan's fallback in a form that keeps
+the bank's pins: between each pair of its M6 straps (5.4 um pitch) the bank
+leaves the top a band of M6 3.6 um wide, 23 bands and about 1,290 M6 tracks
+over each bank, and its abstract opens the same bands. The bank's pins,
+outline and straps are unchanged, no feedthrough port is added, and the
+bank pins are frozen as they are. With the bands the top's overflow fell
+from 560,266 to 373,205 tracks at the same netlist. The rest is inside the
+top (the south channel's horizontal tracks and the vertical tracks over the
+middle two south banks). Mirroring the south row, so that every bank pin
+faces the row channel, cut it to 251,123 but then the request and release
+loops cross the south row and missed timing by 207 ps. Both are open, and
+can be changed without touching the bank.
 
 The north row's bank pins face the row channel. Their request, miss,
 configuration, deregistration and status signals (about 260) run straight

@@ -28,3 +28,19 @@ base-mr18-1,ec645aa,kvf_bank,grt,44998,7354.0,11.6,0.0,7.1,1,
 base-mr18-1,ec645aa,kvf_bank,route,44998,7354.0,22.1,0.0,5.0,,161
 base-mr18-1,ec645aa,kvf_top,place,69415,9615.4,-114.2,-3902.6,-6.0,,
 base-mr18-1,ec645aa,kvf_top,grt,69415,9615.4,-546.8,-739600.4,-5.4,515262,
+top-channel-1/exp-scan,0c229a2,kvf_top,place,72159,10088.5,28.4,0.0,-4.8,,
+top-channel-1/exp-scan,0c229a2,kvf_top,grt,72159,10088.5,-450.7,-512710.8,-5.1,560266,
+top-channel-1/exp-band36,565b0c6,kvf_top,place,71959,10057.0,28.8,0.0,-4.4,,
+top-channel-1/exp-band36,565b0c6,kvf_top,grt,71959,10057.0,-704.6,-487918.8,-5.0,373205,
+top-channel-1/exp-band36-rd,trial,kvf_top,place,77396,10399.2,-367.5,-278073.6,5.3,,
+top-channel-1/exp-band36-rd,trial,kvf_top,grt,77396,10399.2,-692.7,-1082178.6,6.1,357096,
+top-channel-1/exp-rowcopy,trial,kvf_top,place,68829,9649.6,-235.6,-72385.7,-6.9,,
+top-channel-1/exp-rowcopy,trial,kvf_top,grt,68829,9649.6,-831.3,-919118.4,-5.7,350284,
+top-channel-1/exp-mx,trial,kvf_top,place,71011,9856.0,-207.0,-150337.6,-4.4,,
+top-channel-1/exp-mx,trial,kvf_top,grt,71011,9856.0,-526.0,-871181.8,-5.4,251123,
+top-channel-1/exp-r0-stage,trial,kvf_top,place,79769,10835.0,-5.5,-88.9,-5.2,,
+top-channel-1/exp-r0-stage,trial,kvf_top,grt,79769,10835.0,-459.1,-553587.4,-6.5,445045,
+top-channel-1/exp-mx-stage,trial,kvf_top,place,79327,10658.0,-113.3,-50218.8,-4.8,,
+top-channel-1/exp-mx-stage,trial,kvf_top,grt,79327,10658.0,-598.2,-673243.5,-5.8,267332,
+p2m-sizing-1,5680a7e,kvf_bank,synthesis,36159,9797.4,-3.4,,,,
+p2m-sizing-1,5680a7e,kvf_bank,place,41980,7117.7,58.4,0.0,-10.4,,

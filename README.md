@@ -11,7 +11,7 @@ flip-flop merge registers and park lookups in a slot memory. The top
 the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 
-![Placed top, run base-mr18-1](doc/layout-top-placed.png)
+![Placed top, run top-channel-1/exp-band36](doc/layout-top-placed.png)
 
 The picture is the top after placement in run `base-mr18-1` (commit ec645aa):
 banks in two rows of four, top cells in the 12 um channels.
@@ -34,9 +34,10 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank setup slack, routed (0.833 ns) | >= 0 | +22.1 ps | base-mr18-1, commit ec645aa |
 | bank hold slack, routed | >= 0 | +5.0 ps | base-mr18-1, commit ec645aa |
 | bank router violations | 0 | 161 (open) | base-mr18-1, commit ec645aa |
-| bank partition utilization (base) | about 59% | 55.3% placed (133.248 x 130.950 um outline, at 20 merge registers) | bank-mr20-1, uncommitted trial RTL; not yet rerun at 18 |
-| top setup slack at placement | within 5% of the period (-42 ps) | -114.2 ps (open) | base-mr18-1, commit ec645aa |
-| top global-route overflow | 0 | 515,262 (open) | base-mr18-1, commit ec645aa |
+| bank partition utilization (base) | about 59% | 57.5% placed, 61.8% routed | p2m-sizing-1, commit 5680a7e (placed); checks-first, commit 6735583 (routed) |
+| bank partition utilization (p2m) | at most 64% | 59.9% placed; routed not run, about 64.4% if it grows as base did (open) | p2m-sizing-1, commit 5680a7e |
+| top setup slack at placement | within 5% of the period (-42 ps) | +28.8 ps | top-channel-1/exp-band36, commit 565b0c6 |
+| top global-route overflow | 0 | 373,205 (open) | top-channel-1/exp-band36, commit 565b0c6 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c, used by base-mr18-1 |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c, used by base-mr18-1 |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | base-mr18-1, commit ec645aa |
@@ -71,7 +72,11 @@ does not list, and equivalence of each level's last netlist with the RTL.
 
 Other targets: `make bench`, `make synth`, `make bank-route bank-abstract`,
 `make top-grt`, `make equiv`, `make model` (Murphi, needs Debian's rumur; run
-outside CI).
+outside CI), `make checks` (the project's own checks of what sign-off does
+not measure: scan shift through every chain, SLVT share, bank utilization,
+top channel widths, clock insertion and skew) and `make p2m-check` (the p2m
+patch in eco/ applied to a copy, synthesized and placed in the base
+floorplan).
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only SIGNOFF PASS counts as signed off. The tools of each step are
@@ -79,10 +84,12 @@ listed in tools/README.rst.
 
 ## Open
 
-- The top's 12 um channel plan does not route yet: overflow 515,262 at the
-  first global route, with M6 bands over the banks. The plan's fallback of
-  feedthrough ports on M6 through the banks has not been tried.
-- Top timing at placement is -114 ps (release scheduler, `miss_ready` input).
+- The top's 12 um channel plan does not route yet: overflow 373,205 at the
+  first global route (run top-channel-1). The plan's fallback was taken as
+  3.6 um bands of M6 that each bank leaves to the top, which change no bank
+  pin, and the bank pins are frozen. The rest of the overflow is inside the
+  top: the south channel's horizontal tracks and the vertical tracks over the
+  middle two south banks.
 - The bank has 161 router violations at the slot macros' pin stubs.
 - The routed bank's equivalence proof against the RTL ended undecided (exit 2
   at its 292 s budget, run base-mr18-1); the top's netlist after global route
