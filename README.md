@@ -13,7 +13,7 @@ ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 
 ![Placed top, run top-channel-1/exp-band36](doc/layout-top-placed.png)
 
-The picture is the top after placement in run `base-mr18-1` (commit ec645aa):
+The picture is the top after placement in run `top-channel-1/exp-band36` (commit 565b0c6):
 banks in two rows of four, top cells in the 12 um channels.
 
 **Status: not signed off.** No level has had a whole sign-off run yet. The
