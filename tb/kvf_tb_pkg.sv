@@ -811,6 +811,50 @@ package kvf_tb_pkg;
       check_counters();
     endtask
 
+    // Deregisters key while lookups of other, a key of the same bank cached just before, wait: two on the gather lane take
+    // B0 and its skid entry, and four on the given lane alone fill the drop-off FIFO one entry at a time. The
+    // first is answered once the sweep of 'cleared' translations is over.
+    static task sweep_with_waiters(bit [31:0] key, bit [31:0] other, int lane, int cleared);
+      longint issued;
+      longint stall;
+      int unsigned answered;
+      int id;
+      int polls;
+      bit [31:0] status;
+      ahb_result_t result;
+      for (int p = 0; p < 2; p++)
+        push_good(p, other, p, 5'd24);
+      drain();
+      dereg_begin(key[31:8]);
+      id = ahb_push(1, REG_DEREG, key);
+      ahb_wait(id, result);
+      if (result.error)
+        fail("DEREG write got an ERROR response");
+      issued = now;
+      answered = queue_responses[25];
+      push_good(0, other, 0, 5'd25, issued);
+      push_good(0, other, 1, 5'd25, issued + 1);
+      for (int i = 0; i < 4; i++)
+        push_good(lane, other, i % 2, 5'(26 + i % 2), issued + 3 + 2 * i);
+      while (queue_responses[25] == answered && now - issued < 2000)
+        @(posedge core_clock);
+      stall = now - issued;
+      note($sformatf("bank %0d: first lookup behind the sweep of %0d translations answered %0d cycles after the command",
+                     key[10:8], cleared, stall));
+      if (stall > 256 + cleared + SWEEP_SLACK)
+        fail($sformatf("bank %0d: a lookup waited %0d cycles behind the sweep of %0d translations, more than %0d",
+                       key[10:8], stall, cleared, 256 + cleared + SWEEP_SLACK));
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (status[1] && polls < 200);
+      if (status[1])
+        fail("STATUS.DEREG_BUSY never fell");
+      dereg_end();
+      drain();
+    endtask
+
     // Deregistration against a miss, a merge, a fill and a hit, swept over the cycle offset
     static task dereg_test();
       bit [31:0] status;
@@ -897,71 +941,31 @@ package kvf_tb_pkg;
       end
 
       // A key with many translations in each bank: the bank admits nothing for the sweep, which takes 256
-      // cycles and one more for each entry it clears. Lookups of another key wait in the bank meanwhile, two
-      // on the gather lane and then the placement and atomic lanes alone. The key is then registered again
-      // with new frames, and none of its old translations may answer.
+      // cycles and one more for each entry it clears. Lookups of another key wait in the bank meanwhile, on
+      // the placement lane alone. The key is then registered again with new frames, and none of its old
+      // translations may answer. A second sweep, of a key with nothing cached, holds lookups on the atomic
+      // lane alone.
       note("deregistration sweeps with lookups waiting, and the key registered again");
       for (int bank = 0; bank < 8; bank++) begin
         bit [31:0] key;
         bit [31:0] other;
-        bit [23:0] index;
-        host_key_t old_entry;
-        longint issued;
-        longint stall;
-        int unsigned answered;
-        int id;
-        ahb_result_t result;
+        context_t registered;
         key = add_key(bank, 120, SWEPT_PAGES);
         other = add_key(bank, 121, 4);
-        index = key[31:8];
+        registered = host[key[31:8]].ctx;
         for (int p = 0; p < SWEPT_PAGES; p++)
           push_good(p % 3, key, p, 5'(p % 24));
-        for (int p = 0; p < 2; p++)
-          push_good(p, other, p, 5'd24);
         drain();
+        sweep_with_waiters(key, other, 1, SWEPT_PAGES);
 
-        dereg_begin(index);
-        old_entry = dereg_old;
-        id = ahb_push(1, REG_DEREG, key);
-        ahb_wait(id, result);
-        if (result.error)
-          fail("DEREG write got an ERROR response");
-        issued = now;
-        answered = queue_responses[25];
-        push_good(0, other, 0, 5'd25, issued);
-        push_good(0, other, 1, 5'd25, issued + 1);
-        push_good(1, other, 0, 5'd26, issued + 3);
-        push_good(1, other, 1, 5'd26, issued + 5);
-        push_good(2, other, 0, 5'd27, issued + 7);
-        push_good(2, other, 1, 5'd27, issued + 9);
-        while (queue_responses[25] == answered && now - issued < 2000)
-          @(posedge core_clock);
-        stall = now - issued;
-        note($sformatf("bank %0d: first lookup behind the sweep of %0d translations answered %0d cycles after the command",
-                       bank, SWEPT_PAGES, stall));
-        if (stall > 256 + SWEPT_PAGES + SWEEP_SLACK)
-          fail($sformatf("bank %0d: a lookup waited %0d cycles behind the sweep of %0d translations, more than %0d",
-                         bank, stall, SWEPT_PAGES, 256 + SWEPT_PAGES + SWEEP_SLACK));
-        begin
-          bit [31:0] status;
-          int polls;
-          polls = 0;
-          do begin
-            reg_read(REG_STATUS, status);
-            polls++;
-          end while (status[1] && polls < 200);
-          if (status[1])
-            fail("STATUS.DEREG_BUSY never fell");
-        end
-        dereg_end();
-        drain();
-
-        host_register(index, old_entry.ctx);
+        host_register(key[31:8], registered);
         push_good(0, key, 0, 5'd28);
         drain();
         for (int p = 1; p < SWEPT_PAGES; p += 9)
           push_good(p % 3, key, p, 5'(28 + p % 4));
         drain();
+
+        sweep_with_waiters(add_key(bank, 122, 4), other, 2, 0);
       end
 
       // An index with bits [23:18] set sends nothing and completes at once
