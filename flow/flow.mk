@@ -56,10 +56,11 @@ $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT
 $(BANK_DIR)/kvf_bank_typical.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_typical,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-.PHONY: top-floorplan top-pdn top-place top-grt top-picture top-congestion top-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
@@ -70,7 +71,9 @@ $(TOP_DIR)/2_2_pdn.odb: flow/kvf_top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_
 	$(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/3_3_place.odb: flow/kvf_top/place.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,3_place,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETUP)
+$(TOP_DIR)/4_cts.odb: flow/kvf_top/clock.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,4_cts,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 
 # Pictures: the layout from the DEF by the open tools' viewer, offscreen, and

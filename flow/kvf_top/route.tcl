@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-kvf_load 3_3_place
+set ::clock_tree_built 1
+kvf_load 4_cts
 
 # First global route of the channels, judged by its overflow and congestion map
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment

@@ -74,5 +74,15 @@ set scan_no_chain_end {*u_sync.stage\[0\]*}
 set place_density 0.75
 set place_setup_margin 10
 
+# Clock tree
+# Clock wires are estimated on M5, and the tree's cells are LVT, as in the
+# bank, so that the top's insertion stays near the banks' own.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set cts_setup_margin 5
+set cts_hold_margin 5
+
 # Routing
 set route_layer_adjustment 0.25
