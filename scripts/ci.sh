@@ -1,6 +1,7 @@
 #!/bin/bash
 # Landing checks: bench and mutants at both levels, the flow at full size, early sign-off on the
-# placed designs, the floorplan rules, flow slack and overflow against the open items, equivalence
+# placed designs, the floorplan rules, the project's own checks, flow slack and overflow against
+# the open items, equivalence
 set -u
 cd "$(dirname "$0")/.."
 
@@ -55,9 +56,11 @@ step synth make synth REV="$REV"
 step flow-kvf_bank make bank-route bank-abstract REV="$REV" THREADS="$JOBS"
 step check-kvf_bank make bank-check REV="$REV"
 step early-kvf_bank signoff_early kvf_bank "build/kvf_bank-$REV/3_3_place.def"
+step checks-kvf_bank make checks-bank REV="$REV"
 step flow-kvf_top make top-grt REV="$REV" THREADS="$JOBS"
 step check-kvf_top make top-check REV="$REV"
 step early-kvf_top signoff_early kvf_top "build/kvf_top-$REV/3_3_place.def"
+step checks-kvf_top make checks-top REV="$REV"
 step flow-gate python3 scripts/flow_gate.py signoff/pending \
   "build/kvf_bank-$REV:5_2_route" "build/kvf_top-$REV:5_1_grt"
 
