@@ -56,7 +56,7 @@ $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT
 $(BANK_DIR)/kvf_bank_typical.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_typical,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-picture top-congestion top-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-gds top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb
@@ -75,6 +75,11 @@ $(TOP_DIR)/4_cts.odb: flow/kvf_top/clock.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETU
 	$(call flow_stage,$(TOP_DIR),$<,4_cts,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+
+# The top has no detailed routing yet, so it has no final database or GDS
+top-gds:
+	@echo "top-gds: the top is not routed: its global route overflows (flow.kvf_top.overflow in signoff/pending)"
+	@exit 1
 
 # Pictures: the layout from the DEF by the open tools' viewer, offscreen, and
 # the top's congestion map from the router's report

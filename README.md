@@ -76,7 +76,10 @@ outside CI), `make checks` (the project's own checks of what sign-off does
 not measure: scan shift through every chain, SLVT share, bank utilization,
 top channel widths, clock insertion and skew) and `make p2m-check` (the p2m
 patch in eco/ applied to a copy, synthesized and placed in the base
-floorplan).
+floorplan). `make signoff` rebuilds each level to GDS and runs the sign-off
+command and the project's checks on it, the bank first; `make handoff` copies
+each level's GDS, LEF, Liberty, netlist, SPEF and SDC to build/handoff. Both
+stop at the top today, which has no detailed routing (see Open).
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only SIGNOFF PASS counts as signed off. The tools of each step are
