@@ -1,5 +1,5 @@
 # Ashford-KVF bank partition, as implemented
-include = "signoff/kvf_bank.limits.toml"
+include = ["signoff/kvf_bank.limits.toml", "signoff/kvf_bank.sources.toml"]
 name = "kvf_bank-$rev"
 design = "designs/kvf_bank.json"
 

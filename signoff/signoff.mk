@@ -36,3 +36,8 @@ handoff-kvf_bank: bank-gds bank-abstract
 
 handoff-kvf_top: top-gds
 	$(call handoff_level,kvf_top,$(TOP_DIR))
+
+# The bank's IR-drop feed points, where the top's M7 straps land on its M6 straps
+.PHONY: ir-sources
+ir-sources: $(BANK_DIR)/5_2_route.def
+	$(PYTHON) scripts/ir_sources.py $(BANK_DIR)/5_2_route.def flow/common/supply.tcl signoff/kvf_bank.sources.toml
