@@ -51,9 +51,35 @@ set west_inner [expr {$core_llx + $context_width + $macro_halo}]
 set east_inner [expr {$core_urx - $context_width - $macro_halo}]
 set slot_gap [expr {($east_inner - $west_inner - 4 * $slot_width) / 5.0}]
 set slot_y [expr {$core_ury - $slot_height}]
+
+# The slot macro's M4 obstruction starts 0.1 um inside its west edge and its
+# supply bars 0.048 um inside, in line with the 0.024 um pin stubs. A via from
+# M5 just inside the edge then leaves a landing pad or patch that breaks
+# spacing to the bar ends (161 router violations in run base-mr18-1). Each
+# slot macro therefore moves by up to four sites, so that its stubs lie midway
+# between two M5 tracks, and M5 is blocked over the strip behind the stubs.
+set dbu [kvf_dbu]
+lassign [[[kvf_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridPatternX 0] \
+  m5_origin - m5_pitch
+set stub [lindex [[lindex [[$slot_master findMTerm "rdata_out\[0\]"] getMPins] 0] getGeometry] 0]
+set stub_centre [expr {([$stub xMin] + [$stub xMax]) / 2}]
 for {set slot 0} {$slot < 4} {incr slot} {
-  set x [expr {$west_inner + ($slot + 1) * $slot_gap + $slot * $slot_width}]
-  kvf_place_macro [lindex $slot_rams $slot] $x $slot_y R0
+  set x [kvf_snap [expr {$west_inner + ($slot + 1) * $slot_gap + $slot * $slot_width}] $site_width $core_llx]
+  set best {}
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
+    set candidate [expr {$x + $shift * $site_width}]
+    set phase [expr {(round($candidate * $dbu) + $stub_centre - $m5_origin) % $m5_pitch}]
+    set distance [expr {abs($phase - $m5_pitch / 2.0)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $candidate $distance]
+    }
+  }
+  set slot_ram [lindex $slot_rams $slot]
+  kvf_place_macro $slot_ram [lindex $best 0] $slot_y R0
+  set box [$slot_ram getBBox]
+  set strip_x [expr {([$box xMin] + [$stub xMax]) / double($dbu)}]
+  create_obstruction -layer M5 -region [list $strip_x [expr {[$box yMin] / double($dbu)}] \
+    [expr {$strip_x + $slot_strip_width}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 # M6 bands for the top's buses over the bank

@@ -37,6 +37,7 @@ set core_ury [kvf_snap [expr {$die_height - $core_margin}] $row_height $core_lly
 set macro_halo 2.0
 set macro_step_x $site_width
 set macro_step_y 0.048
+set slot_strip_width 0.072
 set signal_layers M2-M6
 set clock_layers M4-M6
 
