@@ -466,14 +466,23 @@ half in the row channel and stays there. The two clocks meet only in the
 bridge's handshake and the synchronised core reset, so every crossing is a
 ``kvf_sync`` or data held stable by the handshake.
 
+The tree built so far (run top-cts-1) is the tree builder's own, from the
+root pin, and not yet the H-tree described above. Each bank's view gives its
+insertion as the clock pin's clock tree path (233 to 265 ps at SS), and the
+builder feeds each bank pin that much earlier than the top's registers. The
+top's registers then see 510 to 536 ps of latency and the bank pins 490 to
+548 ps counting each bank's own tree, 58 ps of skew over every register of
+both levels.
+
 All macro timing is typical-only, so every slack on a path through a macro
 is an estimate, at SS and at FF.
 
-In shift mode each bank has four chains of about 2,250 flops. The top's
-core flops (about 11,000) are shared out over the 32 core chains, about 340
-behind each bank chain, so that the 32 chains are within 10% of each other
-in length. The fabric-domain flops of the bridge form chain 32, which is
-short. A load then takes about 2,600 shifts (26 us at 10 ns).
+In shift mode each bank has four chains of about 2,830 flops. Each of the
+32 core chains starts with a bank chain, and about 353 of the top's core
+flops follow it, ordered south to north, so that the chain's last flop sits
+nearest the scan pins at the north edge and the chains are within 10% of
+each other in length. The fabric-domain flops of the bridge form chain 32,
+which is short. A load then takes about 3,180 shifts (32 us at 10 ns).
 
 Power
 =====
