@@ -44,3 +44,5 @@ top-channel-1/exp-mx-stage,trial,kvf_top,place,79327,10658.0,-113.3,-50218.8,-4.
 top-channel-1/exp-mx-stage,trial,kvf_top,grt,79327,10658.0,-598.2,-673243.5,-5.8,267332,
 p2m-sizing-1,5680a7e,kvf_bank,synthesis,36159,9797.4,-3.4,,,,
 p2m-sizing-1,5680a7e,kvf_bank,place,41980,7117.7,58.4,0.0,-10.4,,
+p2m-route-1,cb7490d,kvf_bank-p2m,route,48211,7762.3,27.1,0.0,6.4,,0
+p2m-route-1,cb7490d,kvf_bank,route,45775,7413.4,30.4,0.0,7.1,,0
