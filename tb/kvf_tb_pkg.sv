@@ -1471,6 +1471,27 @@ package kvf_tb_pkg;
       wait_ready();
       drain();
 
+      // The second of two back-to-back reads waits for the first one's acknowledge to fall; a core reset at
+      // each half cycle around that wait
+      note("core reset in each half cycle of back-to-back reads");
+      for (int offset = 0; offset < 32; offset++) begin
+        background(keys, 10, 2);
+        @(posedge fabric_clock);
+        id = ahb_push(0, REG_ID);
+        check_id = ahb_push(0, REG_ID, 0, 2, 2'b10, 1);
+        fabric_cycles(offset / 2);
+        #(0.1 + 0.6 * (offset % 2));
+        core_reset();
+        ahb_wait(id, result);
+        if (!result.error && result.rdata != KVF_ID_VALUE)
+          fail($sformatf("ID read %08h with a core reset at half cycle %0d", result.rdata, offset));
+        ahb_wait(check_id, result);
+        if (!result.error && result.rdata != KVF_ID_VALUE)
+          fail($sformatf("second ID read %08h with a core reset at half cycle %0d", result.rdata, offset));
+        wait_ready();
+        drain();
+      end
+
       note("both resets in each cycle of a write");
       for (int offset = 0; offset < 20; offset++) begin
         background(keys, 20, 2);
