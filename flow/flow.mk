@@ -27,12 +27,16 @@ define flow_stage
 	$(ROUTER) -exit $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-abstract bank-picture bank-check
+.PHONY: bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds bank-abstract \
+	bank-picture bank-check
 bank-floorplan: $(BANK_DIR)/2_1_floorplan.odb
 bank-pdn: $(BANK_DIR)/2_2_pdn.odb
 bank-place: $(BANK_DIR)/3_3_place.odb
 bank-cts: $(BANK_DIR)/4_cts.odb
 bank-route: $(BANK_DIR)/5_2_route.odb
+bank-eco: $(BANK_DIR)/5_3_eco.odb
+bank-final: $(BANK_DIR)/6_final.odb
+bank-gds: $(BANK_DIR)/6_final.gds
 bank-abstract: $(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_typical.lib \
 	$(BANK_DIR)/kvf_bank_fast.lib
 
@@ -46,9 +50,24 @@ $(BANK_DIR)/4_cts.odb: flow/kvf_bank/clock.tcl $(BANK_DIR)/3_3_place.odb $(BANK_
 	$(call flow_stage,$(BANK_DIR),$<,4_cts,$(BANK_SDC),$(BANK_NETLIST))
 $(BANK_DIR)/5_2_route.odb: flow/kvf_bank/route.tcl $(BANK_DIR)/4_cts.odb $(BANK_SETUP)
 	$(call flow_stage,$(BANK_DIR),$<,5_route,$(BANK_SDC),$(BANK_NETLIST))
+$(BANK_DIR)/5_3_eco.odb: flow/kvf_bank/eco.tcl $(BANK_DIR)/5_2_route.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,5_3_eco,$(BANK_SDC),$(BANK_NETLIST))
+$(BANK_DIR)/6_final.odb: flow/kvf_bank/final.tcl $(BANK_DIR)/5_3_eco.odb $(BANK_SETUP)
+	$(call flow_stage,$(BANK_DIR),$<,6_final,$(BANK_SDC),$(BANK_NETLIST))
 
-# Abstract of the bank for the top: LEF and timing views, one corner a session
-ABSTRACT_STAGE ?= 3_3_place
+# GDS from the final DEF and the cells' own layouts; the kit's SRAM macros
+# have none, so they stay empty cells
+KLAYOUT ?= klayout
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BANK_DIR)/6_final.gds: flow/kvf_bank/gds.py $(BANK_DIR)/6_final.odb
+	$(KLAYOUT) -zz -rd in_def=$(abspath $(BANK_DIR))/6_final.def -rd top=kvf_bank \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(BANK_LEFS)" -rd gds="$(CELL_GDS)" \
+		-rd empty='fake.*' -rd out=$(abspath $@) -r $< > $(BANK_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(BANK_DIR)/logs/6_gds.log; exit 1; }
+
+# Abstract of the bank for the top: LEF and timing views, one corner a session,
+# from the final database so that the top balances its tree to the routed bank
+ABSTRACT_STAGE ?= 6_final
 $(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_slow,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)

@@ -8,7 +8,7 @@ rev = "base"
 
 [files]
 synth = "build/synth/kvf_bank-$rev/synth.v"
-def = "build/kvf_bank-$rev/5_2_route.def"
+def = "build/kvf_bank-$rev/6_final.def"
 gds = "build/kvf_bank-$rev/6_final.gds"
 
 # Port budgets: every bank pin faces a top register across the die, and the functional mode's SDC gives the derivation

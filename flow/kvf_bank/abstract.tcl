@@ -13,7 +13,7 @@ kvf_set_rc
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-if {$stage eq "5_2_route"} {
+if {$stage in {5_2_route 5_3_eco 6_final}} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
