@@ -43,6 +43,11 @@ proc kvf_set_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+
+  # Delay cells that a level frees for hold repair only
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
 }
 
 # Start a stage from the database of the one before

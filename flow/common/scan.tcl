@@ -273,3 +273,144 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
   close $report
   puts "scan: $total flops stitched into $chains chains"
 }
+
+# The scan input of the chain element that a net feeds, through buffers and
+# inverters: {flop INST}, {block INST PIN} or {port NAME}
+proc kvf_scan_successor {net} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0 && [dict size $seen] < 256} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+        return [list flop $inst]
+      }
+      if {[$master isBlock] && [string match scan_in* $pin]} {
+        return [list block $inst $pin]
+      }
+      if {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]] && [$iterm isInputSignal]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# After the tree, each chain's own flops are put in order of their clock
+# leaves, so that a shift link joins two flops of one leaf wherever it can.
+# Such a link needs no hold buffer, while one between two leaves often does.
+# Leaves keep the order in which the chain first reached them, and the flops
+# of one leaf keep theirs, so the chain still starts and ends where it did.
+# In a chain that passes through a block, only the flops after it move.
+proc kvf_restitch_by_leaf {chains} {
+  set block [kvf_block]
+  set moved 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set feed $net
+    for {set step 0} {$step < 100000} {incr step} {
+      set successor [kvf_scan_successor $net]
+      lassign $successor kind inst pin
+      if {$kind eq "flop"} {
+        if {[llength $flops] == 0} {
+          set feed $net
+        }
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+      } elseif {$kind eq "block"} {
+        regexp {\[(\d+)\]} $pin -> index
+        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        set flops {}
+      } elseif {$kind eq "port"} {
+        break
+      } else {
+        error "scan: chain $chain breaks after [llength $flops] flops"
+      }
+    }
+    if {[llength $flops] < 2} {
+      continue
+    }
+
+    # The chain's way out of its last flop, to the scan output
+    set last [lindex $flops end]
+    set exit {}
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        set exit $bterm
+      }
+    }
+    if {$exit eq ""} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && \
+            [lindex [kvf_scan_successor [[$inst findITerm Y] getNet]] 0] eq "port"} {
+          set exit $iterm
+        }
+      }
+    }
+    if {$exit eq ""} {
+      error "scan: chain $chain has no way from [$last getName] to its scan output"
+    }
+
+    # Group by leaf, in the order of first arrival
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [concat {*}[dict values $leaves]]
+    if {[kvf_matches_any [[lindex $order end] getName] $::scan_no_chain_end]} {
+      set order [concat [lrange $order 1 end] [list [lindex $order 0]]]
+    }
+
+    set net $feed
+    foreach inst $order old $flops {
+      if {$inst ne $old} {
+        incr moved
+      }
+      kvf_connect_input $inst SI $net
+      set net [kvf_output_net $inst]
+    }
+    $exit disconnect
+    $exit connect $net
+    puts "scan: chain $chain, [llength $flops] flops on [dict size $leaves] leaves"
+  }
+
+  # Buffers that fed a moved link and now drive nothing
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        set removed 1
+        incr count
+      }
+    }
+  }
+  puts "scan: $moved flops moved to their leaves' groups, $count idle buffers removed"
+}
