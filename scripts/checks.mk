@@ -68,3 +68,82 @@ check-clock-top:
 	$(call router_check,scripts/clock_latency.tcl,clock-kvf_top,\
 		LEVEL=kvf_top DATABASE=$(TOP_DIR)/$(CHECKS_CLOCK_STAGE).odb SDC=constraints/kvf_top.func.sdc \
 		MACRO_LIBS= BLOCK_VIEWS="$(BANK_DIR)/kvf_bank_slow.lib")
+
+# Flat timing of the top with the eight banks linked from the routed bank netlist, each bank with its
+# own parasitics. Without FLAT_BANK_SPEF the bank's are extracted from its routed database, and without
+# FLAT_TOP_SPEF (a routed top's) the top's are estimated from placement, which is no sign-off figure.
+# check-flat-top-views times the same top against the bank's timing views, for comparison.
+FLAT_DIR = $(BUILD)/checks-flat
+FLAT_THREADS ?= 4
+FLAT_BANK_STAGE ?= 5_2_route
+FLAT_TOP_STAGE ?= 4_cts
+FLAT_BANK_DATABASE ?= $(BANK_DIR)/$(FLAT_BANK_STAGE).odb
+FLAT_BANK_NETLIST ?= $(BANK_DIR)/$(FLAT_BANK_STAGE).v
+FLAT_BANK_VIEWS ?= $(BANK_DIR)
+FLAT_TOP_DATABASE ?= $(TOP_DIR)/$(FLAT_TOP_STAGE).odb
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(FLAT_TOP_STAGE).v
+FLAT_BANK_SPEF ?=
+FLAT_TOP_SPEF ?=
+# The layer that the top's clock stage estimates its clock wires on
+FLAT_TOP_CLOCK_LAYER ?= M5
+FLAT_SESSIONS = func:slow func:fast shift:slow shift:fast
+
+# $(call flat_step,SCRIPT,NAME,ENVIRONMENT): one session of the router, whose log is kept and whose own
+# lines are printed; it passes only with a PASS line and exit 0
+define flat_step
+PLATFORM_DIR=$(PLATFORM_DIR) $(3) $(ROUTER) -threads $(FLAT_THREADS) -exit $(1) > $(FLAT_DIR)/$(2).log 2>&1; \
+	code=$$?; grep -E '^(flat|PASS|FAIL) ' $(FLAT_DIR)/$(2).log; \
+	if ! grep -qE '^(PASS|FAIL) ' $(FLAT_DIR)/$(2).log; then tail -5 $(FLAT_DIR)/$(2).log; \
+		echo "FAIL flat $(2): the router stopped with no verdict (exit $$code)"; fi; \
+	test $$code -eq 0 && grep -q '^PASS ' $(FLAT_DIR)/$(2).log
+endef
+
+ifeq ($(strip $(FLAT_BANK_SPEF)),)
+flat_bank_spef = $(FLAT_DIR)/kvf_bank.spef
+flat_bank_step = $(call flat_step,scripts/flat_parasitics.tcl,parasitics-kvf_bank,\
+	LEVEL=kvf_bank METHOD=extract DATABASE=$(FLAT_BANK_DATABASE) SPEF=$(flat_bank_spef))
+else
+flat_bank_spef = $(FLAT_BANK_SPEF)
+flat_bank_step = true
+endif
+ifeq ($(strip $(FLAT_TOP_SPEF)),)
+flat_top_spef = $(FLAT_DIR)/kvf_top.spef
+flat_top_estimated = 1
+flat_top_step = $(call flat_step,scripts/flat_parasitics.tcl,parasitics-kvf_top,\
+	LEVEL=kvf_top METHOD=estimate DATABASE=$(FLAT_TOP_DATABASE) SPEF=$(flat_top_spef) \
+	CLOCK_WIRE_LAYER=$(FLAT_TOP_CLOCK_LAYER))
+else
+flat_top_spef = $(FLAT_TOP_SPEF)
+flat_top_estimated = 0
+flat_top_step = true
+endif
+
+# $(call flat_timing,PREFIX,ENVIRONMENT): every mode and corner, each failure named in $$failed
+define flat_timing
+for session in $(FLAT_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
+	{ $(call flat_step,scripts/flat_timing.tcl,$(1)$$mode-$$corner,MODE=$$mode CORNER=$$corner \
+		SDC=constraints/kvf_top.$$mode.sdc REPORT_DIR=$(FLAT_DIR)/$(1)$$mode-$$corner \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(flat_top_spef) TOP_ESTIMATED=$(flat_top_estimated) $(2)); } \
+		|| failed="$$failed $(1)$$mode-$$corner"; \
+done
+endef
+
+.PHONY: check-flat-top check-flat-top-views
+check-flat-top:
+	@test -n "$(ROUTER)" || { echo "FAIL flat kvf_top: ROUTER is unset, tools/tools.mk names the router"; exit 1; }
+	@mkdir -p $(FLAT_DIR)
+	@failed=; \
+	{ $(flat_bank_step); } || failed=" bank-parasitics"; \
+	{ $(flat_top_step); } || failed="$$failed top-parasitics"; \
+	if [ -z "$$failed" ]; then $(call flat_timing,,BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(flat_bank_spef) \
+		MACRO_LIBS="$(CHECKS_MACRO_LIBS)"); fi; \
+	if [ -n "$$failed" ]; then echo "FAIL flat kvf_top:$$failed"; exit 1; fi; \
+	echo "PASS flat kvf_top: setup at the slow and hold at the fast corner, modes func and shift"
+check-flat-top-views:
+	@test -n "$(ROUTER)" || { echo "FAIL flat kvf_top: ROUTER is unset, tools/tools.mk names the router"; exit 1; }
+	@mkdir -p $(FLAT_DIR)
+	@failed=; \
+	{ $(flat_top_step); } || failed=" top-parasitics"; \
+	if [ -z "$$failed" ]; then $(call flat_timing,views-,BANK_VIEW=$(FLAT_BANK_VIEWS)/kvf_bank_$$corner.lib); fi; \
+	if [ -n "$$failed" ]; then echo "FAIL flat kvf_top views:$$failed"; exit 1; fi; \
+	echo "PASS flat kvf_top views: setup at the slow and hold at the fast corner, modes func and shift"
