@@ -815,7 +815,7 @@ package kvf_tb_pkg;
     // B0 and its skid entry, and four on the given lane alone fill the drop-off FIFO one entry at a time. The
     // first is answered once the sweep of 'cleared' translations is over.
     static task sweep_with_waiters(bit [31:0] key, bit [31:0] other, int lane, int cleared);
-      longint issued;
+      longint sent_at;
       longint stall;
       int unsigned answered;
       int id;
@@ -830,15 +830,15 @@ package kvf_tb_pkg;
       ahb_wait(id, result);
       if (result.error)
         fail("DEREG write got an ERROR response");
-      issued = now;
+      sent_at = now;
       answered = queue_responses[25];
-      push_good(0, other, 0, 5'd25, issued);
-      push_good(0, other, 1, 5'd25, issued + 1);
+      push_good(0, other, 0, 5'd25, sent_at);
+      push_good(0, other, 1, 5'd25, sent_at + 1);
       for (int i = 0; i < 4; i++)
-        push_good(lane, other, i % 2, 5'(26 + i % 2), issued + 3 + 2 * i);
-      while (queue_responses[25] == answered && now - issued < 2000)
+        push_good(lane, other, i % 2, 5'(26 + i % 2), sent_at + 3 + 2 * i);
+      while (queue_responses[25] == answered && now - sent_at < 2000)
         @(posedge core_clock);
-      stall = now - issued;
+      stall = now - sent_at;
       note($sformatf("bank %0d: first lookup behind the sweep of %0d translations answered %0d cycles after the command",
                      key[10:8], cleared, stall));
       if (stall > 256 + cleared + SWEEP_SLACK)
