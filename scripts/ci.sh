@@ -51,6 +51,9 @@ command -v signoff > /dev/null || { echo "signoff is not installed"; echo "0 pas
 step bench-kvf_bank signoff_only kvf_bank function lock,design,bench
 step bench-kvf_top signoff_only kvf_top function lock,design,bench,mutants
 
+# Four-state simulation: no control output unknown after reset
+step reset-check make reset-check
+
 # Flow at full size
 step synth make synth REV="$REV"
 step flow-kvf_bank make bank-route bank-abstract REV="$REV" THREADS="$JOBS"
