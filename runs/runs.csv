@@ -48,3 +48,4 @@ p2m-route-1,cb7490d,kvf_bank-p2m,route,48211,7762.3,27.1,0.0,6.4,,0
 p2m-route-1,cb7490d,kvf_bank,route,45775,7413.4,30.4,0.0,7.1,,0
 bank-hold-1/restitch,cb7490d+,kvf_bank,route,44252,7307.3,28.3,0.0,10.9,,0
 bank-hold-1/restitch2,cb7490d+,kvf_bank,route,43272,7185.3,16.9,0.0,13.4,,0
+checks-flat-1,1281cd2+fe53216,kvf_top+kvf_bank,flat,,,-42.5,,3.9,,
