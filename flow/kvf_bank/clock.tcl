@@ -95,6 +95,10 @@ global_connect
 detailed_placement
 report_clock_skew
 
+# Shift links between two leaves need hold buffers, so each chain is put in
+# order of its flops' clock leaves
+kvf_restitch_by_leaf $scan_chains
+
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -95,6 +95,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set cts_setup_margin 5
 set cts_hold_margin 5
+# Hold repair may take the kit's delay cells, which the platform's list bars
+# with every *xp* cell: one delay cell stands for several buffers
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_setup_margin 0
