@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_page_2m"]
+reason = "reserved in the base revision, where every fill is a 4 KB page and the bank ignores the bit (Ashford-KVF interface, section Misses and fills)"

@@ -7,16 +7,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 rails, M5 straps under the top's M7 pairs, M6 straps as the
-# bank's supply pins, which the top's M7 straps cross. pdngen counts strap
-# offsets from the core's lower left corner.
+# Core grid: M1 and M2 rails, M5 straps under the top's M7 pairs, M6 straps
+# as the bank's supply pins, which the top's M7 straps cross. pdngen counts
+# strap offsets from the core's lower left corner. The M2 rails halve the
+# rails' resistance, and the vias from M1 straight up to M5 broke V1
+# corner spacing beside the cells' own vias.
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset [expr {$m5_strap_offset - $core_llx}] -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros: their M4 supply bars take the M5 straps that pass over them

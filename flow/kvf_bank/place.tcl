@@ -14,7 +14,10 @@ global_placement -timing_driven -density $place_density
 kvf_report 3_1_global_place
 kvf_save 3_1_global_place
 
-# Electrical repair, scan_en tree included, then setup before the tree
+# A buffer at every port, so that the top sees one pin load and one driver
+# whatever the logic behind them; then electrical repair, scan_en tree
+# included, and setup before the tree
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
