@@ -26,9 +26,13 @@ foreach inst [[kvf_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted wires, with fill out of the way
+# Repair on the extracted wires, with fill out of the way. Slew and
+# capacitance come first and with a margin: a delay cell of the hold repair
+# drove two slot macros' write data at 417 ps in sign-off (limit 320).
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
 # Each repair runs only where a path misses its margin: run unasked, the hold
 # repair pads paths that already meet it (848 buffers at +4.4 ps)
 if {1e12 * [sta::worst_slack_cmd max] < $eco_setup_margin} {

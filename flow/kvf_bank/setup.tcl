@@ -117,4 +117,5 @@ foreach vt {R L SL} {
 
 # ECO on the routed database
 set eco_setup_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 5
+set eco_slew_margin 20
