@@ -478,10 +478,13 @@ All macro timing is typical-only, so every slack on a path through a macro
 is an estimate, at SS and at FF.
 
 In shift mode each bank has four chains of about 2,830 flops. Each of the
-32 core chains starts with a bank chain, and about 353 of the top's core
-flops follow it, ordered south to north, so that the chain's last flop sits
-nearest the scan pins at the north edge and the chains are within 10% of
-each other in length. The fabric-domain flops of the bridge form chain 32,
+32 core chains runs through a bank chain and about 353 of the top's core
+flops. The first of them is the chain's top flop nearest its scan input, so
+that the bank's chain input is driven by a register and not straight from a
+pin across the die. The bank chain follows, and then the other top flops,
+ordered south to north, so that the chain's last flop sits nearest the scan
+pins at the north edge. The chains are within 10% of each other in
+length. The fabric-domain flops of the bridge form chain 32,
 which is short. A load then takes about 3,180 shifts (32 us at 10 ns).
 
 Power

@@ -178,9 +178,10 @@ proc kvf_free_output_port {bterm} {
 # chain) form that chain alone, so that no chain mixes clock domains. The rest
 # are cut into stripes west to east, one a remaining chain, with equal flop
 # counts; stripe s takes chain [lindex $stripe_chains s]. A chain in blocks
-# starts with the chain of a block instance, {instance input output}, and its
-# own flops follow south to north, so that the last flop, not the block, drives
-# the scan output at the north edge.
+# goes through the chain of a block instance, {instance input output}, early:
+# its own flop nearest the scan input comes first, so that the block's input is
+# driven by a register and not by the pin, then the block's chain, then its
+# other flops south to north, so that the last flop drives the scan output.
 proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {clock_chains {}}} {
   set block [kvf_block]
   set band_dbu [expr {round($band_um * [kvf_dbu])}]
@@ -243,7 +244,28 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
       $in_term connect $net
     }
     set through {}
+    set head {}
     if {[dict exists $blocks $chain]} {
+      set box [$in_term getBBox]
+      set pin_x [expr {[$box xMin] + [$box xMax]}]
+      set pin_y [expr {[$box yMin] + [$box yMax]}]
+      set nearest 0
+      set best {}
+      for {set index 0} {$index < [llength $order]} {incr index} {
+        if {[kvf_matches_any [[lindex $order $index] getName] $::scan_no_chain_end]} {
+          continue
+        }
+        lassign [kvf_location [lindex $order $index]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set head [lindex $order $nearest]
+      set order [lreplace $order $nearest $nearest]
+      kvf_connect_input $head SI $net
+      set net [kvf_output_net $head]
       lassign [dict get $blocks $chain] inst in_pin out_pin
       set in_iterm [$inst findITerm $in_pin]
       $in_iterm disconnect
@@ -254,7 +276,7 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
         set net [odb::dbNet_create $block "scan_out_chain$chain"]
         $out_iterm connect $net
       }
-      set through " through [$inst getName]/$in_pin to $out_pin"
+      set through " through [$head getName] and [$inst getName]/$in_pin to $out_pin"
     }
     foreach inst $order {
       kvf_connect_input $inst SI $net
@@ -265,8 +287,9 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
     $out_term connect $net
 
     set clock [kvf_clock_source [lindex $order 0]]
-    puts $report "chain $chain length [llength $order] clock $clock$through first [[lindex $order 0] getName] last [[lindex $order end] getName]"
-    foreach inst $order {
+    set listed [concat $head $order]
+    puts $report "chain $chain length [llength $listed] clock $clock$through first [[lindex $listed 0] getName] last [[lindex $listed end] getName]"
+    foreach inst $listed {
       puts $report "  [$inst getName]"
     }
   }
