@@ -49,3 +49,7 @@ p2m-route-1,cb7490d,kvf_bank,route,45775,7413.4,30.4,0.0,7.1,,0
 bank-hold-1/restitch,cb7490d+,kvf_bank,route,44252,7307.3,28.3,0.0,10.9,,0
 bank-hold-1/restitch2,cb7490d+,kvf_bank,route,43272,7185.3,16.9,0.0,13.4,,0
 checks-flat-1,1281cd2+fe53216,kvf_top+kvf_bank,flat,,,-42.5,,3.9,,
+top-cts-1/exp-cts,1281cd2,kvf_top,cts,76625,10484.6,-8.4,-40.4,5.1,,
+top-cts-1/exp-cts,1281cd2,kvf_top,grt,76625,10484.6,-579.4,-828950.8,-73.9,329344,
+top-cts-1/exp-head,34cff8b,kvf_top,place,70711,9891.7,5.1,0.0,-10.7,,
+top-cts-1/exp-head,34cff8b,kvf_top,cts,75306,10154.2,-64.2,-2527.7,1.5,,

@@ -19,8 +19,16 @@ to ``u_bank0``'s chain input in the south row::
                 -107.8   slack (VIOLATED)
 
 The scan ports carry nothing in the functional mode, where the tester holds
-them, so that mode now budgets them at the clock edge (commit 1281cd2); the
-shift mode keeps the specification's 2 ns.
+them, so that mode first budgeted them at the clock edge (commit 1281cd2).
+The early sign-off's sdc check refused that (``[0, 0] ns as written at SS
+(max above 0)``), so commit 34cff8b went back to 375 ps and fixed the path
+instead: each chain now starts with its top flop nearest the scan input,
+then goes through the bank's chain, so no bank input is driven straight from
+a pin. The table below is the first try; with the fix the same top (run
+``exp-head``, bank views from the tree database) places at +5.1 ps and ends
+the tree at -64.2 ps, hold +1.5 ps, its worst paths now the request lanes
+into the far banks (``u_sequencer.asg_access[1]`` to ``u_bank7``, with the
+banks' clock pins fed early by their insertion).
 
 =============  =========  ========  =======  ========  ========
 stage          cells      WNS ps    TNS ps   hold ps   overflow
