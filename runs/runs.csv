@@ -53,3 +53,13 @@ top-cts-1/exp-cts,1281cd2,kvf_top,cts,76625,10484.6,-8.4,-40.4,5.1,,
 top-cts-1/exp-cts,1281cd2,kvf_top,grt,76625,10484.6,-579.4,-828950.8,-73.9,329344,
 top-cts-1/exp-head,34cff8b,kvf_top,place,70711,9891.7,5.1,0.0,-10.7,,
 top-cts-1/exp-head,34cff8b,kvf_top,cts,75306,10154.2,-64.2,-2527.7,1.5,,
+bank-full-1,a7324e3,kvf_bank,place,40144,6833.0,64.7,0.0,-10.1,,
+bank-full-1,a7324e3,kvf_bank,cts,45017,7338.6,28.0,0.0,7.7,,
+bank-full-1,a7324e3,kvf_bank,grt,45794,7419.4,24.7,0.0,4.8,0,
+bank-full-1,a7324e3,kvf_bank,route,45794,7419.4,35.0,0.0,4.4,,0
+bank-full-1,a7324e3,kvf_bank,signoff,43101,7340.9,33.3,,3.7,,36
+bank-full-2,b71f330,kvf_bank,place,40959,6884.3,63.3,0.0,0.7,,
+bank-full-2,b71f330,kvf_bank,cts,42407,7119.5,20.2,0.0,8.5,,
+bank-full-2,b71f330,kvf_bank,grt,42918,7156.5,12.4,0.0,8.2,2,
+bank-full-2,b71f330,kvf_bank,final,43065,7165.1,30.8,0.0,13.3,,0
+bank-full-2,b71f330,kvf_bank,signoff-partial,,,30.0,,11.0,,
