@@ -7,7 +7,7 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_DIR = $(BUILD)/checks
 CHECKS_THREADS ?= 2
-CHECKS_BANK_STAGE ?= 5_2_route
+CHECKS_BANK_STAGE ?= 6_final
 CHECKS_TOP_STAGE ?= 3_3_place
 CHECKS_CLOCK_STAGE ?= 4_cts
 
