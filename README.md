@@ -16,9 +16,14 @@ ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 The picture is the top after placement in run `top-channel-1/exp-band36` (commit 565b0c6):
 banks in two rows of four, top cells in the 12 um channels.
 
-**Status: not signed off.** No level has had a whole sign-off run yet. The
-bank routes; the top's first global route overflows (see below and
-`signoff/pending`).
+**Status: not signed off.** The bank goes from its netlist to GDS with no
+router violations, and its one whole sign-off run (run bank-full-1, commit
+a7324e3) failed on structure, electrical, drc, ir and record. The first
+three pass in partial runs since; the static IR drop (2.8% against 1%) and
+the record are open. The top is placed and has a clock tree, but its first
+global route overflows, so it has no detailed routing, no GDS and no whole
+sign-off run yet (see below and `signoff/pending`). RTL freeze has not been
+declared.
 
 ## Targets and measured results
 
@@ -26,22 +31,31 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, commit b8211f2 (signoff bench and mutants: PASS, clean-clone CI run at cd4aed4 and later) |
-| lookups a cycle, random bank | reported against 3 | 2.634 | bench `random_bank`, commit b8211f2 |
-| lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.400 (loop of 10 cycles, 0.8 a queue) | bench `one_queue`, commit b8211f2 |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole bank sign-off bank-full-1 (commit a7324e3) and CI |
+| lookups a cycle, random bank | reported against 3 | 2.634 | bench `random_bank`, commit a7324e3 |
+| lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.400 (loop of 10 cycles, 0.8 a queue) | bench `one_queue`, commit a7324e3 |
+| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.82% / 99.55% | tb-coverage-1, commit 3db24f2 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 at the top (3 survivors with reasons) | tb-mutants-1, commit 0eef1d9 |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
 | top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1, commit ec645aa |
-| bank setup slack, routed (0.833 ns) | >= 0 | +22.1 ps | base-mr18-1, commit ec645aa |
-| bank hold slack, routed | >= 0 | +5.0 ps | base-mr18-1, commit ec645aa |
-| bank router violations | 0 | 161 (open) | base-mr18-1, commit ec645aa |
-| bank partition utilization (base) | about 59% | 57.5% placed, 61.8% routed | p2m-sizing-1, commit 5680a7e (placed); checks-first, commit 6735583 (routed) |
-| bank partition utilization (p2m) | at most 64% | 59.9% placed; routed not run, about 64.4% if it grows as base did (open) | p2m-sizing-1, commit 5680a7e |
-| top setup slack at placement | within 5% of the period (-42 ps) | +28.8 ps | top-channel-1/exp-band36, commit 565b0c6 |
-| top global-route overflow | 0 | 373,205 (open) | top-channel-1/exp-band36, commit 565b0c6 |
-| top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c, used by base-mr18-1 |
-| die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c, used by base-mr18-1 |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | base-mr18-1, commit ec645aa |
-| static IR drop, timing at FF, DRC, LVS, power | specification's limits | not run | |
+| bank setup slack at SS, sign-off | >= 0 | +30.0 ps | bank-full-1 (partial run at b71f330) |
+| bank hold slack at FF, sign-off | >= 0 | +11.0 ps | bank-full-1 (partial run at b71f330) |
+| bank router violations | 0 | 0 | bank-full-1, commit b71f330 |
+| bank static IR drop | 1.0% (the bank's share of 3%) | 2.80% VDD, 2.73% VSS (open) | bank-full-1, commit a7324e3 |
+| bank DRC, LVS | no class beyond a stock block's | LVS pass; DRC 36 V1.S.3 markers, then pass on the windows drawn after M2 rails | bank-full-1, commits a7324e3 and 2d36321 |
+| bank partition utilization (base) | about 59% | 57.5% placed, 60.3% final | p2m-sizing-1 (placed); make checks-bank at commit b71f330 (final) |
+| bank partition utilization (p2m) | at most 64% | 59.9% placed, 65.3% routed before the hold-repair changes (open) | p2m-sizing-1, p2m-route-1 (commit cb7490d) |
+| top setup slack at placement | within 5% of the period (-42 ps) | +5.1 ps | top-cts-1/exp-head, commit 34cff8b |
+| top setup and hold after the clock tree | >= 0 | -64.2 ps, +1.5 ps (open) | top-cts-1/exp-head, commit 34cff8b |
+| top clock skew, top and bank registers | reported | 57.6 ps (insertion 490 to 548 ps) | top-cts-1/exp-cts, commit 1281cd2 |
+| flat setup and hold across the hierarchy | >= 0 | -42.5 ps, +3.9 ps, top parasitics estimated (open) | checks-flat-1 |
+| top global-route overflow | 0 | 329,344 after the tree (open) | top-cts-1/exp-cts, commit 1281cd2 |
+| top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c; make check-channels-top |
+| die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
+| SLVT share | at most 32% | bank 0.5%, top 26.3% (placed) | make checks at commits b71f330 and 6735583 |
+| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | checks-first, commit 6735583 |
+| no control output unknown after reset | none | none in 200 cycles after the cache clear | tb-reset-check-1, commit ac263b0 |
+| top timing at FF, DRC, LVS, IR drop, power | specification's limits | not run (no routed top) | |
 
 ## Layout
 
@@ -87,18 +101,25 @@ listed in tools/README.rst.
 
 ## Open
 
-- The top's 12 um channel plan does not route yet: overflow 373,205 at the
-  first global route (run top-channel-1). The plan's fallback was taken as
-  3.6 um bands of M6 that each bank leaves to the top, which change no bank
-  pin, and the bank pins are frozen. The rest of the overflow is inside the
-  top: the south channel's horizontal tracks and the vertical tracks over the
-  middle two south banks.
-- The bank has 161 router violations at the slot macros' pin stubs.
-- The routed bank's equivalence proof against the RTL ended undecided (exit 2
-  at its 292 s budget, run base-mr18-1); the top's netlist after global route
-  was proved equal in 10 s.
-- Not built yet: clock trees at the top, routing and GDS at the top, hand-off
-  views, scan shift simulation, four-state reset check, flat timing, IR drop,
-  the p2m revision, coverage.
-- The mutant run keeps eight survivors (listed in runs and the closing notes),
-  which need better tests.
+Every miss stands in `signoff/pending` with its figure. The main ones:
+
+- The top does not route: 329,344 tracks of overflow at global route after
+  the tree (run top-cts-1). The bank pins are frozen and each bank leaves
+  3.6 um bands of M6 to the top (run top-channel-1); the rest is inside the
+  top, in the south channel's horizontal tracks and over the middle two south
+  banks. Mirroring the south row cut the overflow by a third but then missed
+  timing by 207 ps; the top's loops (sequencer, release scheduler) need to
+  stay within one channel for that.
+- The top misses setup after its tree (-64.2 ps) on the request lanes into
+  the far banks, and flat timing across the hierarchy misses by 42.5 ps on
+  the fill and request inputs of banks 4 and 7 (run checks-flat-1).
+- The bank's static IR drop is 2.8% against its 1% share (run bank-full-1).
+- The p2m bank routed at 65.3% partition utilization, over 64%, before the
+  bank's hold repair was cut by half (run bank-hold-1); it must be routed
+  again before the outline is frozen.
+- The bank's equivalence proof on the final netlist is undecided (exit 2);
+  the sign-off command's own equivalence and RTL checks pass.
+- The sign-off record (`runs/signoff.csv`) needs a whole run with
+  `--record`; no whole run of the top has been made.
+- Three mutants survive with the reasons in runs/tb-mutants-1.rst, and two
+  branches of the AHB bridge are not reached (runs/tb-coverage-1.rst).
