@@ -136,7 +136,9 @@ or commit that gave it. The bench runs are named as in the specification
        re-balances the tree and repairs hold, with outline, bank placements
        and pins frozen.
      - clock tree runs of both revisions (insertion), p2m top sign-off
-     - not run: the p2m revision is not built yet
+     - open: the p2m bank is synthesized, placed and routed in the base
+       outline (runs p2m-sizing-1, p2m-route-1); its tree, the insertion
+       against base and the p2m top are not run
    * - 11
      - About 560 signals of a north bank need 36 to 108 um of M7 over the
        bank below, where no strap lands, so the middle of that bank was fed
@@ -149,7 +151,8 @@ or commit that gave it. The bench runs are named as in the specification
        in the specification, about 260 signals of a north bank take about
        16.5 um of M7.
      - bank drop run with those sources, top drop run
-     - not run: no drop analysis yet
+     - open: the bank's drop run with sources where the top's M7 straps
+       land reads 2.80% on VDD (run bank-full-1); no top drop run yet
    * - 12
      - With an 18-cycle loop and an eight-deep window one queue streamed at
        8/18 of a lookup a cycle.
@@ -249,4 +252,4 @@ or commit that gave it. The bench runs are named as in the specification
        FIFO. The top sends a lookup only against a credit.
      - the top's global route (overflow and congestion map), workload,
        random_bank
-     - open: overflow 515,262 (run base-mr18-1)
+     - open: overflow 329,344 after the top's tree (run top-cts-1)
