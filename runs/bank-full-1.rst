@@ -103,3 +103,9 @@ function checks stand on ``a7324e3``, and drc on ``2d36321``. The global route o
 overflows by one track at two gcells, on M4 at (63.3, 53.6) um and
 vertically at (51.9, 95.8) um below ``u_slot_rf1``, which detailed routing
 then completed with no violation.
+
+The final bank of commit b71f330 is drawn in ``bank-full-1-final.png``
+(``make bank-picture PICTURE_STAGE=6_final``, at a coarser resolution):
+the translation ways against the west edge, the context macro against the
+east edge, the slot macros along the north edge and the pins on the south
+edge.
