@@ -37,3 +37,32 @@ scan links between flops on different clock leaves take most of it) before
 the outline is decided, or else the bank must grow by about 240 um2 of free
 area. Not run: the p2m bench, sign-off of either revision on these
 databases.
+
+Second run, after the hold-repair changes
+-----------------------------------------
+
+The bank flow then took up the re-stitch by clock leaf and the delay cells
+for hold repair (run bank-hold-1), an ECO stage and a final database. The
+p2m bank was taken again from a clean export of commit d252e8b through
+``make bank-final REV=p2m`` at 4 threads::
+
+    PASS utilization kvf_bank: 63.0% (42704 cells 7409.1 um2 and 2693 taps 78.5 um2 over
+    11891.6 um2: core 16879.0 less 7 macros with 2.0 um halos 4987.4), limit 64%
+
+==========================  ===========  ===========
+figure                      p2m, cb7490d p2m, d252e8b
+==========================  ===========  ===========
+hold buffers (all stages)   5,632        2,216
+cells, final                48,211       45,397
+cell area, final, um2       7,762.3      7,487.7
+setup, final                +27.1 ps     +33.6 ps
+hold, final                 +6.4 ps      +11.8 ps
+router violations           0            0
+partition utilization       65.3%        63.0%
+==========================  ===========  ===========
+
+The base bank of the same flow reads 60.3% (``make checks-bank``), so the
+p2m revision adds 2.7 points and fits the base outline with 1.0 point to
+spare. The margin is small: the p2m bank has not been through a whole
+sign-off, and its clock insertion against the base's (review finding 10)
+is not compared yet.

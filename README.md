@@ -44,7 +44,7 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.80% VDD, 2.73% VSS (open) | bank-full-1, commit a7324e3 |
 | bank DRC, LVS | no class beyond a stock block's | LVS pass; DRC 36 V1.S.3 markers, then pass on the windows drawn after M2 rails | bank-full-1, commits a7324e3 and 2d36321 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.3% final | p2m-sizing-1 (placed); make checks-bank at commit b71f330 (final) |
-| bank partition utilization (p2m) | at most 64% | 59.9% placed, 65.3% routed before the hold-repair changes (open) | p2m-sizing-1, p2m-route-1 (commit cb7490d) |
+| bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
 | top setup slack at placement | within 5% of the period (-42 ps) | +5.1 ps | top-cts-1/exp-head, commit 34cff8b |
 | top setup and hold after the clock tree | >= 0 | -64.2 ps, +1.5 ps (open) | top-cts-1/exp-head, commit 34cff8b |
 | top clock skew, top and bank registers | reported | 57.6 ps (insertion 490 to 548 ps) | top-cts-1/exp-cts, commit 1281cd2 |
@@ -114,9 +114,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the far banks, and flat timing across the hierarchy misses by 42.5 ps on
   the fill and request inputs of banks 4 and 7 (run checks-flat-1).
 - The bank's static IR drop is 2.8% against its 1% share (run bank-full-1).
-- The p2m bank routed at 65.3% partition utilization, over 64%, before the
-  bank's hold repair was cut by half (run bank-hold-1); it must be routed
-  again before the outline is frozen.
+- The p2m bank fits the base outline at 63.0% partition utilization, with
+  1.0 point to spare (run p2m-route-1), but has had no sign-off run, and
+  its clock insertion is not yet compared with the base's.
 - The bank's equivalence proof on the final netlist is undecided (exit 2);
   the sign-off command's own equivalence and RTL checks pass.
 - The sign-off record (`runs/signoff.csv`) needs a whole run with
