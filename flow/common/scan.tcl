@@ -371,27 +371,6 @@ proc kvf_restitch_by_leaf {chains} {
       continue
     }
 
-    # The chain's way out of its last flop, to the scan output
-    set last [lindex $flops end]
-    set exit {}
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        set exit $bterm
-      }
-    }
-    if {$exit eq ""} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && \
-            [lindex [kvf_scan_successor [[$inst findITerm Y] getNet]] 0] eq "port"} {
-          set exit $iterm
-        }
-      }
-    }
-    if {$exit eq ""} {
-      error "scan: chain $chain has no way from [$last getName] to its scan output"
-    }
-
     # Group by leaf, in the order of first arrival
     set leaves [dict create]
     foreach inst $flops {
@@ -410,8 +389,12 @@ proc kvf_restitch_by_leaf {chains} {
       kvf_connect_input $inst SI $net
       set net [kvf_output_net $inst]
     }
-    $exit disconnect
-    $exit connect $net
+    # The scan output moves to the new last flop by itself. A buffer on the
+    # old last flop's output may feed functional logic too, so it stays, and
+    # one that fed the port alone goes with the idle buffers below.
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    $out_term disconnect
+    $out_term connect $net
     puts "scan: chain $chain, [llength $flops] flops on [dict size $leaves] leaves"
   }
 
