@@ -23,7 +23,7 @@ Cause
 The re-stitch by clock leaf (run ``bank-hold-1``) moved each chain's way out
 to its new last flop. Where the old last flop drove the scan output through
 a buffer that repair had put on its output, the whole buffer moved, and that
-buffer also fed functional inputs of other flops (one a chain, six in all).
+buffer also fed the functional inputs of six flops.
 The bench runs on the RTL and the project's equivalence proof of the bank
 ends undecided (listed open), so neither saw it; the scan shift check passed,
 because the chains themselves were whole. Commit cf6bac4 moves only the scan
