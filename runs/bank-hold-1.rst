@@ -40,3 +40,8 @@ cells' placement next to data paths and was not traced further. The top's
 tree was tried with the re-stitch too: it cut its hold buffers only from
 4,109 to 3,834 and lost 24 ps of setup, so the top keeps its chains as
 stitched. Not run: sign-off of these databases.
+
+The re-stitch of commit bb93076 also moved a buffer that fed functional
+logic besides the scan output; the bank's second whole sign-off found it
+(run bank-full-2), and commit cf6bac4 fixed it. The hold-buffer and
+utilization figures above stand within 0.1 point after the fix.

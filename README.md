@@ -41,6 +41,7 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank setup slack at SS, sign-off | >= 0 | +30.0 ps | bank-full-1 (partial run at b71f330) |
 | bank hold slack at FF, sign-off | >= 0 | +11.0 ps | bank-full-1 (partial run at b71f330) |
 | bank router violations | 0 | 0 | bank-full-1, commit b71f330 |
+| bank's final netlist against the RTL | equal | sign-off rtl and equiv pass | bank-full-2, commit cf6bac4 |
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.80% VDD, 2.73% VSS (open) | bank-full-1, commit a7324e3 |
 | bank DRC, LVS | no class beyond a stock block's | LVS pass; DRC 36 V1.S.3 markers, then pass on the windows drawn after M2 rails | bank-full-1, commits a7324e3 and 2d36321 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.3% final | p2m-sizing-1 (placed); make checks-bank at commit b71f330 (final) |
