@@ -17,10 +17,12 @@ The picture is the top after placement in run `top-channel-1/exp-band36` (commit
 banks in two rows of four, top cells in the 12 um channels.
 
 **Status: not signed off.** The bank goes from its netlist to GDS with no
-router violations, and its one whole sign-off run (run bank-full-1, commit
-a7324e3) failed on structure, electrical, drc, ir and record. The first
-three pass in partial runs since; the static IR drop (2.8% against 1%) and
-the record are open. The top is placed and has a clock tree, but its first
+router violations. Its first whole sign-off run (run bank-full-1, commit
+a7324e3) failed on structure, electrical, drc, ir and record; the first
+three pass in partial runs since. A second whole run (bank-full-2) was
+stopped when it found a layout fault in the scan re-stitch, which is fixed
+(commit cf6bac4). The static IR drop (2.8% against 1%) and the record are
+open. The top is placed and has a clock tree, but its first
 global route overflows, so it has no detailed routing, no GDS and no whole
 sign-off run yet (see below and `signoff/pending`). RTL freeze has not been
 declared.
