@@ -21,8 +21,9 @@ router violations. Its first whole sign-off run (run bank-full-1, commit
 a7324e3) failed on structure, electrical, drc, ir and record; the first
 three pass in partial runs since. A second whole run (bank-full-2) was
 stopped when it found a layout fault in the scan re-stitch, which is fixed
-(commit cf6bac4). The static IR drop (2.8% against 1%) and the record are
-open. The top is placed and has a clock tree, but its first
+(commit cf6bac4). The third (bank-full-3) passes 25 checks and fails on two
+unbuffered scan outputs left by that fix, with the static IR drop (2.72%
+against 1%) open. The top is placed and has a clock tree, but its first
 global route overflows, so it has no detailed routing, no GDS and no whole
 sign-off run yet (see below and `signoff/pending`). RTL freeze has not been
 declared.
@@ -40,12 +41,12 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 at the top (3 survivors with reasons) | tb-mutants-1, commit 0eef1d9 |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
 | top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1, commit ec645aa |
-| bank setup slack at SS, sign-off | >= 0 | +30.0 ps | bank-full-1 (partial run at b71f330) |
-| bank hold slack at FF, sign-off | >= 0 | +11.0 ps | bank-full-1 (partial run at b71f330) |
+| bank setup slack at SS, sign-off | >= 0 | +43.3 ps | bank-full-3, commit cf6bac4 |
+| bank hold slack at FF, sign-off | >= 0 | +13.0 ps | bank-full-3, commit cf6bac4 |
 | bank router violations | 0 | 0 | bank-full-1, commit b71f330 |
 | bank's final netlist against the RTL | equal | sign-off rtl and equiv pass | bank-full-2, commit cf6bac4 |
-| bank static IR drop | 1.0% (the bank's share of 3%) | 2.80% VDD, 2.73% VSS (open) | bank-full-1, commit a7324e3 |
-| bank DRC, LVS | no class beyond a stock block's | LVS pass; DRC 36 V1.S.3 markers, then pass on the windows drawn after M2 rails | bank-full-1, commits a7324e3 and 2d36321 |
+| bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS (open) | bank-full-3, commit cf6bac4 |
+| bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-3, commit cf6bac4 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.3% final | p2m-sizing-1 (placed); make checks-bank at commit b71f330 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
 | top setup slack at placement | within 5% of the period (-42 ps) | +5.1 ps | top-cts-1/exp-head, commit 34cff8b |
@@ -116,13 +117,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The top misses setup after its tree (-64.2 ps) on the request lanes into
   the far banks, and flat timing across the hierarchy misses by 42.5 ps on
   the fill and request inputs of banks 4 and 7 (run checks-flat-1).
-- The bank's static IR drop is 2.8% against its 1% share (run bank-full-1).
+- The bank's static IR drop is 2.72% against its 1% share (run bank-full-3).
 - The p2m bank fits the base outline at 63.0% partition utilization, with
   1.0 point to spare (run p2m-route-1), but has had no sign-off run, and
   its clock insertion is not yet compared with the base's.
 - The bank's equivalence proof on the final netlist is undecided (exit 2);
   the sign-off command's own equivalence and RTL checks pass.
-- The sign-off record (`runs/signoff.csv`) needs a whole run with
-  `--record`; no whole run of the top has been made.
+- The bank's scan outputs 0 and 1 have no buffer of their own since the
+  re-stitch fix (run bank-full-3). No whole run of the top has been made.
 - Three mutants survive with the reasons in runs/tb-mutants-1.rst, and two
   branches of the AHB bridge are not reached (runs/tb-coverage-1.rst).
