@@ -47,12 +47,12 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank's final netlist against the RTL | equal | sign-off rtl and equiv pass | bank-full-2, commit cf6bac4 |
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS (open) | bank-full-3, commit cf6bac4 |
 | bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-3, commit cf6bac4 |
-| bank partition utilization (base) | about 59% | 57.5% placed, 60.3% final | p2m-sizing-1 (placed); make checks-bank at commit b71f330 (final) |
+| bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); bank-full-2, commit cf6bac4 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
 | top setup slack at placement | within 5% of the period (-42 ps) | +5.1 ps | top-cts-1/exp-head, commit 34cff8b |
 | top setup and hold after the clock tree | >= 0 | -64.2 ps, +1.5 ps (open) | top-cts-1/exp-head, commit 34cff8b |
 | top clock skew, top and bank registers | reported | 57.6 ps (insertion 490 to 548 ps) | top-cts-1/exp-cts, commit 1281cd2 |
-| flat setup and hold across the hierarchy | >= 0 | -42.5 ps, +3.9 ps, top parasitics estimated (open) | checks-flat-1 |
+| flat setup and hold across the hierarchy | >= 0 | -42.5 ps, +3.9 ps, top parasitics estimated (open) | checks-flat-1 (top of commit 1281cd2, bank of commit 5680a7e with the bank flow then uncommitted) |
 | top global-route overflow | 0 | 329,344 after the tree (open) | top-cts-1/exp-cts, commit 1281cd2 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c; make check-channels-top |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
