@@ -389,12 +389,20 @@ proc kvf_restitch_by_leaf {chains} {
       kvf_connect_input $inst SI $net
       set net [kvf_output_net $inst]
     }
-    # The scan output moves to the new last flop by itself. A buffer on the
-    # old last flop's output may feed functional logic too, so it stays, and
-    # one that fed the port alone goes with the idle buffers below.
+    # The scan output moves to the new last flop behind a buffer of its own,
+    # placed beside that flop; detailed placement legalises it later. A buffer
+    # on the old last flop's output may feed functional logic too, so it
+    # stays, and one that fed the port alone goes with the idle buffers below.
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     $out_term disconnect
-    $out_term connect $net
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] "scan_out_${chain}_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $out_term connect $port_net
+    lassign [[lindex $order end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts "scan: chain $chain, [llength $flops] flops on [dict size $leaves] leaves"
   }
 

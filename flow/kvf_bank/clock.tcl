@@ -98,6 +98,7 @@ report_clock_skew
 # Shift links between two leaves need hold buffers, so each chain is put in
 # order of its flops' clock leaves
 kvf_restitch_by_leaf $scan_chains
+global_connect
 
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -81,6 +81,8 @@ set scan_chains 4
 set scan_band 2.16
 set scan_exclude {}
 set scan_no_chain_end {}
+# Buffer that the re-stitch by clock leaf gives each scan output
+set scan_port_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
