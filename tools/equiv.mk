@@ -12,6 +12,7 @@ PYTHON ?= python3
 equiv_field = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))[sys.argv[2]])' designs/$(1).json $(2))
 equiv_clocks = $(shell $(PYTHON) -c 'import json, sys; print(*[c["port"] for c in json.load(open(sys.argv[1]))["clocks"]])' designs/$(1).json)
 equiv_quote = $(shell printf "'%s', " $(1) | sed 's/, $$//')
+equiv_reset = $(shell $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1]))["reset"]; print("%s: %d" % (r["port"], r["active"] == "high"))' designs/$(1).json)
 
 # Cells of every Vt at SS, and the macros that the kit has views of; any
 # other macro is a hardened level and stays a black box
@@ -21,12 +22,17 @@ equiv_macro_libs = $(wildcard $(patsubst %,$(EQUIV_LIB_DIR)/%.lib,$(call equiv_f
 equiv_boxes = $(filter-out $(notdir $(basename $(call equiv_macro_libs,$(1)))),$(call equiv_field,$(1),macros))
 equiv_libs = $(realpath $(EQUIV_CELL_LIBS) $(call equiv_macro_libs,$(1)))
 
-# The top's RTL leaves x in the AHB bridge's ready logic and in reads past
-# the seventh entry of the response FIFOs. Under golden_x free the top's proof
-# found no answer, so the top lets an x of the RTL take any value, and the
-# bank keeps the stricter claim, which it passes.
-EQUIV_GOLDEN_X_kvf_bank := free
+# Both levels let an x of the RTL take any value. The top's RTL leaves x in
+# the AHB bridge's ready logic and in reads past the seventh entry of the
+# response FIFOs. In the bank the replay engine's register number has no reset
+# and reads past the eighteenth merge register give x, which reaches the
+# translation macros' write data between writes, so no netlist can pass free.
+EQUIV_GOLDEN_X_kvf_bank := dont_care
 EQUIV_GOLDEN_X_kvf_top := dont_care
+
+# The bank's proof starts from its reset, held for the four cycles after which
+# the checker finds no more registers set. The top keeps its power-up start.
+EQUIV_RESET_CYCLES_kvf_bank := 4
 
 # A level's proof, in build/equiv/LEVEL. The checker refuses paths through
 # links and inputs in its own folder, so it runs in the real folder and reads
@@ -57,6 +63,7 @@ $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
 		-e "s|@STAGES@|$(realpath $(SYNTH_DIR)/$*-$(REV)/stages)|" \
 		-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 		tools/equiv/job.yaml > $(EQUIV_DIR)/$*/job.yaml
+	$(if $(EQUIV_RESET_CYCLES_$*),printf 'reset: {%s}\nreset_cycles: %s\n' '$(call equiv_reset,$*)' $(EQUIV_RESET_CYCLES_$*) >> $(EQUIV_DIR)/$*/job.yaml)
 	@cd $$(realpath $(EQUIV_DIR)/$*) && start=$$(date +%s); \
 	$(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' run.log || tail -5 run.log; \
