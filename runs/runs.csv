@@ -66,3 +66,4 @@ bank-full-2,b71f330,kvf_bank,signoff-partial,,,30.0,,11.0,,
 p2m-route-1/second,d252e8b,kvf_bank-p2m,final,45397,7487.7,33.6,0.0,11.8,,0
 bank-full-2,cf6bac4,kvf_bank,final,43238,7180.7,40.2,0.0,13.1,,0
 equiv-layout-2,8816a89,kvf_bank,equiv,,,,,,,
+bank-full-4,8816a89,kvf_bank,signoff,,7103.3,32.7,,10.8,,

@@ -5,15 +5,15 @@ kvf_bank-base,bench_queue_lookups_per_cycle,2.4
 kvf_bank-base,bench_random_lookups_per_cycle,2.634
 kvf_bank-base,bench_window_end_ns,3299.9
 kvf_bank-base,bench_window_start_ns,797.9
-kvf_bank-base,cell_area_um2,7102.14
+kvf_bank-base,cell_area_um2,7103.33
 kvf_bank-base,core_area_um2,16879
 kvf_bank-base,die_area_um2,17448.8
 kvf_bank-base,excepted_endpoints,0
 kvf_bank-base,exceptions,2
-kvf_bank-base,hold_slack_ns,0.013038
+kvf_bank-base,hold_slack_ns,0.01079
 kvf_bank-base,period_ns,0.833
-kvf_bank-base,power_mw,63.4295
-kvf_bank-base,setup_slack_ns,0.043262
+kvf_bank-base,power_mw,63.4168
+kvf_bank-base,setup_slack_ns,0.032655
 kvf_bank-base,synth_cells,34833
 kvf_bank-base,timed_endpoints,46848
-kvf_bank-base,wire_length_um,344503
+kvf_bank-base,wire_length_um,344701
