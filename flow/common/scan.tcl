@@ -202,6 +202,34 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
       }
     }
   }
+
+  # A chain through a block ends on the free flop nearest its scan output, from
+  # any stripe, since the functional mode's output budget holds for that pin
+  set tails [dict create]
+  foreach chain [lsort -integer [dict keys $blocks]] {
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {[$box xMin] + [$box xMax]}]
+    set pin_y [expr {[$box yMin] + [$box yMax]}]
+    set nearest -1
+    set best {}
+    for {set index 0} {$index < [llength $striped]} {incr index} {
+      set inst [lindex $striped $index 0]
+      if {[kvf_matches_any [$inst getName] $::scan_no_chain_end]} {
+        continue
+      }
+      lassign [kvf_location $inst] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    if {$nearest >= 0} {
+      dict set tails $chain [lindex $striped $nearest 0]
+      set striped [lreplace $striped $nearest $nearest]
+    }
+  }
+
   set striped [lsort -integer -index 1 $striped]
   set count [llength $striped]
   set stripes [llength $stripe_chains]
@@ -277,6 +305,9 @@ proc kvf_stitch_scan_chains {chains band_um {stripe_chains {}} {blocks {}} {cloc
         $out_iterm connect $net
       }
       set through " through [$head getName] and [$inst getName]/$in_pin to $out_pin"
+    }
+    if {[dict exists $tails $chain]} {
+      lappend order [dict get $tails $chain]
     }
     foreach inst $order {
       kvf_connect_input $inst SI $net

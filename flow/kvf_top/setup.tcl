@@ -86,3 +86,16 @@ set cts_hold_margin 5
 
 # Routing
 set route_layer_adjustment 0.25
+# M6 and M7 carry long straight buses over the banks with few pins, which
+# detailed routing fills with little reserve: at 0.1 the first global route's
+# overflow fell from 338,722 to 217,967, nearly all of it in M6 and M7
+set route_upper_layers M6-M7
+set route_upper_adjustment 0.1
+set detail_route_iterations 8
+
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
