@@ -60,7 +60,7 @@ $(BANK_DIR)/6_final.odb: flow/kvf_bank/final.tcl $(BANK_DIR)/5_3_eco.odb $(BANK_
 KLAYOUT ?= klayout
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BANK_DIR)/6_final.gds: flow/kvf_bank/gds.py $(BANK_DIR)/6_final.odb
+$(BANK_DIR)/6_final.gds: flow/common/gds.py $(BANK_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd in_def=$(abspath $(BANK_DIR))/6_final.def -rd top=kvf_bank \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(BANK_LEFS)" -rd gds="$(CELL_GDS)" \
 		-rd empty='fake.*' -rd out=$(abspath $@) -r $< > $(BANK_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(BANK_DIR)/logs/6_gds.log; exit 1; }
@@ -75,12 +75,15 @@ $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT
 $(BANK_DIR)/kvf_bank_typical.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_typical,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-gds top-picture top-congestion top-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
 $(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) \
@@ -95,10 +98,17 @@ $(TOP_DIR)/4_cts.odb: flow/kvf_top/clock.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETU
 $(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 
-# The top has no detailed routing yet, so it has no final database or GDS
-top-gds:
-	@echo "top-gds: the top is not routed: its global route overflows (flow.kvf_top.overflow in signoff/pending)"
-	@exit 1
+$(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+
+# The top's GDS takes each bank's own GDS in place of its abstract
+$(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(BANK_DIR)/6_final.gds
+	$(KLAYOUT) -zz -rd in_def=$(abspath $(TOP_DIR))/6_final.def -rd top=kvf_top \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(abspath $(BANK_DIR))/kvf_bank.lef" \
+		-rd gds="$(CELL_GDS) $(abspath $(BANK_DIR))/6_final.gds" \
+		-rd empty='fake.*' -rd out=$(abspath $@) -r $< > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
 # Pictures: the layout from the DEF by the open tools' viewer, offscreen, and
 # the top's congestion map from the router's report

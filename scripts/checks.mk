@@ -70,12 +70,13 @@ check-clock-top:
 		MACRO_LIBS= BLOCK_VIEWS="$(BANK_DIR)/kvf_bank_slow.lib")
 
 # Flat timing of the top with the eight banks linked from the routed bank netlist, each bank with its
-# own parasitics. Without FLAT_BANK_SPEF the bank's are extracted from its routed database, and without
-# FLAT_TOP_SPEF (a routed top's) the top's are estimated from placement, which is no sign-off figure.
+# own parasitics. Without FLAT_BANK_SPEF the bank's are extracted from its routed database. Without
+# FLAT_TOP_SPEF the top's are estimated from placement (FLAT_TOP_METHOD=estimate, no sign-off figure),
+# or extracted from a routed top's database with FLAT_TOP_METHOD=extract.
 # check-flat-top-views times the same top against the bank's timing views, for comparison.
 FLAT_DIR = $(BUILD)/checks-flat
 FLAT_THREADS ?= 4
-FLAT_BANK_STAGE ?= 5_2_route
+FLAT_BANK_STAGE ?= 6_final
 FLAT_TOP_STAGE ?= 4_cts
 FLAT_BANK_DATABASE ?= $(BANK_DIR)/$(FLAT_BANK_STAGE).odb
 FLAT_BANK_NETLIST ?= $(BANK_DIR)/$(FLAT_BANK_STAGE).v
@@ -84,6 +85,7 @@ FLAT_TOP_DATABASE ?= $(TOP_DIR)/$(FLAT_TOP_STAGE).odb
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(FLAT_TOP_STAGE).v
 FLAT_BANK_SPEF ?=
 FLAT_TOP_SPEF ?=
+FLAT_TOP_METHOD ?= estimate
 # The layer that the top's clock stage estimates its clock wires on
 FLAT_TOP_CLOCK_LAYER ?= M5
 FLAT_SESSIONS = func:slow func:fast shift:slow shift:fast
@@ -108,9 +110,9 @@ flat_bank_step = true
 endif
 ifeq ($(strip $(FLAT_TOP_SPEF)),)
 flat_top_spef = $(FLAT_DIR)/kvf_top.spef
-flat_top_estimated = 1
+flat_top_estimated = $(if $(filter extract,$(FLAT_TOP_METHOD)),0,1)
 flat_top_step = $(call flat_step,scripts/flat_parasitics.tcl,parasitics-kvf_top,\
-	LEVEL=kvf_top METHOD=estimate DATABASE=$(FLAT_TOP_DATABASE) SPEF=$(flat_top_spef) \
+	LEVEL=kvf_top METHOD=$(FLAT_TOP_METHOD) DATABASE=$(FLAT_TOP_DATABASE) SPEF=$(flat_top_spef) \
 	CLOCK_WIRE_LAYER=$(FLAT_TOP_CLOCK_LAYER))
 else
 flat_top_spef = $(FLAT_TOP_SPEF)

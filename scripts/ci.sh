@@ -60,12 +60,12 @@ step flow-kvf_bank make bank-route bank-abstract REV="$REV" THREADS="$JOBS"
 step check-kvf_bank make bank-check REV="$REV"
 step early-kvf_bank signoff_early kvf_bank "build/kvf_bank-$REV/3_3_place.def"
 step checks-kvf_bank make checks-bank REV="$REV"
-step flow-kvf_top make top-grt REV="$REV" THREADS="$JOBS"
+step flow-kvf_top make top-route REV="$REV" THREADS="$JOBS"
 step check-kvf_top make top-check REV="$REV"
 step early-kvf_top signoff_early kvf_top "build/kvf_top-$REV/3_3_place.def"
 step checks-kvf_top make checks-top REV="$REV"
 step flow-gate python3 scripts/flow_gate.py signoff/pending \
-  "build/kvf_bank-$REV:5_3_eco" "build/kvf_bank-$REV:6_final" "build/kvf_top-$REV:4_cts" "build/kvf_top-$REV:5_1_grt"
+  "build/kvf_bank-$REV:5_3_eco" "build/kvf_bank-$REV:6_final" "build/kvf_top-$REV:4_cts" "build/kvf_top-$REV:5_1_grt" "build/kvf_top-$REV:5_2_route"
 
 # Equivalence of the last netlist of each level with the RTL; an undecided or failed proof
 # passes only where signoff/pending lists it (key equiv.LEVEL), and is then printed as open

@@ -8,7 +8,7 @@ rev = "base"
 
 [files]
 synth = "build/synth/kvf_top-$rev/synth.v"
-def = "build/kvf_top-$rev/5_2_route.def"
+def = "build/kvf_top-$rev/6_final.def"
 gds = "build/kvf_top-$rev/6_final.gds"
 
 # Budgets that the specification leaves open: the scan pins in functional mode take a client link's,

@@ -16,7 +16,7 @@ signoff-kvf_bank: bank-gds bank-abstract
 
 signoff-kvf_top: top-gds
 	signoff run signoff/kvf_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_top-$(REV)
-	$(MAKE) checks-top check-flat-top REV=$(REV)
+	$(MAKE) checks-top check-flat-top REV=$(REV) FLAT_TOP_STAGE=6_final FLAT_TOP_METHOD=extract
 
 # Views for integration, from the final database and the level's own sign-off run
 define handoff_level
