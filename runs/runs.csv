@@ -67,3 +67,8 @@ p2m-route-1/second,d252e8b,kvf_bank-p2m,final,45397,7487.7,33.6,0.0,11.8,,0
 bank-full-2,cf6bac4,kvf_bank,final,43238,7180.7,40.2,0.0,13.1,,0
 equiv-layout-2,8816a89,kvf_bank,equiv,,,,,,,
 bank-full-4,8816a89,kvf_bank,signoff,,7103.3,32.7,,10.8,,
+top-struct-1/base,8816a89,kvf_top,grt,,,-525.2,,,338722,
+top-struct-1/exp-upper,8816a89,kvf_top,grt,,,,,,217967,
+top-struct-1/exp-tail,98d018a,kvf_top,cts,,,-7.0,,5.1,,
+top-struct-1/exp-tail,98d018a,kvf_top,grt,,,-437.5,,-20.3,198043,
+top-struct-1/detail,8816a89,kvf_top,route,75568,10219.7,-341.0,-486860.4,-15.4,338722,467343
