@@ -88,3 +88,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "the bridge takes single transfers: a transfer is ahb_htrans[1] with ahb_hsel and ahb_hready, and burst type and protection are ignored (Ashford-KVF interface, section AHB-Lite transfers)"

@@ -68,7 +68,8 @@ set scan_chains 33
 set bank_chains 4
 set scan_band 2.16
 set scan_exclude {}
-set scan_no_chain_end {*u_sync.stage\[0\]*}
+# A list of patterns: the list keeps the brackets escaped for string match
+set scan_no_chain_end [list {*u_sync.stage\[0\]*}]
 
 # Placement
 set place_density 0.75
