@@ -91,7 +91,11 @@ Resets, clock gates and scan
   between the clocks, ``kvf_clock_gate`` on the wide register groups, and
   the scan ports. Chain ``4*b + c`` of the top's ``scan_in`` feeds bank b's
   chain c and then a segment of the top's core flops, and chain 32 holds
-  the fabric-domain flops.
+  the fabric-domain flops. The reset synchronisers, every ``kvf_sync`` and
+  the bridge's control flops (state, request, ``ahb_hreadyout`` and
+  ``ahb_hresp``) are reset asynchronously, because the fabric reset's
+  synchroniser clears them as the pin falls. The kit has no scan flop with
+  an asynchronous reset, so these 16 flops stay out of the chains.
 
 Bank
 ----

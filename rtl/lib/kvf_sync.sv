@@ -11,7 +11,7 @@ module kvf_sync #(
 
   logic [WIDTH-1:0] stage [STAGES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < STAGES; i++) begin
         stage[i] <= '0;

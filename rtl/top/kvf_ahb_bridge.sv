@@ -74,7 +74,8 @@ module kvf_ahb_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Reset at once from the synchroniser, which asserts asynchronously
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       xfer_req  <= 1'b0;
