@@ -499,8 +499,9 @@ misses, fills and a deregistration in progress go on unaffected. While the
 bridge is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. An
 access in flight when ``fabric_rst_n`` falls is abandoned, and a write in it
 may or may not take effect. As AHB-Lite requires, the manager drives IDLE
-while ``fabric_rst_n`` is low, and it must go on doing so until the fourth
-rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, because the
+while ``fabric_rst_n`` is low, and it must go on doing so until the fifth
+rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises: the synchroniser
+takes two edges and the bridge's copy of the reset one more, and the
 synchroniser may need one edge more when the pin rises close to an edge. An
 address phase at that edge or later is taken. If the core half has not yet
 dropped its acknowledge for the abandoned access, the first access waits for

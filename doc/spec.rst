@@ -91,11 +91,14 @@ Resets, clock gates and scan
   between the clocks, ``kvf_clock_gate`` on the wide register groups, and
   the scan ports. Chain ``4*b + c`` of the top's ``scan_in`` feeds bank b's
   chain c and then a segment of the top's core flops, and chain 32 holds
-  the fabric-domain flops. The reset synchronisers, every ``kvf_sync`` and
-  the bridge's control flops (state, request, ``ahb_hreadyout`` and
-  ``ahb_hresp``) are reset asynchronously, because the fabric reset's
-  synchroniser clears them as the pin falls. The kit has no scan flop with
-  an asynchronous reset, so these 16 flops stay out of the chains.
+  the fabric-domain flops. The reset synchronisers, the register file's
+  ``kvf_sync`` and the bridge's control flops (state, request,
+  ``ahb_hreadyout`` and ``ahb_hresp``) are reset asynchronously, the bridge's
+  from a fabric-domain copy of its synchronised reset, so that no flop sees
+  the synchroniser's own asynchronous clear. The kit has no scan flop with an
+  asynchronous reset, so these 12 flops stay out of the chains. The bridge's
+  own ``kvf_sync`` (acknowledge and core reset) has no reset, so both are
+  known as soon as the bridge leaves reset.
 
 Bank
 ----

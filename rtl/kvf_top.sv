@@ -97,6 +97,7 @@ module kvf_top
   logic core_rst_sync_n;
   logic fabric_rst_sync_n;
   logic core_rst_local_n;
+  logic fabric_rst_local_n;
 
   kvf_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -111,6 +112,12 @@ module kvf_top
     .test_mode (test_mode),
     .rst_out_n (fabric_rst_sync_n)
   );
+
+  // Copy for the bridge, which is reset asynchronously from it, so that the
+  // synchroniser's own asynchronous clear reaches no flop of the bridge
+  always_ff @(posedge fabric_clk) begin
+    fabric_rst_local_n <= fabric_rst_sync_n;
+  end
 
   // Copy for the units beside the pins; each bank port keeps its own
   always_ff @(posedge core_clk) begin
@@ -434,7 +441,7 @@ module kvf_top
 
   kvf_ahb_bridge u_ahb_bridge (
     .clk        (fabric_clk),
-    .rst_n      (fabric_rst_sync_n),
+    .rst_n      (fabric_rst_local_n),
     .hsel       (ahb_hsel),
     .haddr      (ahb_haddr),
     .transfer   (ahb_htrans[1]),

@@ -46,12 +46,14 @@ module kvf_ahb_bridge (
   logic       bad_format;
   logic       error;
 
+  // Not reset with the bridge, so that the core side's acknowledge and reset
+  // are already known when the bridge leaves reset
   kvf_sync #(
     .STAGES (2),
     .WIDTH  (2)
   ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({xfer_ack, core_rst_n}),
     .q     ({ack, core_up})
   );
