@@ -123,8 +123,13 @@ define flow_picture
 endef
 bank-picture:
 	$(call flow_picture,$(BANK_DIR),$(BANK_LEFS),false,0.1)
+# The top is drawn at 0.25 um a pixel, where the channels' cells still show, and
+# scaled down for the documents
+PICTURE_WIDTH ?= 1000
 top-picture:
 	$(call flow_picture,$(TOP_DIR),$(abspath $(BANK_DIR))/kvf_bank.lef,false,0.25)
+	$(KLAYOUT) -zz -rd src=$(abspath $(TOP_DIR))/reports/$(PICTURE_STAGE).png \
+		-rd dst=$(abspath $(TOP_DIR))/reports/$(PICTURE_STAGE)-small.png -rd width=$(PICTURE_WIDTH) -r flow/common/picture_scale.py
 top-congestion: $(TOP_DIR)/5_1_grt.odb
 	$(PYTHON) scripts/congestion_map.py --def $(TOP_DIR)/5_1_grt.def --lef $(BANK_DIR)/kvf_bank.lef \
 		--report $(TOP_DIR)/reports/congestion.rpt --png $(TOP_DIR)/reports/congestion.png

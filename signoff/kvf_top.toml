@@ -85,9 +85,9 @@ reason = "test controls that the tester holds for the whole of each mode"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the chains by placement; the RTL ties scan_out low"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by placement, so each bank's scan inputs are driven by the chain's head flop and no longer by the top's scan ports; the RTL ties scan_out low"
 
 [[allow]]
 what = "unread_input"
