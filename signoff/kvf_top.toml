@@ -84,10 +84,10 @@ from = ["scan_en", "test_mode"]
 reason = "test controls that the tester holds for the whole of each mode"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the chains by placement, so each bank's scan inputs are driven by the chain's head flop and no longer by the top's scan ports; the RTL ties scan_out low"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by placement, so each bank's scan inputs are driven by the chain's head flop and no longer by the top's scan ports, and are held for the comparison, since the banks shift only with scan_en high; the RTL ties scan_out low"
 
 [[allow]]
 what = "unread_input"
