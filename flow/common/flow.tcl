@@ -6,6 +6,14 @@ set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 set_thread_count $::env(NUM_CORES)
 
+# Fill and decap cells of every Vt, for the rows that routing leaves free
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
 # Libraries of both corners: repair at slow, hold also at fast
 proc kvf_read_libraries {} {
   global platform_dir

@@ -110,13 +110,6 @@ set route_layer_adjustment 0.25
 # which detailed routing then reached cleanly
 set route_m6_adjustment 0.1
 
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-
 # ECO on the routed database
 set eco_setup_margin 0
 set eco_hold_margin 5

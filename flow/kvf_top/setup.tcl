@@ -94,9 +94,3 @@ set route_upper_layers M6-M7
 set route_upper_adjustment 0.1
 set detail_route_iterations 8
 
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
