@@ -72,3 +72,8 @@ top-struct-1/exp-upper,8816a89,kvf_top,grt,,,,,,217967,
 top-struct-1/exp-tail,98d018a,kvf_top,cts,,,-7.0,,5.1,,
 top-struct-1/exp-tail,98d018a,kvf_top,grt,,,-437.5,,-20.3,198043,
 top-struct-1/detail,8816a89,kvf_top,route,75568,10219.7,-341.0,-486860.4,-15.4,338722,467343
+top-full-3,18c9656,kvf_top,place,70343,9831.5,29.4,0.0,-8.5,,
+top-full-3,18c9656,kvf_top,cts,74754,10350.5,0.6,0.0,5.4,,
+top-full-3,18c9656,kvf_top,grt,74754,10350.5,-495.2,-791294.5,-52.0,195339,
+top-full-3,18c9656,kvf_top,route,74754,10350.5,-346.1,-300051.3,-9.0,195339,471141
+top-full-3,18c9656,kvf_top,signoff,,10149,-351.1,,-25.5,,

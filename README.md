@@ -11,21 +11,24 @@ flip-flop merge registers and park lookups in a slot memory. The top
 the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 
-![Placed top, run top-channel-1/exp-band36](doc/layout-top-placed.png)
+![Placed top, run top-full-3](doc/layout-top-placed.png)
 
-The picture is the top after placement in run `top-channel-1/exp-band36` (commit 565b0c6):
-banks in two rows of four, top cells in the 12 um channels.
+The picture is the top after placement in run `top-full-3` (commit 18c9656):
+banks in two rows of four, the top's cells in the 12 um channels, the wide
+buses' pins on the south edge and the registers, clocks and test pins on the
+north edge. It is drawn by `make top-picture`.
 
 **Status: not signed off.** The bank goes from its netlist to GDS with no
-router violations. Its first whole sign-off run (run bank-full-1, commit
-a7324e3) failed on structure, electrical, drc, ir and record; the first
-three pass in partial runs since. A second whole run (bank-full-2) was
-stopped when it found a layout fault in the scan re-stitch, which is fixed
-(commit cf6bac4). The third (bank-full-3) passes 25 checks and fails on two
-unbuffered scan outputs left by that fix, with the static IR drop (2.72%
-against 1%) open. The top is placed and has a clock tree, but its first
-global route overflows, so it has no detailed routing, no GDS and no whole
-sign-off run yet (see below and `signoff/pending`). RTL freeze has not been
+router violations, and its fourth whole sign-off run (run bank-full-4,
+commit 8816a89) passes every check but the static IR drop, which is open
+(2.72% against the bank's 1% share, on slot macros that the limits take at
+7.78 mW each where the specification says 1.2 mW). The top is routed and
+has a GDS, but its global route overflows (195,339), so detailed routing
+stops with 471,141 violations; its first whole sign-off run (run top-full-3,
+commit 18c9656) lists every fault of that layout (see below and
+`signoff/pending`). The top's overflow comes from one-cycle loops between
+units that keep their logic in the middle of the south half (run
+top-struct-1), and the fix is in the top's RTL, so RTL freeze has not been
 declared.
 
 ## Targets and measured results
@@ -41,25 +44,26 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 at the top (3 survivors with reasons) | tb-mutants-1, commit 0eef1d9 |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
 | top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1, commit ec645aa |
-| bank setup slack at SS, sign-off | >= 0 | +43.3 ps | bank-full-3, commit cf6bac4 |
-| bank hold slack at FF, sign-off | >= 0 | +13.0 ps | bank-full-3, commit cf6bac4 |
-| bank router violations | 0 | 0 | bank-full-1, commit b71f330 |
-| bank's final netlist against the RTL | equal | sign-off rtl and equiv pass | bank-full-2, commit cf6bac4 |
-| bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS (open) | bank-full-3, commit cf6bac4 |
-| bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-3, commit cf6bac4 |
+| bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-4, commit 8816a89 |
+| bank hold slack at FF, sign-off | >= 0 | +10.8 ps | bank-full-4, commit 8816a89 |
+| bank router violations | 0 | 0 | bank-full-4, commit 8816a89 |
+| top router violations | 0 | 471,141, 2 nets unrouted (open) | top-full-3, commit 18c9656 |
+| bank's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof passes (14 s) | bank-full-4 and equiv-layout-2, commit 8816a89 |
+| bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-4, commit 8816a89 |
+| bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-4, commit 8816a89 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); bank-full-2, commit cf6bac4 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
-| top setup slack at placement | within 5% of the period (-42 ps) | +5.1 ps | top-cts-1/exp-head, commit 34cff8b |
-| top setup and hold after the clock tree | >= 0 | -64.2 ps, +1.5 ps (open) | top-cts-1/exp-head, commit 34cff8b |
-| top clock skew, top and bank registers | reported | 57.6 ps (insertion 490 to 548 ps) | top-cts-1/exp-cts, commit 1281cd2 |
-| flat setup and hold across the hierarchy | >= 0 | -42.5 ps, +3.9 ps, top parasitics estimated (open) | checks-flat-1 (top of commit 1281cd2, bank of commit 5680a7e with the bank flow then uncommitted) |
-| top global-route overflow | 0 | 329,344 after the tree (open) | top-cts-1/exp-cts, commit 1281cd2 |
+| top setup slack at placement | within 5% of the period (-42 ps) | +29.4 ps | top-full-3, commit 18c9656 |
+| top setup and hold after the clock tree | >= 0 | +0.6 ps, +5.4 ps | top-full-3, commit 18c9656 |
+| top clock skew, top and bank registers | reported | 74.0 ps (insertion 467 to 541 ps) | make check-clock-top on top-full-3, commit 18c9656 |
+| flat setup and hold across the hierarchy | >= 0 | +1.7 ps, -3.9 ps, top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-3, commit 18c9656 |
+| top global-route overflow | 0 | 195,339 (open) | top-full-3, commit 18c9656 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c; make check-channels-top |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
-| SLVT share | at most 32% | bank 0.5%, top 26.3% (placed) | make checks at commits b71f330 and 6735583 |
-| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | checks-first, commit 6735583 |
+| SLVT share | at most 32% | bank 0.4%, top 25.7% (placed) | make checks on top-full-3, commit 18c9656 |
+| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on top-full-3, commit 18c9656 |
 | no control output unknown after reset | none | none in 200 cycles after the cache clear | tb-reset-check-1, commit ac263b0 |
-| top timing at FF, DRC, LVS, IR drop, power | specification's limits | not run (no routed top) | |
+| top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; routing, ir, drc, lvs, parasitics, slack, electrical and levels fail with the route (open); equiv and rtl pass in a later partial run | top-full-3, commit 18c9656; equiv and rtl at commit 3309054 |
 
 ## Layout
 
@@ -83,21 +87,22 @@ tools/          everything that names the project's synthesis, layout, simulatio
 
 The test command, which CI runs, is `make ci` (scripts/ci.sh): the bench and
 mutants through the sign-off command, synthesis and the flow of both levels at
-full size (bank through detailed routing, top through global routing), the
+full size through detailed routing at both levels, the
 floorplan and scan checks, early sign-off on both placed designs, a gate that
 fails on negative slack, overflow or router violations that `signoff/pending`
 does not list, and equivalence of each level's last netlist with the RTL.
 
 Other targets: `make bench`, `make synth`, `make bank-route bank-abstract`,
-`make top-grt`, `make equiv`, `make model` (Murphi, needs Debian's rumur; run
+`make top-route`, `make top-gds`, `make equiv`, `make model` (Murphi, needs Debian's rumur; run
 outside CI), `make checks` (the project's own checks of what sign-off does
 not measure: scan shift through every chain, SLVT share, bank utilization,
 top channel widths, clock insertion and skew) and `make p2m-check` (the p2m
 patch in eco/ applied to a copy, synthesized and placed in the base
 floorplan). `make signoff` rebuilds each level to GDS and runs the sign-off
 command and the project's checks on it, the bank first; `make handoff` copies
-each level's GDS, LEF, Liberty, netlist, SPEF and SDC to build/handoff. Both
-stop at the top today, which has no detailed routing (see Open).
+each level's GDS, LEF, Liberty, netlist, SPEF and SDC to build/handoff. The
+top's GDS is built from a detailed route that does not close (see Open), and
+its flat timing then stops, since its parasitics do not extract.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only SIGNOFF PASS counts as signed off. The tools of each step are
@@ -107,23 +112,30 @@ listed in tools/README.rst.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top does not route: 329,344 tracks of overflow at global route after
-  the tree (run top-cts-1). The bank pins are frozen and each bank leaves
-  3.6 um bands of M6 to the top (run top-channel-1); the rest is inside the
-  top, in the south channel's horizontal tracks and over the middle two south
-  banks. Mirroring the south row cut the overflow by a third but then missed
-  timing by 207 ps; the top's loops (sequencer, release scheduler) need to
-  stay within one channel for that.
-- The top misses setup after its tree (-64.2 ps) on the request lanes into
-  the far banks, and flat timing across the hierarchy misses by 42.5 ps on
-  the fill and request inputs of banks 4 and 7 (run checks-flat-1).
-- The bank's static IR drop is 2.72% against its 1% share (run bank-full-3).
-- The p2m bank fits the base outline at 63.0% partition utilization, with
-  1.0 point to spare (run p2m-route-1), but has had no sign-off run, and
-  its clock insertion is not yet compared with the base's.
-- The bank's equivalence proof on the final netlist is undecided (exit 2);
-  the sign-off command's own equivalence and RTL checks pass.
-- The bank's scan outputs 0 and 1 have no buffer of their own since the
-  re-stitch fix (run bank-full-3). No whole run of the top has been made.
+- The top does not route: 195,339 tracks of overflow at global route (run
+  top-full-3) and 471,141 violations where the detailed router stops. Run
+  top-struct-1 traced the overflow to one-cycle loops between the
+  sequencer's window, the release scheduler, the bank ports and the miss
+  arbiter, which keep their logic in the middle of the south half, whose
+  channel then carries about twice its tracks. Eight placement trials did
+  not close it. The next step is registered crossings on those loops in the
+  top's RTL, so that each bank's port registers can stand beside their bank,
+  and a miss arbiter and result path that combine the banks of one half
+  before they cross the middle; RTL freeze waits for it.
+- Every layout check of the top's sign-off fails with the route (shorts,
+  opens, slew, setup at -351 ps on detoured wires), and its static IR drop
+  is 5.7% against the top's 2% share: the channels' cells reach the M7
+  straps only over M1 rails (run top-full-3).
+- Flat timing across the hierarchy can use only estimated top parasitics,
+  since the routed top's shorts stop extraction: +1.7 ps setup, -3.9 ps hold
+  on an ingress input.
+- The bank's static IR drop is 2.72% against its 1% share. The limits add
+  their 1.2 mW to each slot macro's Liberty power (6.58 mW on the workload)
+  where the specification takes the macro at 1.2 mW in all.
+- The top's clock tree is the tree builder's, not the plan's own trunk and
+  H-tree, and its insertion (467 to 541 ps) follows the banks' own.
+- The p2m bank fits the base outline at 63.0% partition utilization (run
+  p2m-route-1), but has had no sign-off run, and its clock insertion is not
+  yet compared with the base's.
 - Three mutants survive with the reasons in runs/tb-mutants-1.rst, and two
   branches of the AHB bridge are not reached (runs/tb-coverage-1.rst).
