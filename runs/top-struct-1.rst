@@ -69,6 +69,12 @@ and fill registers, whose clocks arrive up to 74 ps after the mean arrival
 that the input budgets count from, and leaving them out changed the overflow
 by 1%.
 
+One more trial widened the bank's M6 bands from 3.6 to 4.2 um (top of
+commit 6edfce9, build ``exp-band42``). The bank still routes with no
+violation (+21.0 ps, +13.2 ps hold), but the top's global route overflowed
+more, 297,270, with 81,638 cells and -635.5 ps, against 232,368 with 3.6 um
+bands on the same RTL, so the bands stay at 3.6 um.
+
 Two changes were taken (commit 98d018a): the upper layers keep the
 bank's reserve of 0.1, since the buses there are long and straight with few
 pins, and each chain through a bank ends on the free flop nearest its
