@@ -112,7 +112,7 @@ partition utilization is 60.4%, and the top's clock reaches its registers at
 491.7 to 520.5 ps and the banks' registers through their own trees at 467.3
 to 541.3 ps (74.0 ps of skew over both levels). Flat timing with extracted
 parasitics stops, since the extractor refuses the routed top's 30,150 shorts
-and opens (RCX-0577); with the top's parasitics estimated from its tree
+and opens; with the top's parasitics estimated from its tree
 database it gives +1.7 ps setup at SS and -3.9 ps hold at FF, the hold miss
 on ``gth_req_va[61]`` into its ingress register.
 
