@@ -118,7 +118,7 @@ on ``gth_req_va[61]`` into its ingress register.
 
 The project's own equivalence proof of the top, which passed in 16 s on the
 earlier RTL, ends undecided (exit 2 at 261 s) since the bridge's reset
-changed; naming both resets for eight cycles left it undecided (291 s).
+changed; naming both resets for eight cycles left it undecided (291 s), and so did a 900 s budget (641 s).
 
 ===================  ==============  ==============
 figure               top-struct-1    top-full-3
