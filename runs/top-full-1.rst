@@ -131,5 +131,8 @@ router violations                    471,141
 sign-off checks                      19 pass, 10 fail
 ===================  ==============  ==============
 
+The congestion map of this build's global route is
+``runs/top-full-3-congestion.png`` (``make top-congestion``).
+
 Not run: a detailed route that closes, and so any sign-off figure of the top
 that counts. The next step is in the top's RTL (``top-struct-1``).

@@ -37,11 +37,11 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole bank sign-off bank-full-1 (commit a7324e3) and CI |
-| lookups a cycle, random bank | reported against 3 | 2.634 | bench `random_bank`, commit a7324e3 |
-| lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.400 (loop of 10 cycles, 0.8 a queue) | bench `one_queue`, commit a7324e3 |
-| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.82% / 99.55% | tb-coverage-1, commit 3db24f2 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 at the top (3 survivors with reasons) | tb-mutants-1, commit 0eef1d9 |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole sign-off runs bank-full-4 (commit 8816a89) and top-full-3 (commit 18c9656), and CI |
+| lookups a cycle, random bank | reported against 3 | 2.634 | bench `random_bank`, top-full-3, commit 18c9656 |
+| lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.400 (loop of 10 cycles, 0.8 a queue) | bench `one_queue`, top-full-3, commit 18c9656 |
+| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.82% / 99.55% | bank-full-4 (commit 8816a89), top-full-3 (commit 18c9656) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 at the top (survivors with reasons in tb-mutants-1) | top-full-3, commit 18c9656 |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
 | top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1, commit ec645aa |
 | bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-4, commit 8816a89 |
@@ -51,7 +51,7 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof passes (14 s) | bank-full-4 and equiv-layout-2, commit 8816a89 |
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-4, commit 8816a89 |
 | bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-4, commit 8816a89 |
-| bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); bank-full-2, commit cf6bac4 (final) |
+| bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); make checks-bank on the bank of bank-full-4, commit 8816a89 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
 | top setup slack at placement | within 5% of the period (-42 ps) | +29.4 ps | top-full-3, commit 18c9656 |
 | top setup and hold after the clock tree | >= 0 | +0.6 ps, +5.4 ps | top-full-3, commit 18c9656 |
@@ -62,7 +62,8 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
 | SLVT share | at most 32% | bank 0.4%, top 25.7% (placed) | make checks on top-full-3, commit 18c9656 |
 | scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on top-full-3, commit 18c9656 |
-| no control output unknown after reset | none | none in 200 cycles after the cache clear | tb-reset-check-1, commit ac263b0 |
+| no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 18c9656, and CI |
+| top static IR drop | 2.0% (the top's share of 3%) | 5.74% VDD, 5.18% VSS (open) | top-full-3, commit 18c9656 |
 | top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; routing, ir, drc, lvs, parasitics, slack, electrical and levels fail with the route (open); equiv and rtl pass in a later partial run | top-full-3, commit 18c9656; equiv and rtl at commit 3309054 |
 
 ## Layout
