@@ -36,6 +36,9 @@ if {$level eq "kvf_top"} {
 set files [concat $rtl/kvf_pkg.sv [lsort [glob -nocomplain $rtl/lib/*.sv]] [lsort [glob -nocomplain $rtl/bank/*.sv]]]
 if {$level eq "kvf_top"} {
     lappend files {*}[lsort [glob -nocomplain $rtl/top/*.sv]] $rtl/kvf_top.sv
+    # Logic is optimised across the units' borders, and every cell then takes its unit's path as a
+    # prefix, so that layout scripts and reports can find a unit's cells by name
+    set_keep_hierarchy -all -across
     read_rtl -top kvf_top -blackbox kvf_bank {*}$files
 } else {
     read_rtl -top kvf_bank {*}$files
@@ -46,5 +49,9 @@ synthesize -stages $folder/stages
 report_results > $folder/results.txt
 report_cell_usage > $folder/cells.txt
 report_checks -path_count 20 > $folder/paths.txt
-write_netlist $folder/synth.v
+if {$level eq "kvf_top"} {
+    write_netlist -flat -paths $folder/synth.v
+} else {
+    write_netlist $folder/synth.v
+}
 write_register_record $folder/registers.tsv
