@@ -8,8 +8,11 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults they could show with a failing case. Findings 1 to 15 come from that
 review, and the plan was fixed before the specification was written. The
 changed architecture was then reviewed again, and findings 16 to 20 come
-from that second review. Findings that more than one reader reported are
-listed once.
+from that second review. Findings 22 to 25 concern the top's floorplan and
+release loop, changed after its first layouts: 22 is the layout's own
+finding, and 23 to 25 come from a review of the changed specification and
+RTL against the requirements, done as before. Findings that more than one
+reader reported are listed once.
 
 The last column gives the state of the covering test or run, with the run
 or commit that gave it. The bench runs are named as in the specification
@@ -253,3 +256,54 @@ or commit that gave it. The bench runs are named as in the specification
      - the top's global route (overflow and congestion map), workload,
        random_bank
      - open: overflow 329,344 after the top's tree (run top-cts-1)
+   * - 22
+     - The top's global route overflowed by 195,339 to 338,722 tracks with
+       each bank row's pins facing the channel below it (runs top-struct-1
+       and top-full-3). The request and fill buses ran in both the south
+       and the row channel, and one-cycle paths from the bank ports and
+       the response units into the release scheduler and the sequencer's
+       windows kept their logic in the middle of the south channel, about
+       1,500 nets at a cut through the south half against about 1,200
+       tracks there.
+     - serious
+     - The south row is mirrored, so that every bank pin faces the row
+       channel. The release loop gets registered crossings (done bits,
+       replay flags, response returns, releases into the windows), which
+       takes L from 10 to 12 and the response FIFOs from 8 to 10 entries.
+       Misses are taken in two levels, by halves of the die.
+     - the top's global and detailed route, workload, one_queue, misses
+     - open: overflow 57,257, 13,675 router violations after eight
+       iterations (run top-mirror-1)
+   * - 23
+     - In the changed specification the loop table gave ``rel_valid`` at the
+       bank in cycle 13 and ``res_valid`` in 16. A traced hit (one_queue,
+       seed 1, queue 0) shows them in cycles 12 and 15, since one top
+       register, the port's, stands between the release register and the
+       bank.
+     - minor
+     - The table and its text are corrected.
+     - one_queue (L = 12)
+     - bench run passes, 2.000 a cycle (commit of this change)
+   * - 24
+     - The interface said that ``stat_replay_wait`` high in cycle m keeps the
+       bank's release out of cycle m+1 only. In a traced replay (misses, seed
+       1, bank 0) releases still reached the bank in m+1 to m+3, and none
+       came from m+4 until three cycles after the flag fell, six cycles in
+       all. The specification said the bank is skipped for one cycle.
+     - minor
+     - The interface states the rule that the RTL keeps (no release from
+       m+4 to three cycles after the flag falls), and the specification
+       the length. Nothing is lost, because the bank keeps the flag high
+       until its replay has read.
+     - misses (replays)
+     - bench run passes (commit of this change)
+   * - 25
+     - With the south row mirrored, the specification's floorplan, clocking
+       and channel table still described the south row's pins in the south
+       channel, the north row's buses running down M7 over the south row,
+       and an H-tree in the south channel.
+     - minor
+     - The floorplan, clocking and channel text are rewritten for the
+       mirrored row.
+     - floorplan check (bank orientation), the top's clock report
+     - open until the top's first layout with the mirrored row is recorded

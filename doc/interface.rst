@@ -300,8 +300,11 @@ that key and page has room, and it sends exactly one miss for each
 allocation. When no register is free, the lookup waits in its slot on the
 bank's retry list and re-enters as soon as one is. ``miss_tag`` is
 ``{bank, register}``, ``miss_key`` is the lookup's key (its ``index[23:18]``
-is always 0) and ``miss_page`` is ``va[63:12]``. The top takes the eight
-banks' misses round robin.
+is always 0) and ``miss_page`` is ``va[63:12]``. The order of misses from
+different banks is free. The top takes them round robin in two levels: each
+group of banks (0, 1, 4, 5 and 2, 3, 6, 7) takes its banks' misses in turn
+into a register, and the miss channel takes the two groups' registers in
+turn.
 
 The fetch engine returns exactly one fill for each miss, in any order and
 after any delay, with the miss's tag on ``fill_tag``. ``fill_status`` gives
@@ -682,8 +685,9 @@ is admitted at the end of cycle n unless B0 pauses.
        ``res_fault`` and ``res_pa`` in cycle m+3 (RES_LATENCY = 3), in every
        bank.
    * - Replay wait
-     - ``stat_replay_wait`` high in cycle m means the top sends that bank no
-       release in cycle m+1.
+     - If ``stat_replay_wait`` rises in cycle m and is low again from cycle
+       f, ``rel_valid`` is low from cycle m+4 to cycle f+3. The bank keeps the
+       flag high until its replay has read the slot memory.
    * - Deregistration
      - The top raises ``inv_valid`` for one cycle, only while
        ``stat_ready`` is high and ``stat_inv_busy`` is low.

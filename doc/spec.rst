@@ -63,18 +63,26 @@ Completion collector and release scheduler
   The collector keeps a done bit for each of the 256 slots. Each cycle the
   scheduler picks, for each client, one queue whose head is done and belongs
   to that client, and sends its release to the bank. At most one release
-  reaches a bank in a cycle, and a bank that raised ``stat_replay_wait`` gets
-  none in the next cycle. A window entry frees when its release is issued.
-  A release is issued only against a free entry in that client's response
-  FIFO, so no result is lost while ``X_rsp_ready`` is low.
+  reaches a bank in a cycle, and a bank whose ``stat_replay_wait`` is high
+  gets none while it stays high (see Fills and replays). The window entry frees in the cycle after
+  its release is issued. A release is issued only against a free entry in
+  that client's response FIFO, so no result is lost while ``X_rsp_ready`` is
+  low. The scheduler reads only registers that stand beside it: the done
+  bits, a copy of each bank's replay flag and a copy of each response FIFO's
+  return. The sequencer takes the releases into a register of its own too.
+  A bank port or a client pin can then be placed apart from the scheduler
+  without a path that crosses the die and runs through its pick in one cycle.
 
 Response path
   Results come back from the banks a fixed time after their release and go
-  onto that client's response bus in the row channel.
+  into that client's ten-entry response FIFO at its pins.
 
 Miss arbiter and fill dispatch
-  The arbiter takes the eight banks' misses round robin onto the miss
-  channel. A bit for each of the 256 tags is set when a miss leaves on the
+  The arbiter works in two levels. Each half of the die (banks 0, 1, 4, 5
+  and banks 2, 3, 6, 7) takes its banks' held misses round robin into a
+  register of its own, and the root takes the two halves in turn onto the
+  miss channel, so one miss bus from each half runs to the pins instead of
+  eight. A bit for each of the 256 tags is set when a miss leaves on the
   miss channel and cleared when its fill is taken. The dispatch sends a fill
   to bank ``fill_tag[7:5]`` as register ``fill_tag[4:0]`` when the tag's bit
   is set, and drops it otherwise.
@@ -186,14 +194,14 @@ Hit and release loop
 A queue streams at 8/L lookups a cycle, where L is the number of cycles from
 the sequencer giving a lookup its window entry to that entry being given
 again. The table follows one hit from the pins with no conflicts. The cycles
-are derived from the units above with one register for each step, and with
-two registers after the scheduler's release register, which take the release
-across the die and give the four cycles between done and release that the
-bank needs. The cycles are those of the RTL, and the one-queue bench run confirms the
-rate.
+are derived from the units above with one register for each step. After
+the scheduler's release register, the bank port's register takes the
+release across the die, and the bank sees it five cycles after its
+``done_valid``, one more than the four it needs. The cycles are those of the
+RTL, and the one-queue bench run confirms the rate.
 
 =====  ======================================================================
-cycle  step (from the admission cycle; the RTL gives L = 10)
+cycle  step (from the admission cycle; the RTL gives L = 12)
 =====  ======================================================================
 0      sequencer gives the window entry
 1      assignment bus, lookup sent on the bank's ``req_`` lane
@@ -203,25 +211,36 @@ cycle  step (from the admission cycle; the RTL gives L = 10)
 5      B2
 6      B3, done register loaded
 7      ``done_valid`` at the bank's port, top-side register
-8      the scheduler's offer and pick registers load
-9      release issued, window entry freed
-10     the sequencer can give the freed entry again (L = 10)
-11     release on its way across the die
-12     ``rel_valid`` at the bank's port (done + 4 or later)
+8      the collector's done bit
+9      the scheduler's offer and pick registers load
+10     release issued
+11     the sequencer's release register, window entry freed
+12     the sequencer can give the freed entry again (L = 12)
+12     ``rel_valid`` at the bank's port
 15     ``res_valid`` at the bank's port (release + 3)
 =====  ======================================================================
 
-With L = 10 one queue streams at 8/10 = 0.8 lookups a cycle, and three
-clients, each on a queue of its own, give 2.4 a cycle in all, as the
-one-queue bench run measures (2.400). L = 8, and
-one lookup a cycle per queue, needs the sequencer to reuse an entry in the
-cycle in which its release is issued. Responses reach the client's pins a
-few cycles after ``res_valid``, which does not change L.
+With L = 12 one queue streams at 8/12 = 0.67 lookups a cycle, and three
+clients, each on a queue of its own, give 2.0 a cycle in all, as the
+one-queue bench run measures (2.000). The registers of cycles 8 and 11 let
+the bank ports, the collector, the scheduler and the sequencer stand apart
+in the channels, and cost two cycles of L. One lookup a cycle per queue would need L = 8, with the sequencer
+reusing an entry in the cycle in which its release is issued. Responses
+reach the client's pins a few cycles after ``res_valid``, which does not
+change L.
+
+A released result reaches its response FIFO six cycles after the release
+(release register, port register, three cycles in the bank and the port's
+result register) and leaves it one cycle later at the earliest. The scheduler sees the
+transfer at the pins two cycles after it (the response unit's register and
+its own copy), so a FIFO entry is out for nine cycles when the client takes
+every response at once. Ten entries per client keep one release a cycle for
+each client.
 
 The sustained rate of three lookups a cycle (keys spread so that each
 cycle's three lookups reach three banks, four queues per client) needs only
 that each bank takes one lookup a cycle and that every queue stays below its
-window, which 0.8 a cycle does with four queues per client. With the bank
+window, which 0.67 a cycle does with four queues per client. With the bank
 drawn at random, two of a cycle's three lookups meet in one bank in 34% of
 cycles (1 - 8*7*6/8^3 = 0.34), and the drop-off FIFO's three writes a cycle
 and four entries absorb them on the way in. The releases meet the same
@@ -292,7 +311,10 @@ lookup from the slot memory in cycles that no release takes, checks it against t
 frame, and sends its result down the pipeline in a B0 bubble, through B3
 (done) to B5 (slot write), like a hit. Releases win the slot memory's read
 port. A replay that has waited 16 cycles for it raises
-``stat_replay_wait``, and the scheduler skips that bank for one cycle. A
+``stat_replay_wait``, which stays high until the replay has read. The flag
+reaches the scheduler through the port's register and the scheduler's own,
+so the bank sees no release from the fourth cycle after the flag rises to
+the third cycle after it falls, six cycles when the replay reads at once. A
 cancelled register's fill writes no cache, and its replays complete with
 KEY_INVALID.
 

@@ -91,7 +91,9 @@ module kvf_top
   output logic [31:0]  ahb_hrdata
 );
 
-  localparam int RSP_DEPTH = 8;
+  // Response FIFO depth: a release's credit is out for nine cycles when the client takes every
+  // response at once, so ten entries keep each client at one response a cycle
+  localparam int RSP_DEPTH = 10;
 
   // Resets
   logic core_rst_sync_n;
@@ -255,7 +257,7 @@ module kvf_top
   // Completion and release
   logic [NUM_BANKS-1:0]                   complete_valid;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]       complete_slot;
-  logic [NUM_SLOTS-1:0]                   done_soon;
+  logic [NUM_SLOTS-1:0]                   done;
   logic [NUM_SLOTS-1:0]                   release_clear;
   logic [NUM_BANKS-1:0]                   replay_wait;
   logic [NUM_CLIENTS-1:0]                 rsp_sent;
@@ -270,7 +272,7 @@ module kvf_top
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
     .clear          (release_clear),
-    .done_soon      (done_soon)
+    .done           (done)
   );
 
   kvf_release #(
@@ -278,7 +280,7 @@ module kvf_top
   ) u_release (
     .clk         (core_clk),
     .rst_n       (core_rst_local_n),
-    .done_soon   (done_soon),
+    .done        (done),
     .slot_client (slot_client),
     .slot_tag    (slot_tag),
     .slot_bank   (slot_bank),

@@ -1,4 +1,5 @@
-// Completion collector: one done bit for each of the 256 slots
+// Completion collector: one done bit for each of the 256 slots. The release scheduler reads the
+// registered bits alone, so a completion from a bank port crosses the die in a cycle of its own.
 module kvf_completion
   import kvf_pkg::*;
 (
@@ -7,10 +8,9 @@ module kvf_completion
   input  logic [NUM_BANKS-1:0]              complete_valid,
   input  logic [NUM_BANKS-1:0][SLOT_W-1:0]  complete_slot,
   input  logic [NUM_SLOTS-1:0]              clear,
-  output logic [NUM_SLOTS-1:0]              done_soon
+  output logic [NUM_SLOTS-1:0]              done
 );
 
-  logic [NUM_SLOTS-1:0] done;
   logic [NUM_SLOTS-1:0] arriving;
 
   always_comb begin
@@ -22,14 +22,11 @@ module kvf_completion
     end
   end
 
-  // Done as the next cycle will see it, before releases clear it
-  assign done_soon = done | arriving;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
     end else begin
-      done <= done_soon & ~clear;
+      done <= (done | arriving) & ~clear;
     end
   end
 

@@ -1,4 +1,6 @@
-// Miss arbiter: takes the banks' held misses round robin onto the one miss port
+// Miss arbiter: takes the banks' held misses onto the one miss port in two levels. Each half of
+// the die takes its four banks round robin into a register of its own, and the root takes the
+// two halves round robin into the port's output FIFO.
 module kvf_miss_arbiter
   import kvf_pkg::*;
 (
@@ -23,61 +25,67 @@ module kvf_miss_arbiter
   localparam int DEPTH  = 2;
   localparam int MISS_W = MISS_TAG_W + KEY_W + PAGE_W;
 
-  logic [NUM_BANKS-1:0] candidate;
-  logic [NUM_BANKS-1:0] grant;
-  logic [NUM_BANKS-1:0] grant_above;
-  logic [NUM_BANKS-1:0] grant_above_next;
-  logic [1:0]           room;
-  logic                 send;
-  logic [MISS_W-1:0]    picked;
+  logic [1:0]                   half_held;
+  logic [1:0][MISS_TAG_W-1:0]   half_tag;
+  logic [1:0][KEY_W-1:0]        half_key;
+  logic [1:0][PAGE_W-1:0]       half_page;
+  logic [1:0]                   half_take;
+  logic [1:0]                   candidate;
+  logic [1:0]                   grant;
+  logic                         grant_above;
+  logic [1:0]                   room;
+  logic                         send;
+  logic [MISS_W-1:0]            picked;
 
-  // A holding register taken last cycle is still shown as held in this one
-  assign candidate = held & ~take;
+  // Halves: banks 0, 1, 4, 5 to the west and 2, 3, 6, 7 to the east
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [3:0] half_take_banks;
 
-  kvf_rr_pick #(
-    .N (NUM_BANKS)
-  ) u_pick (
-    .request    (candidate),
-    .above_last (grant_above),
-    .grant      (grant)
-  );
+    kvf_miss_half #(
+      .FIRST (2 * h)
+    ) u_half (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .held      ({held[2 * h + 5], held[2 * h + 4], held[2 * h + 1], held[2 * h]}),
+      .held_reg  ({held_reg[2 * h + 5], held_reg[2 * h + 4], held_reg[2 * h + 1], held_reg[2 * h]}),
+      .held_key  ({held_key[2 * h + 5], held_key[2 * h + 4], held_key[2 * h + 1], held_key[2 * h]}),
+      .held_page ({held_page[2 * h + 5], held_page[2 * h + 4], held_page[2 * h + 1], held_page[2 * h]}),
+      .take      (half_take_banks),
+      .half_held (half_held[h]),
+      .half_tag  (half_tag[h]),
+      .half_key  (half_key[h]),
+      .half_page (half_page[h]),
+      .half_take (half_take[h])
+    );
+
+    assign take[2 * h]     = half_take_banks[0];
+    assign take[2 * h + 1] = half_take_banks[1];
+    assign take[2 * h + 4] = half_take_banks[2];
+    assign take[2 * h + 5] = half_take_banks[3];
+  end
+
+  // A half register taken last cycle is still shown as held in this one
+  assign candidate = half_held & ~half_take;
+  assign grant[0]  = candidate[0] & (~grant_above | ~candidate[1]);
+  assign grant[1]  = candidate[1] & ~grant[0];
 
   // The credit of a miss sent last cycle counts at once
   assign send = ((room != '0) | miss_sent) & (|candidate);
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      grant_above_next[b] = seen;
-      seen = seen | grant[b];
-    end
-  end
-
-  // Port format: tag {bank, register}, key {6'b0, index[17:3], bank, variant}
-  always_comb begin
-    picked = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (grant[b]) begin
-        picked = {3'(b), held_reg[b],
-                  6'b0, held_key[b][SHORT_KEY_W-1:VARIANT_W], 3'(b), held_key[b][VARIANT_W-1:0],
-                  held_page[b]};
-      end
-    end
-  end
+  assign picked = grant[0] ? {half_tag[0], half_key[0], half_page[0]} : {half_tag[1], half_key[1], half_page[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take        <= '0;
-      grant_above <= '0;
+      half_take   <= '0;
+      grant_above <= 1'b0;
       room        <= 2'(DEPTH);
       miss_sent   <= 1'b0;
     end else begin
-      take      <= send ? grant : '0;
+      half_take <= send ? grant : '0;
       room      <= room + 2'(miss_sent) - 2'(send);
       miss_sent <= miss_valid & miss_ready;
       if (send) begin
-        grant_above <= grant_above_next;
+        grant_above <= grant[0];
       end
     end
   end

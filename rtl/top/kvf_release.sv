@@ -4,7 +4,9 @@
 // that the queues will make if every live pick of this cycle is released; the pick counts only if
 // the queue then offers for the client. Each bank takes one of the clients whose pick is on it.
 // A release needs a free place in the client's response FIFO, a bank whose replay is waiting
-// takes none, and the window entry frees in the cycle of its release.
+// takes none. The done bits, the banks' replay flags and the response FIFOs' returns come from
+// registers here or in the collector, so that no path from the bank ports or the client pins runs
+// into the pick in the same cycle.
 module kvf_release
   import kvf_pkg::*;
 #(
@@ -13,7 +15,7 @@ module kvf_release
   input  logic                                  clk,
   input  logic                                  rst_n,
 
-  input  logic [NUM_SLOTS-1:0]                  done_soon,
+  input  logic [NUM_SLOTS-1:0]                  done,
   input  logic [NUM_SLOTS-1:0][1:0]             slot_client,
   input  logic [NUM_SLOTS-1:0][TAG_W-1:0]       slot_tag,
   input  logic [NUM_SLOTS-1:0][2:0]             slot_bank,
@@ -38,6 +40,8 @@ module kvf_release
   logic [NUM_QUEUES-1:0][NUM_BANKS-1:0]   offer_bank;
 
   logic [NUM_CLIENTS-1:0][CREDIT_W-1:0]   credit;
+  logic [NUM_BANKS-1:0]                   replay_wait_held;
+  logic [NUM_CLIENTS-1:0]                 rsp_returned;
   logic [NUM_CLIENTS-1:0]                 credit_ok;
 
   // Round-robin state, as masks of the places above the last winner
@@ -88,10 +92,21 @@ module kvf_release
     end
   end
 
+  // Replay flags and response returns, taken into registers here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_wait_held <= '0;
+      rsp_returned     <= '0;
+    end else begin
+      replay_wait_held <= replay_wait;
+      rsp_returned     <= rsp_return;
+    end
+  end
+
   // Each bank takes one of the clients that picked it
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
-      credit_ok[c] = (credit[c] != '0) | rsp_return[c];
+      credit_ok[c] = (credit[c] != '0) | rsp_returned[c];
       live[c]      = pick[c] & offer[c];
       pick_bank[c] = '0;
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -101,7 +116,7 @@ module kvf_release
     any_live = live[0] | live[1] | live[2];
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
-        bank_request[b][c] = pick_bank[c][b] & credit_ok[c] & ~replay_wait[b];
+        bank_request[b][c] = pick_bank[c][b] & credit_ok[c] & ~replay_wait_held[b];
       end
     end
   end
@@ -173,8 +188,8 @@ module kvf_release
         stay_client = stay_client | (slot_client[q*WINDOW+s] & {2{head[q][s]}});
         next_client = next_client | (slot_client[q*WINDOW+s] & {2{after[s]}});
       end
-      stay_done = |(done_soon[q*WINDOW +: WINDOW] & head[q]);
-      next_done = |(done_soon[q*WINDOW +: WINDOW] & after);
+      stay_done = |(done[q*WINDOW +: WINDOW] & head[q]);
+      next_done = |(done[q*WINDOW +: WINDOW] & after);
       for (int c = 0; c < NUM_CLIENTS; c++) begin
         stay_offer[c][q] = stay_done & (stay_client == 2'(c));
         next_offer[c][q] = next_done & (next_client == 2'(c));
@@ -227,7 +242,7 @@ module kvf_release
       take_above <= '0;
     end else begin
       for (int c = 0; c < NUM_CLIENTS; c++) begin
-        credit[c] <= credit[c] + CREDIT_W'(rsp_return[c]) - CREDIT_W'(issue[c]);
+        credit[c] <= credit[c] + CREDIT_W'(rsp_returned[c]) - CREDIT_W'(issue[c]);
         if (|pick[c]) begin
           pick_above[c] <= above(pick[c]);
         end
