@@ -428,12 +428,15 @@ total                       1,075
 The 910 south pins over 548 um give an average pitch of 0.60 um, so each
 client's group lies under about one bank column, and the miss and fill
 groups share the east column. Every client bus must still reach all eight
-banks, so each runs the length of the south channel.
+banks, so each runs up over the south row to the row channel and along it.
 
-Over the banks the top routes only on M7, which runs north and south. Every
-horizontal bus therefore runs in the south channel or the row channel, on M2,
-M4 and M6. A 12 um channel holds 333 M2, 250 M4 and 187 M6 tracks (pitches
-36, 48 and 64 nm), 770 in all. The demand at the middle of the die follows.
+Over the banks the top routes on M7, which runs north and south, and on M6
+in the bands that each bank leaves open (below). Every other horizontal bus
+runs in a channel, on M2, M4 and M6. A 12 um channel holds 333 M2, 250 M4
+and 187 M6 tracks (pitches 36, 48 and 64 nm), 770 in all. The plan first
+split the buses between the south channel and the row channel, with each
+bank row's pins facing the channel below it. The demand at the middle of
+the die follows.
 
 =======================================  =======  ===============
 bus                                      signals  channel
@@ -445,9 +448,12 @@ fill broadcast                           177      row
 done and release (8 x (9 + 9))           144      row
 =======================================  =======  ===============
 
-The south channel carries 508 signals (66% of its tracks) and the row
-channel 522 (68%). This is the hardest routing in the block, and it is
-judged at the top's first global route.
+That gave the south channel 508 signals (66% of its tracks) and the row
+channel 522 (68%). With the south row mirrored, as it is now, every bank pin
+faces the row channel and all 1,030 signals run there (134% of its tracks),
+so the row channel depends on the bands nearest it in both rows. The request
+and fill buses then run once, where the first floorplan needed them in both
+channels for the two rows.
 
 That route showed the estimate far short. The channels also carry the
 wiring of the top's own 70,000 placed cells, and repair splits each long
@@ -463,35 +469,35 @@ bank pins are frozen as they are. With the bands the top's overflow fell
 from 560,266 to 373,205 tracks at the same netlist. The rest is inside the
 top (the south channel's horizontal tracks and the vertical tracks over the
 middle two south banks). Mirroring the south row, so that every bank pin
-faces the row channel, cut it to 251,123 but then the request and release
-loops cross the south row and missed timing by 207 ps. Both are open, and
-can be changed without touching the bank.
+faces the row channel, cut it to 251,123, but the request and release loops
+then crossed the south row and missed timing by 207 ps. With the release
+loop's registered crossings and the two-level miss arbiter (design review,
+finding 22) the mirrored top's first global route overflowed by 57,257, and
+its detailed route converges (run top-mirror-1). Both are still open.
 
-The north row's bank pins face the row channel. Their request, miss,
-configuration, deregistration and status signals (about 260) run straight
-down M7 over the south bank below to the south channel, in groups between M7
-power strap pairs, on tracks that line up with the bank pins (M5 and M7
-tracks meet every 0.192 um) or with a jog in the row channel. At the 64 nm
-pitch that is about 16.5 um of M7, which fits in two of the 14 um gaps
-between strap pairs. The AHB bridge's fabric half sits in the row channel
-under the north pins, and the register file in the south channel.
+The south row's pins are on its banks' north edges and the north row's on
+their south edges, so all eight face the row channel. The client, miss and
+fill buses (886 signals) run from the south pins straight up M7 over the
+south row, in groups between M7 power strap pairs. At the 64 nm pitch they
+take about 57 um of M7, five of the 35 gaps of 14.6 um across the die. The
+AHB bridge's fabric half and the register file sit in the middle column
+channel under the north pins.
 
 Clocking
 ========
 
 ``core_clk`` enters at the north edge over the middle two north banks and
 runs down the column channel between columns 1 and 2 (counting 0 to 3 from
-the west), the middle of the die. From there an H-tree in the row channel and
-another in the south channel reach the four bank clock pins of each row and
-the top's own taps. The bank clock pins sit in the middle of each bank's
-south edge, at 64, 204, 344 and 484 um from the west edge, so each H has
-branches at 140 um and 70 um from the trunk. The tree is balanced against
-each bank's own insertion, taken from its timing views, and the row-channel
-and south-channel trees are balanced against each other, although the south
-one is 137 um further from the pin.
+the west), the middle of the die, to the row channel. The bank clock pins
+sit in the middle of each bank's pin edge, so all eight are in the row
+channel, a pair at each of 66.6, 211.8, 357.0 and 502.2 um from the west
+edge, 11.2 um apart across the channel. One H-tree in the row channel, with
+branches at 145 um and 73 um from the trunk, reaches them and the taps for
+the top's own registers. The tree is balanced against each bank's own
+insertion, taken from its timing views.
 
 ``fabric_clk`` comes down the same column channel to the bridge's fabric
-half in the row channel and stays there. The two clocks meet only in the
+half, also in that channel, and stays there. The two clocks meet only in the
 bridge's handshake and the synchronised core reset, so every crossing is a
 ``kvf_sync`` or data held stable by the handshake.
 

@@ -75,13 +75,14 @@ $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT
 $(BANK_DIR)/kvf_bank_typical.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_typical,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-picture top-congestion top-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -100,7 +101,9 @@ $(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SETUP)
 
 $(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
+$(TOP_DIR)/5_3_eco.odb: flow/kvf_top/eco.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 
 # The top's GDS takes each bank's own GDS in place of its abstract

@@ -77,3 +77,9 @@ top-full-3,18c9656,kvf_top,cts,74754,10350.5,0.6,0.0,5.4,,
 top-full-3,18c9656,kvf_top,grt,74754,10350.5,-495.2,-791294.5,-52.0,195339,
 top-full-3,18c9656,kvf_top,route,74754,10350.5,-346.1,-300051.3,-9.0,195339,471141
 top-full-3,18c9656,kvf_top,signoff,,10149,-351.1,,-25.5,,
+top-mirror-1/M1,18c9656,kvf_top,grt,71230,9812.2,-618.8,-1512133.4,-35.5,87853,
+top-mirror-1/R3m,018591b,kvf_top,grt,76576,10273.1,-555.1,-1058103.5,-22.3,88855,
+top-mirror-1/R3S2,018591b,kvf_top,place,75547,10122.3,-62.5,-9166.7,-7.3,,
+top-mirror-1/R3S2,018591b,kvf_top,cts,76315,10319.6,-112.0,-40642.0,5.2,,
+top-mirror-1/R3S2,018591b,kvf_top,grt,76315,10319.6,-394.7,-748893.5,-22.7,57257,
+top-mirror-1/R3S2,018591b,kvf_top,route,76315,10319.6,-322.7,-374006.2,-9.3,57257,13675

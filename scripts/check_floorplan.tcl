@@ -601,7 +601,13 @@ if {$level eq "kvf_bank"} {
     lassign [macro_box $inst] x0 y0 x1 y1
     lappend xs [list $x0 $x1]
     lappend ys [list $y0 $y1]
-    check banks [expr {[$inst getOrient] eq "R0"}] "[$inst getName] [$inst getOrient], its pin edge faces the channel below it"
+  }
+  # Both rows' pin edges face the row channel: the south row mirrored, the north row upright
+  set south_row_y [lindex [lsort -real [lmap span $ys {lindex $span 0}]] 0]
+  foreach inst $banks {
+    lassign [macro_box $inst] x0 y0 x1 y1
+    set facing [expr {abs($y0 - $south_row_y) < 1e-3 ? "MX" : "R0"}]
+    check banks [expr {[$inst getOrient] eq $facing}] "[$inst getName] [$inst getOrient], its pin edge faces the row channel"
   }
   set columns [lsort -real -unique [lmap span $xs {lindex $span 0}]]
   set rows [lsort -real -unique [lmap span $ys {lindex $span 0}]]

@@ -114,3 +114,5 @@ set route_m6_adjustment 0.1
 set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_slew_margin 20
+set eco_route_always 0
+set eco_route_args {}

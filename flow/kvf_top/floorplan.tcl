@@ -29,7 +29,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Banks: u_bank0 to u_bank3 in the south row, west to east, u_bank4 to u_bank7
-# north of them, all upright so that both rows face the channel below them
+# north of them. The north row stands upright and the south row is mirrored
+# (MX), so that the pin edges of all eight banks face the row channel, and the
+# request and fill buses run along one channel instead of two.
 set south_row_y $row_channel
 set north_row_y [expr {$die_height - $bank_height}]
 foreach inst $banks {
@@ -40,7 +42,7 @@ foreach inst $banks {
   set y [expr {$row == 0 ? $south_row_y : $north_row_y}]
   # Set in the database, since the east and north columns reach past the
   # core's last site and row
-  $inst setOrient R0
+  $inst setOrient [expr {$row == 0 ? "MX" : "R0"}]
   $inst setLocation [expr {round($x * [kvf_dbu])}] [expr {round($y * [kvf_dbu])}]
   $inst setPlacementStatus FIRM
   puts [format "bank %-8s column %d row %d at %8.3f %8.3f" [$inst getName] $column $row $x $y]

@@ -6,7 +6,7 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 
 # First placement, to stitch the chains by location
-global_placement -density $place_density
+global_placement -density $place_density -random_seed $place_seed
 
 # Chain 32 holds the bridge's fabric-domain flops alone. Stripes of the core
 # flops, west to east, take the eight chains of each bank column in turn, the
@@ -27,7 +27,7 @@ kvf_stitch_scan_chains $scan_chains $scan_band $stripe_chains $blocks \
   [dict create fabric_clk [expr {$scan_chains - 1}]]
 
 # Placement with the chains in, timed at the slow corner
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 kvf_report 3_1_global_place
 kvf_save 3_1_global_place
 

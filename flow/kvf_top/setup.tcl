@@ -73,6 +73,10 @@ set scan_no_chain_end [list {*u_sync.stage\[0\]*}]
 
 # Placement
 set place_density 0.75
+# The global placer's draw. The top's overflow moves by a third between draws
+# of one netlist: at commit 018591b the default draw gave 88,855 and seed 2
+# gave 57,257 with the fewest crowded gcells (run top-mirror-1).
+set place_seed 2
 set place_setup_margin 10
 
 # Clock tree
@@ -92,5 +96,13 @@ set route_layer_adjustment 0.25
 # overflow fell from 338,722 to 217,967, nearly all of it in M6 and M7
 set route_upper_layers M6-M7
 set route_upper_adjustment 0.1
-set detail_route_iterations 8
+set detail_route_iterations 24
 
+# ECO on the routed database
+# The detailed route leaves violations, so the ECO routes again even with no
+# net changed, for as many more iterations as the detailed route had
+set eco_setup_margin 0
+set eco_hold_margin 5
+set eco_slew_margin 20
+set eco_route_always 1
+set eco_route_args [list -droute_end_iter $detail_route_iterations]

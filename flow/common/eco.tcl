@@ -1,0 +1,94 @@
+# ECO on the routed database, shared by both levels: electrical and timing
+# repair on the extracted wires, then the changed nets routed again. The level
+# sets eco_setup_margin, eco_hold_margin, eco_slew_margin, eco_route_always
+# (route again even with no net changed, where the routed database still has
+# violations) and eco_route_args (extra detailed_route options).
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Pins and places of every net, to find the nets that the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[kvf_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+set before [net_pins]
+set masters [dict create]
+foreach inst [[kvf_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted wires, with fill out of the way. Slew and
+# capacitance come first and with a margin: a delay cell of the hold repair
+# drove two slot macros' write data at 417 ps in sign-off (limit 320).
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Each repair runs only where a path misses its margin: run unasked, the hold
+# repair pads paths that already meet it (848 buffers at +4.4 ps)
+if {1e12 * [sta::worst_slack_cmd max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {1e12 * [sta::worst_slack_cmd min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Only new and resized cells move
+set locked {}
+foreach inst [[kvf_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of every net whose pins changed or moved are routed again
+set changed 0
+dict for {name items} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $items} {
+    continue
+  }
+  set net [[kvf_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+if {$changed > 0 || $eco_route_always} {
+  detailed_route -output_drc $reports_dir/eco_drc.rpt {*}$eco_route_args
+  set drc [detailed_route_num_drvs]
+} else {
+  set handle [open $reports_dir/5_2_route.metrics]
+  regexp {drc (\d+)} [read $handle] -> drc
+  close $handle
+}
+set eco_figures [list drc $drc unrouted [kvf_unrouted_nets] eco_nets $changed]
+check_antennas -report_file $reports_dir/eco_antenna.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement
+kvf_save 5_3_eco
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+kvf_report 5_3_eco $eco_figures
