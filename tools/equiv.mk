@@ -4,7 +4,7 @@ EQUIV_LEVELS := kvf_bank kvf_top
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_THREADS ?= 3
 EQUIV_BUDGET ?= 300
-EQUIV_STAGES ?= 6_final 5_2_route 5_1_grt 4_cts 3_3_place
+EQUIV_STAGES ?= 6_final 5_3_eco 5_2_route 5_1_grt 4_cts 3_3_place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
