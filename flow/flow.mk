@@ -103,7 +103,10 @@ $(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_S
 	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/5_3_eco.odb: flow/kvf_top/eco.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
+# The top's ECO stage waits for a detailed route that closes: on one with
+# thousands of violations left its repairs buffer against shorted wires, so
+# the final stage takes the detailed route for now
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 
 # The top's GDS takes each bank's own GDS in place of its abstract
