@@ -24,7 +24,7 @@ item                        name
 ==========================  ===========================================================
 top module and level        ``kvf_top``
 partition                   ``kvf_bank``, instances ``u_bank0`` to ``u_bank7``, written
-                            out, each with the default ``MERGE_REGS`` = 16
+                            out, each with the default ``MERGE_REGS`` = 18
 clocks                      ``core_clk`` 0.833 ns, ``fabric_clk`` 1.25 ns, asynchronous
 resets                      ``core_rst_n``, ``fabric_rst_n``
 modes                       ``func`` (scan_en = 0, test_mode = 0), ``shift``
@@ -267,7 +267,7 @@ Misses
 Merge registers
 ---------------
 
-Each bank has ``MERGE_REGS`` (16) merge registers in flops, each in one of
+Each bank has ``MERGE_REGS`` (18) merge registers in flops, each in one of
 the states free, waiting, filled-replaying, with a cancelled flag. Each
 lookup compares its key and page with every register in B1 and carries the
 match vector to B4. In B2, B3 and B4 it is also compared with the register
