@@ -25,7 +25,7 @@ with a 12 um gap between the pins of each pair.
 Two faults of the first runs on a stand-in netlist were mended before this
 run. Flipped macros (MX, R180) were placed exactly on the 0.048 um grid,
 which left their M4 pins off the tracks, and the router found no access point
-for 406 pins (DRT-0073): ``place_macro`` now moves each macro onto its tracks.
+for 406 pins: ``place_macro`` now moves each macro onto its tracks.
 The two ways then stood 0.024 um apart, which broke M4 spacing between their
 obstructions; they now stand 0.192 um apart.
 

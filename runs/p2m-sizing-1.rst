@@ -87,9 +87,9 @@ Checks
 
 Verilator ``--lint-only -Wall`` gives the same warnings on the patched RTL
 as on base, for ``kvf_bank`` (17, unused package parameters) and for
-``kvf_top`` (22). Synthesis gives the same warnings as base: seven SV-276
-reads past the end of an 18-entry array in the merge registers and a FIFO,
-and OUT-012 for the instantiated clock gates, now 60 instead of 54. The
+``kvf_top`` (22). Synthesis gives the same warnings as base: seven reads
+past the end of an 18-entry array in the merge registers and a FIFO, and one
+for each instantiated clock gate, now 60 instead of 54. The
 patch step was seen to fail on a patch with one changed context line.
 
 ``make p2m-check`` fails at this commit for a cause outside the p2m change,

@@ -83,3 +83,10 @@ top-mirror-1/R3S2,018591b,kvf_top,place,75547,10122.3,-62.5,-9166.7,-7.3,,
 top-mirror-1/R3S2,018591b,kvf_top,cts,76315,10319.6,-112.0,-40642.0,5.2,,
 top-mirror-1/R3S2,018591b,kvf_top,grt,76315,10319.6,-394.7,-748893.5,-22.7,57257,
 top-mirror-1/R3S2,018591b,kvf_top,route,76315,10319.6,-322.7,-374006.2,-9.3,57257,13675
+bank-full-5,7eae150,kvf_bank,signoff,,7103.3,32.7,,10.8,,
+top-full-4,7eae150,kvf_top,place,75547,10122.3,-62.5,-9166.7,-7.3,,
+top-full-4,7eae150,kvf_top,cts,76315,10319.6,-112.0,-40642.0,5.2,,
+top-full-4,7eae150,kvf_top,grt,76315,10319.6,-394.7,-748893.5,-22.7,57257,
+top-full-4,7eae150,kvf_top,route,76315,10319.6,-322.7,-374006.2,-9.3,57257,13675
+top-full-4/eco,7eae150,kvf_top,eco,86671,11077.0,-657.3,-1655505.6,4.8,,273239
+top-full-4,7eae150,kvf_top,signoff,,,-334.3,,-17.4,,

@@ -1,10 +1,10 @@
 name,figure,value
-kvf_bank-base,bench_cycles,4443
+kvf_bank-base,bench_cycles,4416
 kvf_bank-base,bench_lookups_per_cycle,3
-kvf_bank-base,bench_queue_lookups_per_cycle,2.4
-kvf_bank-base,bench_random_lookups_per_cycle,2.634
-kvf_bank-base,bench_window_end_ns,3299.9
-kvf_bank-base,bench_window_start_ns,797.9
+kvf_bank-base,bench_queue_lookups_per_cycle,2
+kvf_bank-base,bench_random_lookups_per_cycle,2.64
+kvf_bank-base,bench_window_end_ns,3277.4
+kvf_bank-base,bench_window_start_ns,775.4
 kvf_bank-base,cell_area_um2,7103.33
 kvf_bank-base,core_area_um2,16879
 kvf_bank-base,die_area_um2,17448.8
@@ -12,27 +12,27 @@ kvf_bank-base,excepted_endpoints,0
 kvf_bank-base,exceptions,2
 kvf_bank-base,hold_slack_ns,0.01079
 kvf_bank-base,period_ns,0.833
-kvf_bank-base,power_mw,63.4168
+kvf_bank-base,power_mw,63.4299
 kvf_bank-base,setup_slack_ns,0.032655
 kvf_bank-base,synth_cells,34833
 kvf_bank-base,timed_endpoints,46848
 kvf_bank-base,wire_length_um,344701
-kvf_top-base,bench_cycles,4443
+kvf_top-base,bench_cycles,4416
 kvf_top-base,bench_lookups_per_cycle,3
-kvf_top-base,bench_queue_lookups_per_cycle,2.4
-kvf_top-base,bench_random_lookups_per_cycle,2.634
-kvf_top-base,bench_window_end_ns,3299.9
-kvf_top-base,bench_window_start_ns,797.9
-kvf_top-base,cell_area_um2,10148.8
+kvf_top-base,bench_queue_lookups_per_cycle,2
+kvf_top-base,bench_random_lookups_per_cycle,2.64
+kvf_top-base,bench_window_end_ns,3277.4
+kvf_top-base,bench_window_start_ns,775.4
+kvf_top-base,cell_area_um2,10118
 kvf_top-base,core_area_um2,161680
 kvf_top-base,die_area_um2,161712
-kvf_top-base,excepted_endpoints,388
+kvf_top-base,excepted_endpoints,386
 kvf_top-base,exceptions,10
-kvf_top-base,hold_slack_ns,-0.025483
+kvf_top-base,hold_slack_ns,-0.017359
 kvf_top-base,max_delays_ns,12.083
 kvf_top-base,period_ns,0.833
-kvf_top-base,power_mw,46.9316
-kvf_top-base,setup_slack_ns,-0.351105
-kvf_top-base,synth_cells,44919
-kvf_top-base,timed_endpoints,56435
-kvf_top-base,wire_length_um,1.96205e+06
+kvf_top-base,power_mw,556.517
+kvf_top-base,setup_slack_ns,-0.334278
+kvf_top-base,synth_cells,49805
+kvf_top-base,timed_endpoints,58958
+kvf_top-base,wire_length_um,2.10605e+06

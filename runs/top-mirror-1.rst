@@ -58,19 +58,16 @@ one bank at 0.8 lookups a cycle, so it was taken out again. Units kept in
 fences (F1, M2, H1) either spread the release loop along a channel and
 missed timing by far, or pushed the other units out of the channel they
 took. Fences that keep only the output FIFOs at their pins, and placing the
-port registers over their ports, failed legalisation (DPL-0036, 120 sites
-short) and were not pursued.
+port registers over their ports, failed legalisation (120 sites short) and
+were not pursued.
 
 R3S2 is the configuration taken: south row mirrored, the RTL of commit
-018591b, the placer's seed 2. Its router summary reads::
-
-    Total          8485687       3802085           44.81%             8 /  8 / 57257
-    [WARNING GRT-9012] 26% of the die asks for more than detailed routing can fill,
-    up to 181% near (103.7, 14.8) um. With 67221 tracks over 115% and 6 gcell edges
-    short of free tracks (0.5 tracks a crowded gcell), most such dies close.
-
-against "it is unlikely to close" and 865% at its tightest place for the
-base.
+018591b, the placer's seed 2. Its global route overflowed by 57,257 tracks,
+with the most crowded gcell edge 8 tracks over. The router found 6 gcell
+edges short of free tracks and 181% of what detailed routing can fill at
+the tightest place, and judged that such a die mostly closes. For the base
+it had found 46,895 such edges and 865%, and judged it unlikely to close.
+The router's own lines are kept in the tools' log excerpts.
 
 First detailed route
 --------------------
@@ -79,10 +76,18 @@ With eight iterations the detailed router went from 74,189 violations after
 its first pass to 13,675 after the last, about 10% less each round, against
 471,141 for the base. No net was left unrouted and the antenna check found
 no violation. Most of what is left is shorts on M6 and M7 and end-of-line
-spacing on M2, M4 and M6::
+spacing on M2, M4 and M6:
 
-    Violations left: 2010 Short on M6, 1474 Lef58EolKeepOut on M2, 1402 Cut Spacing on V6,
-    1221 Short on M7, 1080 Lef58EolKeepOut on M6, 943 Lef58EolKeepOut on M4, ...
+=========================================  ======
+violation                                  count
+=========================================  ======
+short on M6                                2,010
+end-of-line keep-out on M2                 1,474
+cut spacing on V6                          1,402
+short on M7                                1,221
+end-of-line keep-out on M6                 1,080
+end-of-line keep-out on M4                 943
+=========================================  ======
 
 Setup after the route is -322.7 ps and hold -9.3 ps. The worst groups of
 paths are inside the release scheduler (``u_release.head`` to ``rel_tag``,

@@ -11,25 +11,26 @@ flip-flop merge registers and park lookups in a slot memory. The top
 the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 
-![Placed top, run top-full-3](doc/layout-top-placed.png)
+![Placed top, run top-full-4](doc/layout-top-placed.png)
 
-The picture is the top after placement in run `top-full-3` (commit 18c9656):
-banks in two rows of four, the top's cells in the 12 um channels, the wide
-buses' pins on the south edge and the registers, clocks and test pins on the
-north edge. It is drawn by `make top-picture`.
+The picture is the top after placement in run `top-full-4` (commit 7eae150):
+banks in two rows of four, the south row mirrored so that every bank's pins
+face the row channel between the rows, the top's cells in the 12 um
+channels, the wide buses' pins on the south edge and the registers, clocks
+and test pins on the north edge. It is drawn by `make top-picture`.
 
 **Status: not signed off.** The bank goes from its netlist to GDS with no
-router violations, and its fourth whole sign-off run (run bank-full-4,
-commit 8816a89) passes every check but the static IR drop, which is open
+router violations, and its fifth whole sign-off run (run bank-full-5,
+commit 7eae150) passes every check but the static IR drop, which is open
 (2.72% against the bank's 1% share, on slot macros that the limits take at
 7.78 mW each where the specification says 1.2 mW). The top is routed and
-has a GDS, but its global route overflows (195,339), so detailed routing
-stops with 471,141 violations; its first whole sign-off run (run top-full-3,
-commit 18c9656) lists every fault of that layout (see below and
-`signoff/pending`). The top's overflow comes from one-cycle loops between
-units that keep their logic in the middle of the south half (run
-top-struct-1), and the fix is in the top's RTL, so RTL freeze has not been
-declared.
+has a GDS, but its global route still overflows (57,257), so detailed
+routing stops with 13,675 violations (run top-full-4). The south row of
+banks is now mirrored, so that every bank's pins face the row channel, and
+the top's release loop has registered crossings (design review, finding
+22), which took the overflow from 195,339 and the router's violations from
+471,141 (runs top-mirror-1 and top-full-4). RTL freeze has not been
+declared, because the top's layout does not close yet.
 
 ## Targets and measured results
 
@@ -37,34 +38,34 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole sign-off runs bank-full-4 (commit 8816a89) and top-full-3 (commit 18c9656), and CI |
-| lookups a cycle, random bank | reported against 3 | 2.634 | bench `random_bank`, top-full-3, commit 18c9656 |
-| lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.400 (loop of 10 cycles, 0.8 a queue) | bench `one_queue`, top-full-3, commit 18c9656 |
-| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.82% / 99.55% | bank-full-4 (commit 8816a89), top-full-3 (commit 18c9656) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20 at the top (survivors with reasons in tb-mutants-1) | top-full-3, commit 18c9656 |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole sign-off runs bank-full-5 (commit 7eae150) and top-full-4, and CI |
+| lookups a cycle, random bank | reported against 3 | 2.640 | bench `random_bank`, bank-full-5, commit 7eae150 |
+| lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.000 (loop of 12 cycles, 0.67 a queue) | bench `one_queue`, bank-full-5, commit 7eae150 |
+| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.83% / 99.56% | bank-full-5 and top-full-4, commit 7eae150 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 (one more proved equivalent) and 17 of 20 at the top | partial sign-off run with mutants at commit 018591b (survivors: see Open) |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
-| top cells at synthesis | 30,000 planned, 60,000 limit | 44,980 | base-mr18-1, commit ec645aa |
-| bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-4, commit 8816a89 |
-| bank hold slack at FF, sign-off | >= 0 | +10.8 ps | bank-full-4, commit 8816a89 |
-| bank router violations | 0 | 0 | bank-full-4, commit 8816a89 |
-| top router violations | 0 | 471,141, 2 nets unrouted (open) | top-full-3, commit 18c9656 |
-| bank's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof passes (14 s) | bank-full-4 and equiv-layout-2, commit 8816a89 |
-| bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-4, commit 8816a89 |
-| bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-4, commit 8816a89 |
-| bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); make checks-bank on the bank of bank-full-4, commit 8816a89 (final) |
+| top cells at synthesis | 30,000 planned, 60,000 limit | 49,813 | top-full-4, commit 7eae150 |
+| bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-5, commit 7eae150 |
+| bank hold slack at FF, sign-off | >= 0 | +10.8 ps | bank-full-5, commit 7eae150 |
+| bank router violations | 0 | 0 | bank-full-5, commit 7eae150 |
+| top router violations | 0 | 13,675, none unrouted (open) | top-full-4, commit 7eae150 |
+| bank's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof passes (14 s) | bank-full-5, commit 7eae150; own proof equiv-layout-2, commit 8816a89 |
+| bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-5, commit 7eae150 |
+| bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-5, commit 7eae150 |
+| bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); make checks-bank on bank-full-5, commit 7eae150 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
-| top setup slack at placement | within 5% of the period (-42 ps) | +29.4 ps | top-full-3, commit 18c9656 |
-| top setup and hold after the clock tree | >= 0 | +0.6 ps, +5.4 ps | top-full-3, commit 18c9656 |
-| top clock skew, top and bank registers | reported | 74.0 ps (insertion 467 to 541 ps) | make check-clock-top on top-full-3, commit 18c9656 |
-| flat setup and hold across the hierarchy | >= 0 | +1.7 ps, -3.9 ps, top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-3, commit 18c9656 |
-| top global-route overflow | 0 | 195,339 (open) | top-full-3, commit 18c9656 |
+| top setup slack at placement | within 5% of the period (-42 ps) | -62.5 ps (open) | top-full-4, commit 7eae150 |
+| top setup and hold after the clock tree | >= 0 | -112.0 ps (open), +5.2 ps | top-full-4, commit 7eae150 |
+| top clock skew, top and bank registers | reported | 74.2 ps (insertion 460 to 534 ps) | make check-clock-top on top-full-4, commit 7eae150 |
+| flat setup and hold across the hierarchy | >= 0 | -103.7 ps, -9.1 ps (across a bank boundary -68.7 ps, +19.0 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-4, commit 7eae150 |
+| top global-route overflow | 0 | 57,257 (open) | top-full-4, commit 7eae150 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c; make check-channels-top |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
-| SLVT share | at most 32% | bank 0.4%, top 25.7% (placed) | make checks on top-full-3, commit 18c9656 |
-| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on top-full-3, commit 18c9656 |
-| no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 18c9656, and CI |
-| top static IR drop | 2.0% (the top's share of 3%) | 5.74% VDD, 5.18% VSS (open) | top-full-3, commit 18c9656 |
-| top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; routing, ir, drc, lvs, parasitics, slack, electrical and levels fail with the route (open); equiv and rtl pass in a later partial run | top-full-3, commit 18c9656; equiv and rtl at commit 3309054 |
+| SLVT share | at most 32% | bank 0.4%, top 19.7% (final) | make checks on top-full-4, commit 7eae150 |
+| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 and top-full-4, commit 7eae150 |
+| no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 9d5e1cf, and CI |
+| top static IR drop | 2.0% (the top's share of 3%) | 3.78% VDD, 4.09% VSS (open) | top-full-4, commit 7eae150 |
+| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, clocks, sdc, power and more); routing, ir, drc, lvs, slack, electrical and levels are open with the route, and parasitics failed only on its stale open row | top-full-4, commit 7eae150 |
 
 ## Layout
 
@@ -113,30 +114,35 @@ listed in tools/README.rst.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top does not route: 195,339 tracks of overflow at global route (run
-  top-full-3) and 471,141 violations where the detailed router stops. Run
-  top-struct-1 traced the overflow to one-cycle loops between the
-  sequencer's window, the release scheduler, the bank ports and the miss
-  arbiter, which keep their logic in the middle of the south half, whose
-  channel then carries about twice its tracks. Eight placement trials did
-  not close it. The next step is registered crossings on those loops in the
-  top's RTL, so that each bank's port registers can stand beside their bank,
-  and a miss arbiter and result path that combine the banks of one half
-  before they cross the middle; RTL freeze waits for it.
-- Every layout check of the top's sign-off fails with the route (shorts,
-  opens, slew, setup at -351 ps on detoured wires), and its static IR drop
-  is 5.7% against the top's 2% share: the channels' cells reach the M7
-  straps only over M1 rails (run top-full-3).
-- Flat timing across the hierarchy can use only estimated top parasitics,
-  since the routed top's shorts stop extraction: +1.7 ps setup, -3.9 ps hold
-  on an ingress input.
+- The top does not route clean: 57,257 tracks of overflow at global route
+  and 13,675 violations where the detailed router stops (run top-full-4).
+  With the south row mirrored, the row channel and the M6 bands beside it
+  carry every bank-facing bus, and the sequencer (17,492 cells, most of them
+  writing the 256 slot records) and the release scheduler (7,435), half of
+  the top's cells, spread along the channels (run top-mirror-1). A further
+  trial of placement settings did not go below about 57,000. The top's ECO
+  stage waits for a route that closes: on this one its repairs made it
+  worse (run top-full-4).
+- The top misses setup by about 330 ps after routing (the assignment
+  registers to the far banks' request lanes, the release scheduler's own
+  paths, the response FIFOs at the client pins) and hold by 17 ps at an
+  ingress input. Every layout check of its sign-off run fails with the
+  route (shorts, spacing, slew), and its static IR drop is 3.8% VDD and 4.1%
+  VSS against the top's 2% share, at the east end of the row and south
+  channels, 12.5 um beyond the last M7 strap pair (run top-full-4).
+- Flat timing across the hierarchy can use only estimated top parasitics
+  where the routed top's shorts stop extraction.
 - The bank's static IR drop is 2.72% against its 1% share. The limits add
   their 1.2 mW to each slot macro's Liberty power (6.58 mW on the workload)
   where the specification takes the macro at 1.2 mW in all.
 - The top's clock tree is the tree builder's, not the plan's own trunk and
-  H-tree, and its insertion (467 to 541 ps) follows the banks' own.
+  H-tree, and its insertion (460 to 534 ps) follows the banks' own.
 - The p2m bank fits the base outline at 63.0% partition utilization (run
   p2m-route-1), but has had no sign-off run, and its clock insertion is not
   yet compared with the base's.
-- Three mutants survive with the reasons in runs/tb-mutants-1.rst, and two
-  branches of the AHB bridge are not reached (runs/tb-coverage-1.rst).
+- Five mutants survive at the top, with the reasons in runs/tb-mutants-2.rst
+  (three equivalent, one an order that the interface leaves free, one seen
+  only in test mode), and two branches of the AHB bridge are not reached
+  (runs/tb-coverage-1.rst).
+- RTL freeze is not declared, because the top's layout may still ask for
+  RTL changes (the sequencer's slot records are the next candidate).
