@@ -9,12 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: M1 rails in the channels and M7 straps over the whole die, at
 # the pitch and offset that the banks' pins leave free; the straps are the
-# top's supply pins, where the chip's M8 lands
+# top's supply pins, where the chip's M8 lands. The rails' via stacks to the
+# straps keep their V6 cuts 45 nm apart, as the banks' connection does.
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M7}
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Banks: the M7 straps land on their M6 strap pins. The cut pitch keeps V6
 # cuts 45 nm apart, as the rule deck wants.
