@@ -272,8 +272,8 @@ or commit that gave it. The bench runs are named as in the specification
        takes L from 10 to 12 and the response FIFOs from 8 to 10 entries.
        Misses are taken in two levels, by halves of the die.
      - the top's global and detailed route, workload, one_queue, misses
-     - open: overflow 57,257, 13,675 router violations after eight
-       iterations (run top-mirror-1)
+     - open: overflow 51,422, 8,706 router violations where the detailed
+       router stops (run top-full-5, commit e3bc083)
    * - 23
      - In the changed specification the loop table gave ``rel_valid`` at the
        bank in cycle 13 and ``res_valid`` in 16. A traced hit (one_queue,
@@ -283,7 +283,7 @@ or commit that gave it. The bench runs are named as in the specification
      - minor
      - The table and its text are corrected.
      - one_queue (L = 12)
-     - bench run passes, 2.000 a cycle (commit of this change)
+     - bench run passes, 2.000 a cycle (commit 018591b)
    * - 24
      - The interface said that ``stat_replay_wait`` high in cycle m keeps the
        bank's release out of cycle m+1 only. In a traced replay (misses, seed
@@ -296,7 +296,7 @@ or commit that gave it. The bench runs are named as in the specification
        the length. Nothing is lost, because the bank keeps the flag high
        until its replay has read.
      - misses (replays)
-     - bench run passes (commit of this change)
+     - bench run passes (commit 018591b)
    * - 25
      - With the south row mirrored, the specification's floorplan, clocking
        and channel table still described the south row's pins in the south
@@ -306,4 +306,4 @@ or commit that gave it. The bench runs are named as in the specification
      - The floorplan, clocking and channel text are rewritten for the
        mirrored row.
      - floorplan check (bank orientation), the top's clock report
-     - open until the top's first layout with the mirrored row is recorded
+     - floorplan check passes with the mirrored row (CI at commit e3bc083)

@@ -501,12 +501,12 @@ half, also in that channel, and stays there. The two clocks meet only in the
 bridge's handshake and the synchronised core reset, so every crossing is a
 ``kvf_sync`` or data held stable by the handshake.
 
-The tree built so far (run top-cts-1) is the tree builder's own, from the
+The tree built so far (run top-full-5) is the tree builder's own, from the
 root pin, and not yet the H-tree described above. Each bank's view gives its
-insertion as the clock pin's clock tree path (233 to 265 ps at SS), and the
-builder feeds each bank pin that much earlier than the top's registers. The
-top's registers then see 510 to 536 ps of latency and the bank pins 490 to
-548 ps counting each bank's own tree, 58 ps of skew over every register of
+insertion as the clock pin's clock tree path (203 to 256 ps at SS), and the
+builder feeds each bank pin that much earlier than the top's registers.
+Counting each bank's own tree, the top's registers and the banks' registers
+then see 451 to 520 ps of latency, 69 ps of skew over every register of
 both levels.
 
 All macro timing is typical-only, so every slack on a path through a macro

@@ -90,3 +90,8 @@ top-full-4,7eae150,kvf_top,grt,76315,10319.6,-394.7,-748893.5,-22.7,57257,
 top-full-4,7eae150,kvf_top,route,76315,10319.6,-322.7,-374006.2,-9.3,57257,13675
 top-full-4/eco,7eae150,kvf_top,eco,86671,11077.0,-657.3,-1655505.6,4.8,,273239
 top-full-4,7eae150,kvf_top,signoff,,,-334.3,,-17.4,,
+top-full-5,e3bc083,kvf_top,place,75344,10113.8,-166.8,-38862.3,-10.2,,
+top-full-5,e3bc083,kvf_top,cts,75639,10233.8,-187.8,-69709.9,6.5,,
+top-full-5,e3bc083,kvf_top,grt,75639,10233.8,-458.1,-875768.6,-43.1,51422,
+top-full-5,e3bc083,kvf_top,route,75639,10233.8,-371.1,-502916.4,-17.9,51422,8706
+top-full-5,e3bc083,kvf_top,signoff,,,-367.9,,-30.7,,

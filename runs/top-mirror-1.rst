@@ -72,7 +72,7 @@ The router's own lines are kept in the tools' log excerpts.
 First detailed route
 --------------------
 
-With eight iterations the detailed router went from 74,189 violations after
+With eight iterations the detailed router went from 90,370 violations after
 its first pass to 13,675 after the last, about 10% less each round, against
 471,141 for the base. No net was left unrouted and the antenna check found
 no violation. Most of what is left is shorts on M6 and M7 and end-of-line

@@ -11,9 +11,9 @@ flip-flop merge registers and park lookups in a slot memory. The top
 the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 
-![Placed top, run top-full-4](doc/layout-top-placed.png)
+![Placed top, run top-full-5](doc/layout-top-placed.png)
 
-The picture is the top after placement in run `top-full-4` (commit 7eae150):
+The picture is the top after placement in run `top-full-5` (commit e3bc083):
 banks in two rows of four, the south row mirrored so that every bank's pins
 face the row channel between the rows, the top's cells in the 12 um
 channels, the wide buses' pins on the south edge and the registers, clocks
@@ -24,12 +24,12 @@ router violations, and its fifth whole sign-off run (run bank-full-5,
 commit 7eae150) passes every check but the static IR drop, which is open
 (2.72% against the bank's 1% share, on slot macros that the limits take at
 7.78 mW each where the specification says 1.2 mW). The top is routed and
-has a GDS, but its global route still overflows (57,257), so detailed
-routing stops with 13,675 violations (run top-full-4). The south row of
+has a GDS, but its global route still overflows (51,422), so detailed
+routing stops with 8,706 violations (run top-full-5). The south row of
 banks is now mirrored, so that every bank's pins face the row channel, and
 the top's release loop has registered crossings (design review, finding
 22), which took the overflow from 195,339 and the router's violations from
-471,141 (runs top-mirror-1 and top-full-4). RTL freeze has not been
+471,141 (runs top-mirror-1, top-full-4 and top-full-5). RTL freeze has not been
 declared, because the top's layout does not close yet.
 
 ## Targets and measured results
@@ -38,34 +38,34 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole sign-off runs bank-full-5 (commit 7eae150) and top-full-4, and CI |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | bench `workload`, whole sign-off runs bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083), and CI |
 | lookups a cycle, random bank | reported against 3 | 2.640 | bench `random_bank`, bank-full-5, commit 7eae150 |
 | lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.000 (loop of 12 cycles, 0.67 a queue) | bench `one_queue`, bank-full-5, commit 7eae150 |
-| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.83% / 99.56% | bank-full-5 and top-full-4, commit 7eae150 |
+| line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.83% / 99.56% | bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 (one more proved equivalent) and 17 of 20 at the top | partial sign-off run with mutants at commit 018591b (survivors: see Open) |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
-| top cells at synthesis | 30,000 planned, 60,000 limit | 49,813 | top-full-4, commit 7eae150 |
+| top cells at synthesis | 30,000 planned, 60,000 limit | 49,813 | top-full-5, commit e3bc083 |
 | bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-5, commit 7eae150 |
 | bank hold slack at FF, sign-off | >= 0 | +10.8 ps | bank-full-5, commit 7eae150 |
 | bank router violations | 0 | 0 | bank-full-5, commit 7eae150 |
-| top router violations | 0 | 13,675, none unrouted (open) | top-full-4, commit 7eae150 |
+| top router violations | 0 | 8,706, none unrouted (open) | top-full-5, commit e3bc083 |
 | bank's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof passes (14 s) | bank-full-5, commit 7eae150; own proof equiv-layout-2, commit 8816a89 |
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-5, commit 7eae150 |
 | bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-5, commit 7eae150 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); make checks-bank on bank-full-5, commit 7eae150 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
-| top setup slack at placement | within 5% of the period (-42 ps) | -62.5 ps (open) | top-full-4, commit 7eae150 |
-| top setup and hold after the clock tree | >= 0 | -112.0 ps (open), +5.2 ps | top-full-4, commit 7eae150 |
-| top clock skew, top and bank registers | reported | 74.2 ps (insertion 460 to 534 ps) | make check-clock-top on top-full-4, commit 7eae150 |
-| flat setup and hold across the hierarchy | >= 0 | -103.7 ps, -9.1 ps (across a bank boundary -68.7 ps, +19.0 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-4, commit 7eae150 |
-| top global-route overflow | 0 | 57,257 (open) | top-full-4, commit 7eae150 |
+| top setup slack at placement | within 5% of the period (-42 ps) | -166.8 ps (open) | top-full-5, commit e3bc083 |
+| top setup and hold after the clock tree | >= 0 | -187.8 ps (open), +6.5 ps | top-full-5, commit e3bc083 |
+| top clock skew, top and bank registers | reported | 69.0 ps (insertion 451 to 520 ps) | make check-clock-top on top-full-5, commit e3bc083 |
+| flat setup and hold across the hierarchy | >= 0 | -187.8 ps, +6.5 ps (across a bank boundary -81.9 ps, +13.6 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-5, commit e3bc083 |
+| top global-route overflow | 0 | 51,422 (open) | top-full-5, commit e3bc083 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c; make check-channels-top |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
-| SLVT share | at most 32% | bank 0.4%, top 19.7% (final) | make checks on top-full-4, commit 7eae150 |
-| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 and top-full-4, commit 7eae150 |
+| SLVT share | at most 32% | bank 0.4%, top 19.8% (final) | make checks on bank-full-5 and top-full-5, commit e3bc083 |
+| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
 | no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 9d5e1cf, and CI |
-| top static IR drop | 2.0% (the top's share of 3%) | 3.78% VDD, 4.09% VSS (open) | top-full-4, commit 7eae150 |
-| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, clocks, sdc, power and more); routing, ir, drc, lvs, slack, electrical and levels are open with the route, and parasitics failed only on its stale open row | top-full-4, commit 7eae150 |
+| top static IR drop | 2.0% (the top's share of 3%) | 4.50% VDD, 4.62% VSS (open) | top-full-5, commit e3bc083 |
+| top sign-off | SIGNOFF PASS | OPEN: 22 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, clocks, sdc, power, parasitics and more); routing, ir, drc, lvs, slack, electrical and levels are open with the route | top-full-5, commit e3bc083 |
 
 ## Layout
 
@@ -114,22 +114,23 @@ listed in tools/README.rst.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top does not route clean: 57,257 tracks of overflow at global route
-  and 13,675 violations where the detailed router stops (run top-full-4).
+- The top does not route clean: 51,422 tracks of overflow at global route
+  and 8,706 violations where the detailed router stops (run top-full-5).
   With the south row mirrored, the row channel and the M6 bands beside it
   carry every bank-facing bus, and the sequencer (17,492 cells, most of them
   writing the 256 slot records) and the release scheduler (7,435), half of
   the top's cells, spread along the channels (run top-mirror-1). A further
-  trial of placement settings did not go below about 57,000. The top's ECO
-  stage waits for a route that closes: on this one its repairs made it
-  worse (run top-full-4).
-- The top misses setup by about 330 ps after routing (the assignment
-  registers to the far banks' request lanes, the release scheduler's own
-  paths, the response FIFOs at the client pins) and hold by 17 ps at an
-  ingress input. Every layout check of its sign-off run fails with the
-  route (shorts, spacing, slew), and its static IR drop is 3.8% VDD and 4.1%
-  VSS against the top's 2% share, at the east end of the row and south
-  channels, 12.5 um beyond the last M7 strap pair (run top-full-4).
+  trial of placement settings did not go below about 57,000 on the
+  netlist of the change. The top's ECO stage waits for a route that
+  closes: on this one its repairs made it worse (run top-full-4).
+- The top misses setup by about 370 ps after routing (inside the release
+  scheduler, the assignment registers to the far banks' request lanes, the
+  response FIFOs at the client pins) and hold by 31 ps on scan inputs.
+  Every layout check of its sign-off run fails with the route (shorts,
+  spacing, slew). Its static IR drop is 4.5% VDD and 4.6% VSS against the
+  top's 2% share, where cells crowd in the channels: they reach the M7
+  straps, 16 um apart, only over M1 rails and the via stacks at each strap (runs
+  top-full-4 and top-full-5).
 - Flat timing across the hierarchy can use only estimated top parasitics
   where the routed top's shorts stop extraction.
 - The bank's static IR drop is 2.72% against its 1% share. The limits add
