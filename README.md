@@ -42,7 +42,7 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | lookups a cycle, random bank | reported against 3 | 2.640 | bench `random_bank`, bank-full-5, commit 7eae150 |
 | lookups a cycle, one queue per client | reported against 3 (one a queue) | 2.000 (loop of 12 cycles, 0.67 a queue) | bench `one_queue`, bank-full-5, commit 7eae150 |
 | line and branch coverage of the bench | 90% each | bank 100% / 100%, top 99.83% / 99.56% | bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 (one more proved equivalent) and 17 of 20 at the top | partial sign-off run with mutants at commit 018591b (survivors: see Open) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 (one more proved equivalent) and 17 of 20 at the top; five survivors, reasons in runs/tb-mutants-2.rst | top-full-5, commit e3bc083; tb-mutants-2, commit d8b590f |
 | bank cells at first synthesis, `MERGE_REGS` nearest 35,000 | 35,000 | 34,840 at 18 | base-mr18-1, commit ec645aa |
 | top cells at synthesis | 30,000 planned, 60,000 limit | 49,813 | top-full-5, commit e3bc083 |
 | bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-5, commit 7eae150 |
@@ -53,17 +53,17 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-5, commit 7eae150 |
 | bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-5, commit 7eae150 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); make checks-bank on bank-full-5, commit 7eae150 (final) |
-| bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1; p2m-route-1 second run, commit d252e8b |
+| bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1, commit 5680a7e (placed); p2m-route-1 second run, commit d252e8b (final) |
 | top setup slack at placement | within 5% of the period (-42 ps) | -166.8 ps (open) | top-full-5, commit e3bc083 |
 | top setup and hold after the clock tree | >= 0 | -187.8 ps (open), +6.5 ps | top-full-5, commit e3bc083 |
 | top clock skew, top and bank registers | reported | 69.0 ps (insertion 451 to 520 ps) | make check-clock-top on top-full-5, commit e3bc083 |
 | flat setup and hold across the hierarchy | >= 0 | -187.8 ps, +6.5 ps (across a bank boundary -81.9 ps, +13.6 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-5, commit e3bc083 |
 | top global-route overflow | 0 | 51,422 (open) | top-full-5, commit e3bc083 |
-| top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | floorplan of commit a23911c; make check-channels-top |
-| die | twice as wide as tall | 568.704 x 284.352 um | floorplan of commit a23911c |
-| SLVT share | at most 32% | bank 0.4%, top 19.8% (final) | make checks on bank-full-5 and top-full-5, commit e3bc083 |
+| top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | make check-channels-top on top-full-5, commit e3bc083 |
+| die | twice as wide as tall | 568.704 x 284.352 um | floorplan of top-full-5, commit e3bc083 |
+| SLVT share | at most 32% | bank 0.4%, top 19.8% (final) | make checks on bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
 | scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
-| no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 9d5e1cf, and CI |
+| no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 9d5e1cf, and CI at commit 1fd6d32 |
 | top static IR drop | 2.0% (the top's share of 3%) | 4.50% VDD, 4.62% VSS (open) | top-full-5, commit e3bc083 |
 | top sign-off | SIGNOFF PASS | OPEN: 22 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, clocks, sdc, power, parasitics and more); routing, ir, drc, lvs, slack, electrical and levels are open with the route | top-full-5, commit e3bc083 |
 
