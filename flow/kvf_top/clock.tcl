@@ -1,21 +1,170 @@
 source [file join [file dirname [info script]] setup.tcl]
 kvf_load 3_3_place
 
-# Tree from the north pin to the top's registers and the eight bank clock
-# pins. Each bank's timing view carries its own insertion as its clock pin's
-# clock tree path, so the builder feeds the bank pins early by that much.
+# Trunk and H-tree
+# The core clock runs from its north pin down the column channel between the
+# middle bank columns to the middle of the row channel, and from there by an
+# H to the middle of each bank column. Each of those four leaves drives the
+# clock pins of the column's two banks and the tap of the top's registers
+# nearest to it. Delay buffers ahead of the taps and the bank pins then
+# balance the leaves against the banks' own insertion.
+set dbu [kvf_dbu]
+set block [kvf_block]
+set clock_net [$block findNet core_clk]
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set south_box [[$block findInst u_bank0] getBBox]
+set north_box [[$block findInst u_bank4] getBBox]
+set row_y [expr {([$south_box yMax] + [$north_box yMin]) / 2.0 / $dbu}]
+set die_y [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set bank_master [[$block findInst u_bank0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_pitch [expr {$bank_width + $column_channel}]
+
+proc kvf_clock_buffer {name master x y input_net} {
+  set block [kvf_block]
+  set dbu [kvf_dbu]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set x_dbu [expr {round([kvf_snap [expr {$x - 0.5}] $::site_width] * $dbu)}]
+  set y_dbu [expr {round([kvf_snap $y $::row_height] * $dbu)}]
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  global_connect
+  return $output_net
+}
+
+# Mid-range clock tree insertion of a block from the max_clock_tree_path of
+# its view, in ps
+proc kvf_view_clock_tree {libs cell pin} {
+  foreach lib $libs {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+      continue
+    }
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)} \
+      [string range $text $start end] -> values]} {
+      set values [split $values ,]
+      return [lindex $values [expr {[llength $values] / 2}]]
+    }
+  }
+  error "clock: no max_clock_tree_path for $cell/$pin in $libs"
+}
+
+# Sinks of the clock port: bank pins by column, the top's registers by the
+# nearest leaf
+set leaf_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set column [expr {min($bank_columns - 1, max(0, int(floor($x / $bank_pitch))))}]
+  set kind [expr {[[$inst getMaster] isBlock] ? "bank" : "top"}]
+  dict lappend leaf_sinks $column,$kind $iterm
+  $iterm disconnect
+}
+
+# Trunk down the column channel
+set net $clock_net
+set step [expr {($die_y - $row_y) / $clock_trunk_stages}]
+for {set index 0} {$index < $clock_trunk_stages} {incr index} {
+  set y [expr {$die_y - ($index + 1) * $step}]
+  set net [kvf_clock_buffer clk_trunk_$index $clock_root_buffer $trunk_x $y $net]
+}
+set trunk_net $net
+
+# H: halves, then bank columns
+set half_pitch [expr {2 * $bank_pitch}]
+foreach half {0 1} {
+  set half_x [expr {$half * $half_pitch + $bank_width + $column_channel / 2.0}]
+  set half_net [kvf_clock_buffer clk_h_$half $clock_root_buffer $half_x $row_y $trunk_net]
+  foreach side {0 1} {
+    set column [expr {2 * $half + $side}]
+    set leaf_x [expr {$column * $bank_pitch + $bank_width / 2.0}]
+    set leaf_net [kvf_clock_buffer clk_leaf_$column $clock_root_buffer $leaf_x $row_y $half_net]
+    set bank_net [kvf_clock_buffer clk_bank_$column $clock_root_buffer [expr {$leaf_x + 2.0}] $row_y $leaf_net]
+    foreach iterm [dict get $leaf_sinks $column,bank] {
+      $iterm connect $bank_net
+    }
+    set tap_net [kvf_clock_buffer clk_tap_$column $clock_root_buffer [expr {$leaf_x - 2.0}] $row_y $leaf_net]
+    foreach iterm [dict get $leaf_sinks $column,top] {
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    puts [format "clock leaf %d at %.1f um: %d bank pins, %d top registers" $column $leaf_x \
+      [llength [dict get $leaf_sinks $column,bank]] [llength [dict get $leaf_sinks $column,top]]]
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Trees below the taps and the fabric clock's own; without the list the
+# builder would buffer the trunk and the H again
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -clk_nets [concat $tap_nets fabric_clk]
 report_clock_skew
 
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the leaves: each tap and each pair of bank pins gets delay buffers
+# ahead of it until its registers' mean arrival meets the latest. A bank's
+# registers count from its pin with the mid-range insertion of its view.
+set bank_tree [kvf_view_clock_tree $block_libs(slow) kvf_bank core_clk]
+set arrivals [dict create]
+foreach column [lsort -integer [lmap key [dict keys $leaf_sinks] {lindex [split $key ,] 0}]] {
+  set top_sum 0.0
+  set top_count 0
+  foreach iterm [dict get $leaf_sinks $column,top] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set top_sum [expr {$top_sum + [get_property $pin arrival_max_rise]}]
+    incr top_count
+  }
+  dict set arrivals clk_tap_$column [expr {$top_sum / $top_count}]
+  set bank_sum 0.0
+  foreach iterm [dict get $leaf_sinks $column,bank] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set bank_sum [expr {$bank_sum + [get_property $pin arrival_max_rise] + $bank_tree}]
+  }
+  dict set arrivals clk_bank_$column [expr {$bank_sum / [llength [dict get $leaf_sinks $column,bank]]}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {name arrival} $arrivals {
+  set stages [expr {int(round(($latest - $arrival) / $clock_delay_step))}]
+  puts [format "clock balance: %s at %.1f ps, %d delay buffers for %.1f ps" $name $arrival $stages \
+    [expr {$latest - $arrival}]]
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] / double($dbu)}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  $input disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [kvf_clock_buffer ${name}_delay_$stage $clock_delay_buffer $x [expr {$y + ($stage + 1) * $row_height}] $net]
+  }
+  $input connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
 
 # Timing repair behind the tree, slow corner for setup and fast for hold
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

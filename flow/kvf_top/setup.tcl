@@ -73,10 +73,11 @@ set scan_no_chain_end [list {*u_sync.stage\[0\]*}]
 
 # Placement
 set place_density 0.75
-# The global placer's draw. The top's overflow moves by a third between draws
-# of one netlist: at commit 018591b the default draw gave 88,855 and seed 2
-# gave 57,257 with the fewest crowded gcells (run top-mirror-1).
-set place_seed 2
+# The global placer's draw. The top's overflow moves by a half or more between
+# draws of one netlist: at commit 018591b the default draw gave 88,855 and
+# seed 2 gave 57,257, and with the grid of commit e3bc083 seeds 2 to 5 gave
+# 51,422, 38,213, 109,154 and 79,218 (run top-draws-1).
+set place_seed 3
 set place_setup_margin 10
 
 # Clock tree
@@ -88,6 +89,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set cts_setup_margin 5
 set cts_hold_margin 5
+# Trunk and H-tree: a buffer every third of the way from the north pin to the
+# row channel, and delay buffers of about 15 ps to balance the leaves
+set clock_trunk_stages 3
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 15.0
 
 # Routing
 set route_layer_adjustment 0.25
