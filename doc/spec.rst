@@ -501,13 +501,19 @@ half, also in that channel, and stays there. The two clocks meet only in the
 bridge's handshake and the synchronised core reset, so every crossing is a
 ``kvf_sync`` or data held stable by the handshake.
 
-The tree built so far (run top-full-5) is the tree builder's own, from the
-root pin, and not yet the H-tree described above. Each bank's view gives its
-insertion as the clock pin's clock tree path (203 to 256 ps at SS), and the
-builder feeds each bank pin that much earlier than the top's registers.
-Counting each bank's own tree, the top's registers and the banks' registers
-then see 451 to 520 ps of latency, 69 ps of skew over every register of
-both levels.
+The tree is built in that shape (run top-full-6): three buffers down the
+column channel, one for each half of the H and one at each column's leaf.
+Each leaf drives the column's two bank clock pins through one buffer and the
+tap of the top's nearest registers through another, and the builder makes
+the trees below the taps. Each bank's view gives its insertion as the clock
+pin's clock tree path (203 to 256 ps at SS). Delay buffers of about 15 ps
+ahead of the taps and the bank drivers bring each leaf's mean arrival, with
+the banks' registers counted at the middle of that range, to the latest.
+Counting each bank's own tree, the registers of both levels then see 452 to
+551 ps of latency, 98.6 ps of skew. The taps are balanced on all their
+registers, so the port registers along the south edge, which lie under all
+four taps, spread by more than the port budgets allow (56.7 ps against
+41.65 ps from their mean at SS), which is still to be mended.
 
 All macro timing is typical-only, so every slack on a path through a macro
 is an estimate, at SS and at FF.

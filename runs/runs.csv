@@ -95,3 +95,7 @@ top-full-5,e3bc083,kvf_top,cts,75639,10233.8,-187.8,-69709.9,6.5,,
 top-full-5,e3bc083,kvf_top,grt,75639,10233.8,-458.1,-875768.6,-43.1,51422,
 top-full-5,e3bc083,kvf_top,route,75639,10233.8,-371.1,-502916.4,-17.9,51422,8706
 top-full-5,e3bc083,kvf_top,signoff,,,-367.9,,-30.7,,
+top-full-6,36f2b57,kvf_top,place,75876,10162.9,-75.9,-10987.9,-7.6,,
+top-full-6,36f2b57,kvf_top,cts,76843,10346.7,-137.7,-45471.1,5.9,,
+top-full-6,36f2b57,kvf_top,grt,76843,10346.7,-432.0,-843495.5,-44.2,37987,
+top-full-6,36f2b57,kvf_top,route,76843,10346.7,-318.2,-483859.7,-26.6,37987,6369

@@ -11,9 +11,9 @@ flip-flop merge registers and park lookups in a slot memory. The top
 the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C).
 
-![Placed top, run top-full-5](doc/layout-top-placed.png)
+![Placed top, run top-full-6](doc/layout-top-placed.png)
 
-The picture is the top after placement in run `top-full-5` (commit e3bc083):
+The picture is the top after placement in run `top-full-6` (commit 36f2b57):
 banks in two rows of four, the south row mirrored so that every bank's pins
 face the row channel between the rows, the top's cells in the 12 um
 channels, the wide buses' pins on the south edge and the registers, clocks
@@ -24,12 +24,13 @@ router violations, and its fifth whole sign-off run (run bank-full-5,
 commit 7eae150) passes every check but the static IR drop, which is open
 (2.72% against the bank's 1% share, on slot macros that the limits take at
 7.78 mW each where the specification says 1.2 mW). The top is routed and
-has a GDS, but its global route still overflows (51,422), so detailed
-routing stops with 8,706 violations (run top-full-5). The south row of
+has a GDS, but its global route still overflows (37,987), so detailed
+routing stops with 6,369 violations (run top-full-6). Its clock is now the
+plan's trunk and H-tree, which fails the sign-off's port skew check. The south row of
 banks is now mirrored, so that every bank's pins face the row channel, and
 the top's release loop has registered crossings (design review, finding
 22), which took the overflow from 195,339 and the router's violations from
-471,141 (runs top-mirror-1, top-full-4 and top-full-5). RTL freeze has not been
+471,141 (runs top-mirror-1, top-full-4, top-full-5 and top-full-6). RTL freeze has not been
 declared, because the top's layout does not close yet.
 
 ## Targets and measured results
@@ -48,24 +49,24 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | bank setup slack at SS, sign-off | >= 0 | +32.7 ps | bank-full-5, commit 7eae150 |
 | bank hold slack at FF, sign-off | >= 0 | +10.8 ps | bank-full-5, commit 7eae150 |
 | bank router violations | 0 | 0 | bank-full-5, commit 7eae150 |
-| top router violations | 0 | 8,706, none unrouted (open) | top-full-5, commit e3bc083 |
+| top router violations | 0 | 6,369, none unrouted (open) | top-full-6, commit 36f2b57 |
 | bank's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof passes (14 s) | bank-full-5, commit 7eae150; own proof equiv-layout-2, commit 8816a89 |
 | bank static IR drop | 1.0% (the bank's share of 3%) | 2.72% VDD, 2.73% VSS, slot macros at 7.78 mW (open) | bank-full-5, commit 7eae150 |
 | bank DRC, LVS | no class beyond a stock block's | pass, pass | bank-full-5, commit 7eae150 |
 | bank partition utilization (base) | about 59% | 57.5% placed, 60.4% final | p2m-sizing-1, commit 5680a7e (placed); make checks-bank on bank-full-5, commit 7eae150 (final) |
 | bank partition utilization (p2m) | at most 64% | 59.9% placed, 63.0% final | p2m-sizing-1, commit 5680a7e (placed); p2m-route-1 second run, commit d252e8b (final) |
-| top setup slack at placement | within 5% of the period (-42 ps) | -166.8 ps (open) | top-full-5, commit e3bc083 |
-| top setup and hold after the clock tree | >= 0 | -187.8 ps (open), +6.5 ps | top-full-5, commit e3bc083 |
-| top clock skew, top and bank registers | reported | 69.0 ps (insertion 451 to 520 ps) | make check-clock-top on top-full-5, commit e3bc083 |
-| flat setup and hold across the hierarchy | >= 0 | -187.8 ps, +6.5 ps (across a bank boundary -81.9 ps, +13.6 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-5, commit e3bc083 |
-| top global-route overflow | 0 | 51,422 (open) | top-full-5, commit e3bc083 |
+| top setup slack at placement | within 5% of the period (-42 ps) | -75.9 ps (open) | top-full-6, commit 36f2b57 |
+| top setup and hold after the clock tree | >= 0 | -137.7 ps (open), +5.9 ps | top-full-6, commit 36f2b57 |
+| top clock skew, top and bank registers | reported | 98.6 ps (insertion 452 to 551 ps) | make check-clock-top on top-full-6, commit 36f2b57 |
+| flat setup and hold across the hierarchy | >= 0 | -169.9 ps, -11.7 ps (across a bank boundary -61.2 ps, +13.4 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-6, commit 36f2b57 |
+| top global-route overflow | 0 | 37,987 (open) | top-full-6, commit 36f2b57 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | make check-channels-top on top-full-5, commit e3bc083 |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of top-full-5, commit e3bc083 |
-| SLVT share | at most 32% | bank 0.4%, top 19.8% (final) | make checks on bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
+| SLVT share | at most 32% | bank 0.4%, top 19.3% (final) | make checks on bank-full-5 (commit 7eae150) and top-full-6 (commit 36f2b57) |
 | scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
 | no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 9d5e1cf, and CI at commit 1fd6d32 |
-| top static IR drop | 2.0% (the top's share of 3%) | 4.50% VDD, 4.62% VSS (open) | top-full-5, commit e3bc083 |
-| top sign-off | SIGNOFF PASS | OPEN: 22 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, clocks, sdc, power, parasitics and more); routing, ir, drc, lvs, slack, electrical and levels are open with the route | top-full-5, commit e3bc083 |
+| top static IR drop | 2.0% (the top's share of 3%) | 5.72% VDD, 4.58% VSS (open) | top-full-6, commit 36f2b57 |
+| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, sdc, power, parasitics and more); clocks fails on port skew with the H-tree; routing, ir, drc, lvs, slack, electrical and levels are open with the route | top-full-6, commit 36f2b57 |
 
 ## Layout
 
@@ -114,30 +115,35 @@ listed in tools/README.rst.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top does not route clean: 51,422 tracks of overflow at global route
-  and 8,706 violations where the detailed router stops (run top-full-5).
+- The top does not route clean: 37,987 tracks of overflow at global route
+  and 6,369 violations where the detailed router stops (run top-full-6).
   With the south row mirrored, the row channel and the M6 bands beside it
   carry every bank-facing bus, and the sequencer (17,492 cells, most of them
   writing the 256 slot records) and the release scheduler (7,435), half of
   the top's cells, spread along the channels (run top-mirror-1). A further
   trial of placement settings did not go below about 57,000 on the
-  netlist of the change. The top's ECO stage waits for a route that
+  netlist of the change, and the placer's draw alone moves the overflow
+  between 38,213 and 109,154 on one netlist (run top-full-6). The top's ECO stage waits for a route that
   closes: on this one its repairs made it worse (run top-full-4).
-- The top misses setup by about 370 ps after routing (inside the release
-  scheduler, the assignment registers to the far banks' request lanes, the
-  response FIFOs at the client pins) and hold by 31 ps on scan inputs.
+- The top misses setup by about 330 ps after routing (the assignment
+  registers to the far banks' request lanes, inside the release scheduler,
+  the response FIFOs at the client pins) and hold by 16 ps at the banks'
+  result pins (run top-full-6).
   Every layout check of its sign-off run fails with the route (shorts,
-  spacing, slew). Its static IR drop is 4.5% VDD and 4.6% VSS against the
+  spacing, slew). Its static IR drop is 5.7% VDD and 4.6% VSS against the
   top's 2% share, where cells crowd in the channels: they reach the M7
   straps, 16 um apart, only over M1 rails and the via stacks at each strap (runs
-  top-full-4 and top-full-5).
+  top-full-4, top-full-5 and top-full-6).
 - Flat timing across the hierarchy can use only estimated top parasitics
   where the routed top's shorts stop extraction.
 - The bank's static IR drop is 2.72% against its 1% share. The limits add
   their 1.2 mW to each slot macro's Liberty power (6.58 mW on the workload)
   where the specification takes the macro at 1.2 mW in all.
-- The top's clock tree is the tree builder's, not the plan's own trunk and
-  H-tree, and its insertion (460 to 534 ps) follows the banks' own.
+- The top's clock is the plan's trunk and H-tree (run top-full-6), but its
+  taps are balanced on the mean of all their registers, so the port
+  registers along the south edge miss the sign-off's port skew (56.7 ps
+  against 41.65 at SS), and the skew over both levels grew from 69.0 to
+  98.6 ps.
 - The p2m bank fits the base outline at 63.0% partition utilization (run
   p2m-route-1), but has had no sign-off run, and its clock insertion is not
   yet compared with the base's.
