@@ -58,15 +58,18 @@ Figures rest on typical-only SRAM timing views, so every slack is an estimate.
 | top setup slack at placement | within 5% of the period (-42 ps) | -75.9 ps (open) | top-full-6, commit 36f2b57 |
 | top setup and hold after the clock tree | >= 0 | -137.7 ps (open), +5.9 ps | top-full-6, commit 36f2b57 |
 | top clock skew, top and bank registers | reported | 98.6 ps (insertion 452 to 551 ps) | make check-clock-top on top-full-6, commit 36f2b57 |
+| top port skew at SS, sign-off | at most 5% of the period (41.65 ps) from the port registers' mean | 56.7 ps, 49 of 1,855 port registers over (open) | top-full-6, commit 36f2b57 |
+| top setup at SS and hold at FF, sign-off | >= 0 | -334.4 ps (open), -16.4 ps (open) | top-full-6, commit 36f2b57 |
+| top's final netlist against the RTL | equal | sign-off rtl and equiv pass; the project's own proof ends undecided at 260 s (open) | top-full-6, commit 36f2b57; own proof in CI at commit 1adb8a8 |
 | flat setup and hold across the hierarchy | >= 0 | -169.9 ps, -11.7 ps (across a bank boundary -61.2 ps, +13.4 ps), top parasitics estimated; the routed top's do not extract (open) | make check-flat-top on top-full-6, commit 36f2b57 |
 | top global-route overflow | 0 | 37,987 (open) | top-full-6, commit 36f2b57 |
 | top channels | at most 12 um | 11.904 um (columns), 11.226 um (row, south) | make check-channels-top on top-full-5, commit e3bc083 |
 | die | twice as wide as tall | 568.704 x 284.352 um | floorplan of top-full-5, commit e3bc083 |
 | SLVT share | at most 32% | bank 0.4%, top 19.3% (final) | make checks on bank-full-5 (commit 7eae150) and top-full-6 (commit 36f2b57) |
-| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 (commit 7eae150) and top-full-5 (commit e3bc083) |
+| scan shift through every chain | every chain shifts | bank 4 of 4, top 33 of 33 | make checks on bank-full-5 (commit 7eae150) and top-full-6 (commit 36f2b57) |
 | no control output unknown after reset | none | none in 200 cycles after the cache clear | make reset-check at commit 9d5e1cf, and CI at commit 1fd6d32 |
 | top static IR drop | 2.0% (the top's share of 3%) | 5.72% VDD, 4.58% VSS (open) | top-full-6, commit 36f2b57 |
-| top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, sdc, power, parasitics and more); clocks fails on port skew with the H-tree; routing, ir, drc, lvs, slack, electrical and levels are open with the route | top-full-6, commit 36f2b57 |
+| top sign-off | SIGNOFF PASS | FAIL (open): 21 checks pass (equiv, rtl, gatesim, coverage, mutants, crossings, sdc, power, parasitics and more); clocks fails on port skew with the H-tree; routing, ir, drc, lvs, slack, electrical and levels are open with the route | top-full-6, commit 36f2b57 |
 
 ## Layout
 
