@@ -94,6 +94,8 @@ set cts_hold_margin 5
 set clock_trunk_stages 3
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 15.0
+# Clocks, resets and test controls, which are no data ports
+set clock_port_exclude {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_en|test_mode|scan_in.*|scan_out.*)$}
 
 # Routing
 set route_layer_adjustment 0.25
