@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: bench and mutants at both levels, the flow at full size, early sign-off on the
+# Landing checks: bench, mutants and coverage at both levels, the flow at full size, early sign-off on the
 # placed designs, the floorplan rules, the project's own checks, flow slack and overflow against
 # the open items, equivalence
 set -u
@@ -47,9 +47,10 @@ signoff_early() {
 
 command -v signoff > /dev/null || { echo "signoff is not installed"; echo "0 passed, 1 failed"; exit 1; }
 
-# Function: bench at each level; the mutants draw over every module from the top, where each bank is tested as it stands
-step bench-kvf_bank signoff_only kvf_bank function lock,design,bench
-step bench-kvf_top signoff_only kvf_top function lock,design,bench,mutants
+# Function: bench at each level, and coverage since RTL freeze; the mutants draw over every module from the top,
+# where each bank is tested as it stands
+step bench-kvf_bank signoff_only kvf_bank function lock,design,bench,coverage
+step bench-kvf_top signoff_only kvf_top function lock,design,bench,mutants,coverage
 
 # Four-state simulation: no control output unknown after reset
 step reset-check make reset-check
