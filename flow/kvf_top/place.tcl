@@ -5,6 +5,14 @@ kvf_load 2_2_pdn
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 
+# The row channel stays free of cells while they are placed. Every bank-facing
+# bus runs along it, and cells there took the tracks that the buses needed:
+# with it blocked the first global route overflowed about a quarter as much,
+# over three draws of the placer. Clock and repair buffers still go there later.
+set block [kvf_block]
+set row_blockage [odb::dbBlockage_create $block 0 [[[$block findInst u_bank0] getBBox] yMax] \
+  [[$block getDieArea] xMax] [[[$block findInst u_bank4] getBBox] yMin]]
+
 # First placement, to stitch the chains by location
 global_placement -density $place_density -random_seed $place_seed
 
@@ -38,6 +46,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
+odb::dbBlockage_destroy $row_blockage
 check_placement
 
 kvf_report 3_3_place

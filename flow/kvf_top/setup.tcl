@@ -73,11 +73,10 @@ set scan_no_chain_end [list {*u_sync.stage\[0\]*}]
 
 # Placement
 set place_density 0.75
-# The global placer's draw. The top's overflow moves by a half or more between
-# draws of one netlist: at commit 018591b the default draw gave 88,855 and
-# seed 2 gave 57,257, and with the grid of commit e3bc083 seeds 2 to 5 gave
-# 51,422, 38,213, 109,154 and 79,218 (run top-draws-1).
-set place_seed 3
+# The global placer's draw. The top's overflow moves by a factor of two or
+# more between draws of one netlist: with the row channel kept free of cells,
+# draws 2 to 5 gave 33,600, 9,618, 14,011 and 5,676 (run top-full-8).
+set place_seed 5
 set place_setup_margin 10
 
 # Clock tree
