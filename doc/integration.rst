@@ -3,8 +3,8 @@ Ashford-KVF integration notes
 =============================
 
 Ashford-KVF is delivered as one hard block, ``kvf_top``, with its eight bank
-partitions inside. It is a rectangle of 548 x 274 um in ASAP7, routed on M1
-to M7, with every wide bus on the south edge against the transport engine
+partitions inside. It is a rectangle of 568.704 x 284.352 um in ASAP7,
+routed on M1 to M7, with every wide bus on the south edge against the transport engine
 and the registers, clocks, resets and test pins on the north edge. Both
 revisions, base and p2m, have the same outline, macro placements and pins,
 so either can be dropped into the same place on the chip. What the ports do
@@ -14,8 +14,9 @@ specification.
 Outline and layers
 ==================
 
-The outline is 548 x 274 um, twice as wide as tall, with the exact figures
-in the LEF. The block uses M1 to M7 everywhere over its area, so the chip
+The outline is 568.704 x 284.352 um, twice as wide as tall, and the core is
+the whole die. It was frozen with the RTL and is the same in both
+revisions. The block uses M1 to M7 everywhere over its area, so the chip
 routes over it only on M8 and above. The chip's M8 power straps land on the
 block's M7 straps as given under `Power`_.
 

@@ -384,6 +384,12 @@ core margin gives a core of 125.9 x 122.9 um (15,470 um2), 10,490 um2 free,
 meet, and 455 rows. Sign-off's utilisation_pct counts the macros, and both
 figures are reported.
 
+Synthesis with 20 merge registers and the slot macros standing upright
+asked for more room, and the outline was frozen with the RTL at
+133.248 x 130.950 um (694 steps of 0.192 um and 477 rows), with its core
+from (1.080, 1.080) to (132.138, 129.870) um. The routed base bank fills
+60.4% of it and the p2m bank 63.0% (runs bank-full-5 and p2m-route-1).
+
 Inside a bank the context macro stands against the east edge and the two
 ways against the west edge, mirrored, with their pins toward the logic in the
 middle. The slot macros stand along the north edge in two facing pairs, with
@@ -407,6 +413,9 @@ flops, most of them in the windows, skids and response FIFOs)
 take about 6,300 um2 with their tree, 28% of the channels, mostly in the
 south channel near the pins and in the row channel near the north row's
 pins. This is an estimate, to be redone from the top's first synthesis.
+With the frozen banks the die is 4 x 133.248 + 3 x 11.904 = 568.704 um wide
+and half as tall, 284.352 um, which leaves 11.226 um each to the row channel
+and the south channel. The core is the whole die.
 
 The pins follow the transport engine's bus order on the south edge, west to
 east, and the rest enters from the north over the middle two north banks on
@@ -501,19 +510,23 @@ half, also in that channel, and stays there. The two clocks meet only in the
 bridge's handshake and the synchronised core reset, so every crossing is a
 ``kvf_sync`` or data held stable by the handshake.
 
-The tree is built in that shape (run top-full-6): three buffers down the
-column channel, one for each half of the H and one at each column's leaf.
-Each leaf drives the column's two bank clock pins through one buffer and the
-tap of the top's nearest registers through another, and the builder makes
-the trees below the taps. Each bank's view gives its insertion as the clock
-pin's clock tree path (203 to 256 ps at SS). Delay buffers of about 15 ps
-ahead of the taps and the bank drivers bring each leaf's mean arrival, with
-the banks' registers counted at the middle of that range, to the latest.
-Counting each bank's own tree, the registers of both levels then see 452 to
-551 ps of latency, 98.6 ps of skew. The taps are balanced on all their
-registers, so the port registers along the south edge, which lie under all
-four taps, spread by more than the port budgets allow (56.7 ps against
-41.65 ps from their mean at SS), which is still to be mended.
+The tree is built in that shape: three buffers down the column channel, one
+for each half of the H and one at each column's leaf. Each leaf drives three
+buffers: one for the column's two bank clock pins, one for the tap of the
+top's nearest registers, and one that drops over the south bank to the
+middle of the south channel as the tap of the nearest port registers. The
+port registers, about 1,900 skid, FIFO and holding registers at the data
+ports, get taps of their own because the port budgets count from their mean
+arrival. The builder makes the trees below the taps. Each bank's view gives
+its insertion as the clock pin's clock tree path (203 to 256 ps at SS).
+Chains of delay buffers ahead of the taps and the bank drivers bring each
+group's mean arrival, with the banks' registers counted at the middle of
+that range, to the latest. A chain buffer adds about 26 ps at SS, so the
+chains are measured once built and sized again. In run top-full-7 the
+registers of both levels saw 540 to 607 ps of latency, 67.4 ps of skew, and
+the port registers lay within 12.7 ps of their mean at the tree. After the
+route they spread to 44.6 ps against the 41.65 ps that the port budgets
+allow at SS, where the route's detours lengthened a few leaf nets.
 
 All macro timing is typical-only, so every slack on a path through a macro
 is an estimate, at SS and at FF.
