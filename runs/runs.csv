@@ -99,3 +99,14 @@ top-full-6,36f2b57,kvf_top,place,75876,10162.9,-75.9,-10987.9,-7.6,,
 top-full-6,36f2b57,kvf_top,cts,76843,10346.7,-137.7,-45471.1,5.9,,
 top-full-6,36f2b57,kvf_top,grt,76843,10346.7,-432.0,-843495.5,-44.2,37987,
 top-full-6,36f2b57,kvf_top,route,76843,10346.7,-318.2,-483859.7,-26.6,37987,6369
+top-full-6,36f2b57,kvf_top,signoff,,,-334.4,,-16.4,,
+top-full-7,a102458,kvf_top,place,75876,10162.9,-75.9,-10987.9,-7.6,,
+top-full-7,a102458,kvf_top,cts,79487,10590.7,-117.8,-55500.4,2.1,,
+top-full-7,a102458,kvf_top,grt,79487,10590.7,-459.5,-924172.9,-38.2,57080,
+top-full-7,a102458,kvf_top,route,79487,10590.7,-410.1,-560597.1,-14.6,57080,22306
+top-full-7,a102458,kvf_top,signoff,,,-418.8,,-15.2,,
+top-full-8,3298f12,kvf_top,place,75848,10283.9,-206.5,-42156.6,-9.4,,
+top-full-8,3298f12,kvf_top,cts,73962,10085.7,-139.4,-49900.7,1.3,,
+top-full-8,3298f12,kvf_top,grt,73962,10085.7,-553.5,-681610.9,-11.2,5676,
+top-full-8,3298f12,kvf_top,route,73962,10085.7,-477.4,-343368.6,-18.9,5676,676
+top-full-8,3298f12,kvf_top,signoff,,,-487.1,,-11.1,,

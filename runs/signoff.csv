@@ -23,16 +23,16 @@ kvf_top-base,bench_queue_lookups_per_cycle,2
 kvf_top-base,bench_random_lookups_per_cycle,2.64
 kvf_top-base,bench_window_end_ns,3277.4
 kvf_top-base,bench_window_start_ns,775.4
-kvf_top-base,cell_area_um2,10145
+kvf_top-base,cell_area_um2,9884.1
 kvf_top-base,core_area_um2,161680
 kvf_top-base,die_area_um2,161712
 kvf_top-base,excepted_endpoints,386
 kvf_top-base,exceptions,10
-kvf_top-base,hold_slack_ns,-0.016396
+kvf_top-base,hold_slack_ns,-0.01111
 kvf_top-base,max_delays_ns,12.083
 kvf_top-base,period_ns,0.833
-kvf_top-base,power_mw,556.441
-kvf_top-base,setup_slack_ns,-0.334446
+kvf_top-base,power_mw,551.588
+kvf_top-base,setup_slack_ns,-0.487128
 kvf_top-base,synth_cells,49805
 kvf_top-base,timed_endpoints,58958
-kvf_top-base,wire_length_um,2.09847e+06
+kvf_top-base,wire_length_um,1.64972e+06
