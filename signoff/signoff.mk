@@ -3,6 +3,8 @@
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 HANDOFF_DIR = $(BUILD)/handoff
+# The p2m revision has configurations of its own, with their [frozen] tables
+CONFIG_SUFFIX = $(if $(filter-out base,$(REV)),-$(REV))
 
 .PHONY: signoff signoff-kvf_bank signoff-kvf_top handoff handoff-kvf_bank handoff-kvf_top
 
@@ -11,11 +13,11 @@ HANDOFF_DIR = $(BUILD)/handoff
 signoff: signoff-kvf_bank signoff-kvf_top
 
 signoff-kvf_bank: bank-gds bank-abstract
-	signoff run signoff/kvf_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_bank-$(REV)
+	signoff run signoff/kvf_bank$(CONFIG_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_bank-$(REV)
 	$(MAKE) checks-bank REV=$(REV)
 
 signoff-kvf_top: top-gds
-	signoff run signoff/kvf_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_top-$(REV)
+	signoff run signoff/kvf_top$(CONFIG_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_top-$(REV)
 	$(MAKE) checks-top check-flat-top REV=$(REV) FLAT_TOP_STAGE=6_final FLAT_TOP_METHOD=extract
 
 # Views for integration, from the final database and the level's own sign-off run
