@@ -39,7 +39,10 @@ handoff-kvf_bank: bank-gds bank-abstract
 handoff-kvf_top: top-gds
 	$(call handoff_level,kvf_top,$(TOP_DIR))
 
-# The bank's IR-drop feed points, where the top's M7 straps land on its M6 straps
-.PHONY: ir-sources
+# IR-drop feed points: the bank's where the top's M7 straps land on its M6
+# straps, the top's where the chip's M8 pairs land on its M7 straps
+.PHONY: ir-sources ir-sources-top
 ir-sources: $(BANK_DIR)/5_2_route.def
-	$(PYTHON) scripts/ir_sources.py $(BANK_DIR)/5_2_route.def flow/common/supply.tcl signoff/kvf_bank.sources.toml
+	$(PYTHON) scripts/ir_sources.py bank $(BANK_DIR)/5_2_route.def flow/common/supply.tcl signoff/kvf_bank.sources.toml
+ir-sources-top: $(TOP_DIR)/6_final.def
+	$(PYTHON) scripts/ir_sources.py top $(TOP_DIR)/6_final.def flow/common/supply.tcl signoff/kvf_top.sources.toml

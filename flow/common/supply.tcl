@@ -8,6 +8,12 @@ set m7_strap_spacing 0.416
 set m7_strap_pitch 16.128
 set m7_strap_offset 6.912
 
+# The chip's M8 pairs cross the top from west to east, ten over its height,
+# and land on the M7 straps of their net (integration notes, section Power)
+set m8_landing_pairs 10
+set m8_landing_pitch 27.4
+set m8_landing_offset 13.7
+
 # The bank's M5 straps fall under every M7 pair and halfway between
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
