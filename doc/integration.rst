@@ -2,153 +2,269 @@
 Ashford-KVF integration notes
 =============================
 
-Ashford-KVF is delivered as one hard block, ``kvf_top``, with its eight bank
-partitions inside. It is a rectangle of 568.704 x 284.352 um in ASAP7,
-routed on M1 to M7, with every wide bus on the south edge against the transport engine
-and the registers, clocks, resets and test pins on the north edge. Both
-revisions, base and p2m, have the same outline, macro placements and pins,
-so either can be dropped into the same place on the chip. What the ports do
-is specified in Ashford-KVF interface, and the design itself in Ashford-KVF
+Ashford-KVF is delivered as one hard block, ``kvf_top``, a rectangle of
+568.704 x 284.352 um in ASAP7. Its eight bank partitions (``kvf_bank``,
+133.248 x 130.950 um each) stand inside it in two rows of four. The block
+runs ``core_clk`` at 1.2 GHz and ``fabric_clk`` at 800 MHz. Both revisions,
+base and p2m, have the same outline, bank placements and pins, so either can
+go into the same place on the chip. The p2m revision changes only the banks'
+logic, and its top is an ECO of the base's routed top. What the ports do is
+specified in Ashford-KVF interface, and the design itself in Ashford-KVF
 specification.
+
+The base bank is signed off, and the top is not. The top's detailed route
+does not close, so every top figure below comes from an unclosed route, and
+the top's timing, power and drop will change before it is signed off. Each
+figure names the run that made it.
+
+Sign-off state
+==============
+
+==========  ========  ===========================================  ==========================================
+level       revision  state                                        run
+==========  ========  ===========================================  ==========================================
+kvf_bank    base      SIGNOFF PASS, 28 checks passed and 6 not     bank-full-6, sign-off at commit de7eecd on
+                      applicable                                   the layout of commit edf8c2b
+kvf_top     base      not signed off, and the partial run fails    top-full-9, commit edf8c2b
+                      parasitics and leaves routing, LVS, slack
+                      and electrical open
+kvf_top     base      SIGNOFF FAIL in the last whole run, on an    top-full-8, commit 3298f12
+                      earlier layout
+kvf_bank    p2m       no sign-off run and no views                 none
+kvf_top     p2m       not laid out, no views                       none
+==========  ========  ===========================================  ==========================================
+
+On the current top layout (top-full-9) the sign-off reads a setup slack of
+-258.6 ps at SS and -33.2 ps at TT, a hold slack of -14.3 ps at FF, 5,218
+routing violations, 428 shorts and one open net. Its drc, ir, power,
+gatesim and crossings checks, among others, were not run on this layout, and
+equiv and rtl passed in a run of their own. The top's list of open items
+(``signoff/pending``) gives each miss with its figure.
+
+Views
+=====
+
+``make handoff`` writes the views of one revision (``REV``, base by default)
+into ``build/handoff/LEVEL-REV`` for each level. It lays nothing out again.
+It takes each level's routed layout and the output of the level's own
+sign-off run, and first checks that every file that run read, layouts and
+bank views included, is unchanged in the build. A missing input stops the
+target, and it names each one. The p2m levels have no input yet, so both
+stop at once (record handoff-1).
+
+========================  ==================================================================================
+file                      contents
+========================  ==================================================================================
+LEVEL.gds                 the routed layout with the kit's cells, and in the top each bank's own GDS (the SRAM
+                          macros are empty cells, because the kit has no layout for them)
+LEVEL.lef                 outline, signal and supply pins, and obstructions
+LEVEL_slow.lib            timing view at SS (0.63 V, 100 C), with ``_typical`` at TT (0.70 V, 25 C) and
+                          ``_fast`` at FF (0.77 V, 0 C)
+LEVEL.v                   the routed netlist, in which the top holds the eight banks as cells of ``kvf_bank``
+LEVEL.def, LEVEL.odb      the routed layout, as the DEF that the sign-off read and as the router's own
+                          database, which the open tools cannot read
+LEVEL_SS.spef             parasitics from the level's sign-off run, with ``_TT`` and ``_FF``, which are the
+                          same extraction, since one set of RC rules serves every corner
+LEVEL.func.sdc            constraints of the functional mode, with ``.shift.sdc`` for scan shift and
+                          ``LEVEL.sdc``, which both read
+report.json, report.txt   the sign-off run's report, and its verdict with one line for each check
+SHA256SUMS                checksums of the files above
+========================  ==================================================================================
+
+Each timing view is written in a session of its own corner, so that it
+keeps its own clock-to-output, and from constraints without the port
+drivers, which the chip's own timing counts. The top's views read the
+parasitics of the top's sign-off run, because the router's extractor refuses
+the routed top. The SDC files read the sign-off's helper that finds the port
+registers' mean clock arrival (below), so outside this project the chip
+needs that helper or must set the reference pins itself.
 
 Outline and layers
 ==================
 
-The outline is 568.704 x 284.352 um, twice as wide as tall, and the core is
-the whole die. It was frozen with the RTL and is the same in both
-revisions. The block uses M1 to M7 everywhere over its area, so the chip
-routes over it only on M8 and above. The chip's M8 power straps land on the
-block's M7 straps as given under `Power`_.
+The core is the whole die, and the banks stand flush with its west, east and
+north edges. The block uses M1 to M7 over its whole area, and its LEF
+obstructs them all, so the chip routes over it on M8 and above. The
+obstructions reach 27 nm below the south edge, around the first row's VSS
+rail, which is centred on that edge (record handoff-1).
+
+Pins
+====
+
+The south edge carries the transport engine's buses on M5, west to east in
+the groups gather, placement, atomic, miss and fill, on a 0.48 um pitch, so
+that each client group faces about one bank column. The north edge carries
+AHB-Lite, the clocks, resets and test pins on M7 on a 0.192 um pitch, over
+the middle two north banks. Ashford-KVF pin map gives each group, each bus and every pin
+with its edge, layer and position. It is generated by a script from the
+routed top's DEF (run top-full-9, commit edf8c2b). The pins were frozen with
+the outline, so they hold in both revisions.
+
+No output depends combinationally on an input. The top's views have no
+combinational arc (record handoff-1).
 
 Clocks
 ======
 
-=============  ==========  ==================  =======================================
-clock          period      pin                 notes
-=============  ==========  ==================  =======================================
-core_clk       0.833 ns    north edge, M7      every port except AHB-Lite
-fabric_clk     1.25 ns     north edge, M7      AHB-Lite only, asynchronous to core_clk
-=============  ==========  ==================  =======================================
+=============  ==========  ================  =====================================
+clock          period      scan shift        domain
+=============  ==========  ================  =====================================
+core_clk       0.833 ns    10 ns             every port except AHB-Lite
+fabric_clk     1.25 ns     10 ns             AHB-Lite, asynchronous to core_clk
+=============  ==========  ================  =====================================
 
-In scan shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
-10 ns. The block's own clock tree runs from each clock pin to every register,
-and its insertion delay at each corner is in the block's Liberty views. The
-chip's tree balances the block's clock pins against that insertion.
+The block's own trees run from each clock pin to every register, banks
+included. The table gives the insertion at each pin at SS and FF, first as
+the mean arrival at the port registers, which the sign-off's clocks check
+measures and the port budgets count from, then as the views' clock tree
+paths from the earliest to the latest register, at an input transition of
+20 ps. The chip's tree balances the block's clock pins against the views.
 
-Every port is timed against the clock at the block's pin, with these input
-and output delays, a BUFx2_ASAP7_75t_R driver and a 5 fF load.
+============================  ======  ====================  ==================  ==========================
+pin                           corner  port registers, mean  views               run
+============================  ======  ====================  ==================  ==========================
+top ``core_clk``              SS      563.2 ps              405.7 to 570.9 ps   top-full-9, handoff-1
+top ``core_clk``              FF      348.0 ps              258.2 to 369.7 ps   top-full-9, handoff-1
+top ``fabric_clk``            SS      61.3 ps               46.4 to 51.3 ps     top-full-9, handoff-1
+top ``fabric_clk``            FF      34.9 ps               28.9 to 32.3 ps     top-full-9, handoff-1
+bank ``core_clk``, inside     SS      243.2 ps              155.5 to 278.0 ps   bank-full-6
+bank ``core_clk``, inside     FF      143.6 ps              96.6 to 162.1 ps    bank-full-6
+============================  ======  ====================  ==================  ==========================
 
-==============================  ==========  ================
-ports                           clock       input and output
-==============================  ==========  ================
-``gth_``, ``plc_``, ``atm_``    core_clk    375 ps
-``miss_``, ``fill_``            core_clk    460 ps
-``ahb_``                        fabric_clk  500 ps
-``scan_``                       shift mode  2.0 ns
-==============================  ==========  ================
+The port registers of ``core_clk`` at the top lie within 33.7 ps of their
+mean at SS, against a limit of 41.65 ps (5% of the period), and those of a
+bank within 7.0 ps (runs top-full-9 and bank-full-6). The top's figures are
+from its unclosed route.
 
-No output depends combinationally on an input, so no path runs through the
-block from pin to pin.
+Port budgets
+============
+
+Every input and output delay counts from the clock's mean arrival at the
+block's port registers, which the SDC takes from the register nearest that
+mean as a reference pin. For example, at SS an input of a client link must
+settle within 375 ps after the clock edge reaches those registers, which is
+563.2 ps after it reaches ``core_clk``'s pin. The sign-off times every port
+with a BUFx2_ASAP7_75t_R driver and a 5 fF load, and every minimum delay is
+0.
+
+=======================================  ==========  ===========================
+ports                                    clock       input and output delay
+=======================================  ==========  ===========================
+``gth_``, ``plc_``, ``atm_``             core_clk    375 ps
+``miss_``, ``fill_``                     core_clk    460 ps
+``ahb_``                                 fabric_clk  500 ps
+``scan_in[31:0]``, ``scan_out[31:0]``    core_clk    375 ps
+``scan_in[32]``, ``scan_out[32]``        fabric_clk  375 ps
+every port in scan shift                 both        2.0 ns of the 10 ns period
+=======================================  ==========  ===========================
+
+The reset pins are bounded to one period of the clock that releases them
+(0.833 ns for ``core_rst_n``, 1.25 ns for ``fabric_rst_n``) with no hold
+check, since each is released through its own synchroniser. Inside the block
+every bank pin has 375 ps in the functional mode and 2.0 ns in scan shift,
+which the chip does not see.
 
 Resets
 ======
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. They are asserted
-asynchronously and released through synchronisers inside the block, so the
-chip drives them from its reset controller without synchronising them to
-the block's clocks. Each must stay low for at least 16 ``core_clk`` cycles
-and 8 ``fabric_clk`` cycles (13.4 ns at the nominal periods). In test mode
-the pins bypass the synchronisers and act directly.
+asynchronously and released through two-flop synchronisers inside the
+block, so the chip drives them from its reset controller without
+synchronising them to the block's clocks.
 
-The host-table fetch engine must be reset by the same ``core_rst_n`` as the
-block, and it must drop its outstanding misses and any host data that comes
-back for them. The fill tag is only 8 bits, so a fill for a miss sent before
-a core reset cannot be told from the answer to a new miss with the same tag,
-and it would give that frame to the new miss's lookups.
+==============  ========================================  ======================
+reset           minimum low time                          at the nominal periods
+==============  ========================================  ======================
+core_rst_n      16 core_clk and 8 fabric_clk cycles       13.4 ns
+fabric_rst_n    8 fabric_clk and 16 core_clk cycles       13.4 ns
+==============  ========================================  ======================
 
-After ``core_rst_n`` rises the block clears its caches and takes no lookup
-or fill for 256 to 280 ``core_clk`` cycles. The AHB-Lite manager must drive
-IDLE while ``fabric_rst_n`` is low and until the fourth ``fabric_clk``
-rising edge after it rises. The full rules are in Ashford-KVF interface,
+The host-table fetch engine must be reset by the same ``core_rst_n``, and it
+must drop its outstanding misses and any host data that comes back for
+them, because the 8-bit fill tag cannot tell a late fill from the answer to
+a new miss. After ``core_rst_n`` rises the block takes no lookup or fill for
+256 to 280 ``core_clk`` cycles while the banks clear their caches. The
+AHB-Lite manager drives IDLE while ``fabric_rst_n`` is low and until the
+fifth ``fabric_clk`` rising edge after it rises. In test mode the reset pins
+bypass the synchronisers. The full rules are in Ashford-KVF interface,
 section Resets.
-
-Pins
-====
-
-The south edge carries the transport engine's buses in its own order, west
-to east, and the north edge the rest, over the middle two north banks.
-
-=========================  =====  ==============================
-group                      pins   edge
-=========================  =====  ==============================
-gather (``gth_``)          213    south, first from the west
-placement (``plc_``)       213    south, second
-atomic (``atm_``)          213    south, third
-miss (``miss_``)           94     south, fourth
-fill (``fill_``)           177    south, fifth
-AHB-Lite (``ahb_``)        93     north, on M7
-clocks, resets and test    72     north, on M7
-=========================  =====  ==============================
-
-The 910 south pins spread over the edge at about 0.6 um on average, so each
-client group faces about one bank column. The exact positions and layers
-are in the LEF, and they are the same in both revisions.
 
 Power
 =====
 
-The block's supply pins are its M7 strap pairs for VDD and VSS, which run
-north to south over the whole block. Each pair is 0.544 um straps 0.416 um
-apart, and the pairs repeat every 16.128 um. The chip's M8 VDD and VSS
-straps must cross the block from west to east in pairs at a pitch of at most
-27.4 um, ten pairs over the block's height with the first about 13.7 um
-above the south edge, with a via stack at every crossing of straps of the
-same net. The block's own drop analysis takes its sources at those
-crossings.
+The block's supply pins are its M7 straps, which run south to north over the
+whole die in VDD and VSS pairs, 0.544 um wide and 0.416 um apart, every
+16.128 um. The pin map gives their centre lines. The chip's M8 VDD and VSS
+straps cross the block west to east in ten pairs, 27.4 um apart with the
+first 13.7 um above the south edge, with a via stack at every crossing of
+two straps of one net, 350 landing points on each net. The block's drop
+shares count from those points, and the specification derives their pitch
+(Ashford-KVF specification, section Power).
 
-The static drop inside the block is at most 3% of the supply per rail,
-counted from the M8 landings. It is shared as 2.0% in the top (from the
-landings through M7 to the banks' M6 supply pins) and 1.0% inside each
-bank. The chip's grid above M8 is outside these figures. The SRAM macros
-draw 3.5 mW (each of eight context macros), 2.0 mW (each of sixteen
-translation macros) and 1.2 mW (each of 32 slot macros), 98.4 mW in all.
-The cells' power comes from the sustained-workload run and stands in the
-run records with the drop results.
+The 3% static drop is shared between the levels. The chip's grid above M8 is
+outside these figures.
+
+===========================  =====  ========  ====================================  ==========================
+level                        share  at 0.7 V  measured                              run
+===========================  =====  ========  ====================================  ==========================
+top, M8 landings to the      2.0%   14.0 mV   4.06% VDD, 3.80% VSS, fed over the    top-full-8, commit 3298f12
+banks' M6 pins                                whole M7 straps (not met)
+bank, M6 pins to the cells   1.0%   7.0 mV    0.844% VDD, 0.920% VSS, fed at the    bank-full-6
+                                              192 points of each net where the
+                                              top's M7 straps cross the bank's M6
+===========================  =====  ========  ====================================  ==========================
+
+The top's drop is open. It was not measured on the current layout
+(top-full-9), and its sign-off feeds each net over the whole of its M7
+straps rather than at the M8 landings, so even a passing figure would not
+count from the landings. A grid of M2 rails and column ties in the channels
+met the share fed over the straps (1.65% VDD, 1.47% VSS) and read about 2.6%
+fed at the landings by the router's own estimate, but it raised the routing
+overflow and was not adopted (record top-ir-1, a trial on the layout of
+top-full-8).
+
+The power on the sustained workload, at TT and 0.7 V:
+
+==================================  ======================================  ==========================
+what                                power                                   run
+==================================  ======================================  ==========================
+one bank                            63.3 mW, of which the sign-off counts   bank-full-6
+                                    48.8 mW in its seven SRAM macros
+the whole block, banks included     551.6 mW, about 0.79 A at 0.7 V         top-full-8, commit 3298f12
+==================================  ======================================  ==========================
+
+The power check did not run on the current top layout (top-full-9).
 
 Test
 ====
 
-The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
-32 core chains, each a bank chain followed by a segment of the top's core
-flops, and one chain of the fabric-domain flops, stitched in the layout. They shift
-at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` also holds
-the clock gates enabled and bypasses the reset synchronisers.
+The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``.
+Core chain ``4*b + c`` runs through bank ``b``'s chain ``c`` and a segment
+of the top's own core-domain flops, and chain 32 holds the fabric-domain
+flops. They shift at 100 MHz with ``scan_en`` and ``test_mode`` high.
+``test_mode`` also holds the clock gates enabled and takes the reset pins
+past their synchronisers. All 33 chains shift through the placed top's
+netlist (run top-full-9), and all four chains of the bank through its final
+netlist (run bank-full-6). The chains' lengths are not given here yet. The
+top's sign-off misses hold by 0.5 ps at TT on the path from ``scan_in[4]``,
+in both modes (run top-full-9).
 
-Views
-=====
+Where the views are estimates
+=============================
 
-The Makefile builds these views for each revision from its routed database.
+The kit's SRAM macros have typical timing only. The bank's constraints
+derate them by 10% both ways, so every path through a macro is an estimate
+at SS and FF, in the bank's views and in the top's, and so are the bank's
+setup and hold figures.
 
-==============  ========================================================================
-view            contents
-==============  ========================================================================
-GDS             the full layout, merged with the kit's cells and the SRAM macros
-LEF             outline, pins with their layers, and obstructions on M1 to M7
-Liberty         one timing view for each corner (SS 0.63 V 100 C for setup, FF for hold),
-                with the clock insertion and the port timing
-netlist         the routed Verilog netlist of ``kvf_top`` with the eight ``kvf_bank``
-                instances and their own netlist
-SPEF            parasitics of the top and of the bank, for each corner
-SDC             the block's constraints for the functional and the scan shift mode
-==============  ========================================================================
+The top's views describe its unclosed route, and carry its misses. Their
+minimum ``core_clk`` period is 1,092.0 ps at SS, 866.4 ps at TT and 743.5 ps
+at FF (record handoff-1), against the 833 ps that the block must meet. One
+open net (``net20420``, in the completion unit) has no parasitics and is
+timed as an ideal wire. The views also leave out the path exceptions with
+``-through`` or ``-to``, which in the top bound the clock crossings, so a
+crossing path in the views can be tighter than the constraints make it.
 
-SRAM macro timing in the kit is typical only, so every figure in these views
-that depends on a path through a macro is an estimate at SS and at FF.
-
-Sign-off state
-==============
-
-Neither revision has been signed off yet. The timing, drop, DRC and LVS
-figures, and the list of checks that are still open, come from the runs
-recorded in ``runs/`` and are entered here once a sign-off run has been
-made.
+No p2m view exists. The p2m bank's clock insertion is to stay within 5 ps of
+the base's at SS and FF (Ashford-KVF specification, section Revisions), and
+it has not been measured.

@@ -116,6 +116,35 @@ $(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(BANK_DIR)/6_
 		-rd gds="$(CELL_GDS) $(abspath $(BANK_DIR))/6_final.gds" \
 		-rd empty='fake.*' -rd out=$(abspath $@) -r $< > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
+# Abstract of the top for the chip: LEF and timing views, one corner a session,
+# on the parasitics of the top's own sign-off run. The routed database is no
+# prerequisite, so that the hand-off never lays the top out again. It checks
+# instead that the layout is still the one that the sign-off read.
+TOP_VIEWS_SDC ?= constraints/kvf_top.views.sdc
+TOP_SIGNOFF_SPEF = $(BUILD)/signoff/kvf_top-$(REV)/parasitics
+TOP_VIEWS = $(TOP_DIR)/kvf_top.lef $(TOP_DIR)/kvf_top_slow.lib $(TOP_DIR)/kvf_top_typical.lib $(TOP_DIR)/kvf_top_fast.lib
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS)
+
+# $(call top_view,CORNER,SPEF CORNER)
+define top_view
+	@test -f $(TOP_DIR)/6_final.odb || { echo "top views: no routed top $(TOP_DIR)/6_final.odb"; exit 1; }
+	@test -f $(BANK_DIR)/kvf_bank_$(1).lib || { echo "top views: no bank view $(BANK_DIR)/kvf_bank_$(1).lib"; exit 1; }
+	$(call flow_stage,$(TOP_DIR),flow/kvf_top/abstract.tcl,abstract_$(1),$(TOP_VIEWS_SDC),$(TOP_NETLIST),\
+		$(TOP_ENV) FLOW_CORNERS=$(1) ABSTRACT_STAGE=6_final ABSTRACT_SPEF=$(abspath $(TOP_SIGNOFF_SPEF))/$(2).spef)
+endef
+TOP_VIEW_INPUTS = flow/kvf_top/abstract.tcl $(TOP_SETUP) $(TOP_VIEWS_SDC) constraints/kvf_top.flow.sdc \
+	constraints/kvf_top.func.sdc constraints/kvf_top.sdc
+$(TOP_DIR)/kvf_top.lef $(TOP_DIR)/kvf_top_slow.lib &: $(TOP_VIEW_INPUTS) $(TOP_SIGNOFF_SPEF)/SS.spef
+	$(call top_view,slow,SS)
+$(TOP_DIR)/kvf_top_typical.lib: $(TOP_VIEW_INPUTS) $(TOP_SIGNOFF_SPEF)/TT.spef
+	$(call top_view,typical,TT)
+$(TOP_DIR)/kvf_top_fast.lib: $(TOP_VIEW_INPUTS) $(TOP_SIGNOFF_SPEF)/FF.spef
+	$(call top_view,fast,FF)
+$(TOP_SIGNOFF_SPEF)/%.spef:
+	@echo "top views: no sign-off parasitics $@; the top's sign-off run writes them"; exit 1
+
 # Pictures: the layout from the DEF by the open tools' viewer, offscreen, and
 # the top's congestion map from the router's report
 BANK_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

@@ -45,6 +45,7 @@ def mirror(folder, build, rev, links):
         link.parent.mkdir(parents=True, exist_ok=True)
         link.symlink_to(path)
     for name, source in links.items():
+        name, source = name.replace("{rev}", rev), source.replace("{rev}", rev)
         path = build / source
         if path.is_file():
             (folder / name).parent.mkdir(parents=True, exist_ok=True)

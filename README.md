@@ -117,10 +117,11 @@ model/          reference model (SystemVerilog) and murphi/ (protocol models, ma
 tb/             self-checking top-level testbench, twelve runs
 constraints/    SDC by level and mode (func, shift), and the layout's own copies
 flow/           layout flow: setup, floorplan, power grid, placement, clock, route, abstract per level
-scripts/        floorplan and scan check, congestion map, landing checks, flow gate
+scripts/        floorplan and scan check, congestion map, landing checks, flow gate, hand-off
+                checks, report excerpt and pin map
 signoff/        sign-off configurations, locked limits, open items (pending)
 designs/        design descriptions of both levels
-doc/            specification, interface, design review, integration notes
+doc/            specification, interface, design review, integration notes, pin map (generated)
 runs/           run table (runs.csv) and records
 tests/          the project's own test inputs: cases/ (bad inputs of each own check, `make check-cases`,
                 and the protocol models' counterexample traces)
@@ -146,10 +147,16 @@ not measure: scan shift through every chain, SLVT share, bank utilization,
 top channel widths, clock insertion and skew) and `make p2m-check` (the p2m
 patch in eco/ applied to a copy, synthesized and placed in the base
 floorplan). `make signoff` rebuilds each level to GDS and runs the sign-off
-command and the project's checks on it, the bank first; `make handoff` copies
-each level's GDS, LEF, Liberty, netlist, SPEF and SDC to build/handoff. The
-top's GDS is built from a detailed route that does not close (see Open), and
-its flat timing then stops, since its parasitics do not extract.
+command and the project's checks on it, the bank first. `make handoff` puts
+each level's views for the chip into build/handoff (GDS, LEF, Liberty at
+three corners, netlist, DEF and database, the sign-off run's SPEF, report and
+a short excerpt of it, and the SDC of both modes). It lays nothing out again,
+checks first that the layout is the one that the level's sign-off run read,
+and stops on any missing input. It writes only the top's LEF and Liberty
+(`make top-abstract`), from the parasitics of the top's sign-off run. `make
+pin-map PIN_MAP_RUN=...` writes the top's pin map into doc/ from its routed
+DEF. The top's GDS is built from a detailed route that does not close (see
+Open), and its flat timing then stops, since its parasitics do not extract.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only SIGNOFF PASS counts as signed off. The tools of each step are
@@ -192,6 +199,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   pass in a run of their own.
 - The synchronisers' late case is not simulated, so the fabric reset bound
   is tested only where the design meets it early (record tb-bench-3).
+- The top's hand-off views describe its unclosed route, and their minimum
+  `core_clk` period is 1,092.0 ps at SS (record handoff-1). No p2m view
+  exists yet, and `make handoff REV=p2m` stops on its missing inputs.
 - The p2m bank fits the base outline at 63.0% partition utilization (run
   p2m-route-1, before the bank's macro straps), but has had no sign-off run,
   and its clock insertion is not yet compared with the base's.
