@@ -1,5 +1,5 @@
 # Ashford-KVF top level, p2m revision: the base's routed top with the p2m banks
-include = ["signoff/kvf_top.limits.toml", "signoff/kvf_top.common.toml"]
+include = ["signoff/kvf_top.limits.toml", "signoff/kvf_top.common.toml", "signoff/kvf_top.sources.toml"]
 name = "kvf_top-$rev"
 design = "designs/kvf_top-p2m.json"
 

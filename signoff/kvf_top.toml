@@ -1,5 +1,5 @@
 # Ashford-KVF top level, as implemented
-include = ["signoff/kvf_top.limits.toml", "signoff/kvf_top.common.toml"]
+include = ["signoff/kvf_top.limits.toml", "signoff/kvf_top.common.toml", "signoff/kvf_top.sources.toml"]
 name = "kvf_top-$rev"
 design = "designs/kvf_top.json"
 
