@@ -8,13 +8,13 @@ THREADS ?= 4
 
 all: ci
 
+-include eco/eco.mk
 -include tools/tools.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
--include eco/eco.mk
 -include tests/cases.mk
 
 # Landing checks, as CI runs them

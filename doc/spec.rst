@@ -756,5 +756,6 @@ signoff`` rebuilds both levels and both revisions from a clean checkout to
 GDS and runs the command and the project's own checks (scan shift through
 every chain, the four-state reset check, flat timing across the hierarchy,
 partition utilization, channel widths, SLVT share, clock skew and insertion,
+the p2m bank's macro placements and orientations against the base bank's,
 and the floorplan and scan placement rules). Until every level passes, each
 miss stands in the pending list with its figure.

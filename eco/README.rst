@@ -68,6 +68,12 @@ Build
 
 ``eco/eco.mk`` holds the targets. The synthesis and layout are those of the
 base (``tools/`` and ``flow/``), with the RTL folder and the netlist changed.
+With ``REV=p2m`` the synthesis rule itself reads the patched copy and waits for
+it, so the layout and sign-off targets of the main make file build the p2m bank
+from a clean checkout, for example
+``make bank-gds bank-abstract REV=p2m`` or ``make signoff-kvf_bank REV=p2m``.
+``make check-macros-p2m`` then compares each macro's place and orientation with
+the routed base bank's.
 
 =============  ==========================================================================
 target         what it does

@@ -6,6 +6,13 @@ P2M_BANK_DIR = $(BUILD)/kvf_bank-p2m
 P2M_NETLIST = $(SYNTH_DIR)/kvf_bank-p2m/synth.v
 P2M_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv)
 
+# With REV=p2m every netlist comes from the patched copy, so the Makefile reads this file ahead of
+# the synthesis rule
+ifeq ($(REV),p2m)
+SYNTH_RTL_DIR ?= $(P2M_RTL)
+SYNTH_RTL_STAMP ?= $(P2M_DIR)/rtl.stamp
+endif
+
 .PHONY: p2m-rtl p2m-synth p2m-place p2m-check p2m-patch
 
 p2m-rtl: $(P2M_DIR)/rtl.stamp

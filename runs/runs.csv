@@ -126,3 +126,6 @@ bank-full-6,edf8c2b,kvf_bank,place,40959,6884.3,63.7,0.0,0.6,,
 bank-full-6,edf8c2b,kvf_bank,eco,43199,7139.4,29.5,0.0,12.5,,0
 top-full-9,edf8c2b,kvf_top,signoff,,,-258.6,,-14.3,,
 bank-full-6,de7eecd,kvf_bank,signoff,,,38.2,,12.2,,
+p2m-full-1,e56d9d6,kvf_bank,place,42655,7149.8,43.8,0.0,1.0,,
+p2m-full-1,e56d9d6,kvf_bank,eco,44859,7447.7,36.2,0.0,12.7,,0
+p2m-full-1,e56d9d6,kvf_bank,signoff,,,44.7,,11.4,,

@@ -1,5 +1,6 @@
 # Targets that the sign-off command does not measure: scan shift, SLVT share, utilization and
-# channels, clock insertion. Each prints a PASS or FAIL line and fails when it cannot run.
+# channels, clock insertion, the p2m bank's macros. Each prints a PASS or FAIL line and fails when it
+# cannot run.
 
 -include tools/scan.mk
 
@@ -18,9 +19,9 @@ SCAN_MODELS = $(foreach macro,$(CHECKS_MACROS),models/$(macro).sv)
 
 .PHONY: checks checks-bank checks-top
 .PHONY: check-scan-bank check-scan-top check-slvt-bank check-slvt-top check-utilization-bank
-.PHONY: check-channels-top check-clock-bank check-clock-top
+.PHONY: check-channels-top check-clock-bank check-clock-top check-macros-p2m
 checks: checks-bank checks-top
-checks-bank: check-scan-bank check-slvt-bank check-utilization-bank check-clock-bank
+checks-bank: check-scan-bank check-slvt-bank check-utilization-bank check-clock-bank $(if $(filter p2m,$(REV)),check-macros-p2m)
 checks-top: check-scan-top check-slvt-top check-channels-top check-clock-top
 
 # Scan shift: $(call scan_check,LEVEL,NETLISTS)
@@ -52,6 +53,11 @@ define router_check
 		tail -5 $(CHECKS_DIR)/$(2).log; echo "FAIL $(2): the router stopped with no verdict (exit $$status)"; exit 1; fi; \
 	test $$status -eq 0 && grep -q '^PASS ' $(CHECKS_DIR)/$(2).log
 endef
+
+# The p2m bank keeps every macro where the base's final database has it
+check-macros-p2m:
+	$(PYTHON) scripts/macro_placement.py --name kvf_bank-p2m --layout $(BUILD)/kvf_bank-p2m/$(CHECKS_BANK_STAGE).def \
+		--reference $(BUILD)/kvf_bank-base/6_final.def $(addprefix --lef ,$(CHECKS_MACRO_LEFS))
 
 check-utilization-bank:
 	$(call router_check,scripts/utilization.tcl,utilization-kvf_bank,\

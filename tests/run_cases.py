@@ -44,12 +44,14 @@ def mirror(folder, build, rev, links):
         link = folder / "rtl" / path.relative_to(CHECKOUT / "rtl")
         link.parent.mkdir(parents=True, exist_ok=True)
         link.symlink_to(path)
+    # A link that the level folders already gave stays
     for name, source in links.items():
         name, source = name.replace("{rev}", rev), source.replace("{rev}", rev)
         path = build / source
-        if path.is_file():
-            (folder / name).parent.mkdir(parents=True, exist_ok=True)
-            (folder / name).symlink_to(path.resolve())
+        link = folder / name
+        if path.is_file() and not link.is_symlink():
+            link.parent.mkdir(parents=True, exist_ok=True)
+            link.symlink_to(path.resolve())
 
 
 def expand(text, values):
