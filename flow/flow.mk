@@ -87,6 +87,12 @@ top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
+# The stage that the base top's final takes: its ECO stage waits for a
+# detailed route that closes, since on one with thousands of violations left
+# its repairs buffer against shorted wires
+TOP_FINAL_FROM = 5_2_route
+
+ifeq ($(REV),base)
 $(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) \
 		$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib
 	$(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
@@ -103,11 +109,29 @@ $(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_S
 	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/5_3_eco.odb: flow/kvf_top/eco.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-# The top's ECO stage waits for a detailed route that closes: on one with
-# thousands of violations left its repairs buffer against shorted wires, so
-# the final stage takes the detailed route for now
-$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
-	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV) FINAL_FROM=$(TOP_FINAL_FROM))
+
+else
+# Another revision changes only the bank's logic, so its top is an ECO of
+# the base top's final database with that revision's bank views, and is
+# neither synthesized nor placed again. A first session times the start with
+# the base bank's views, so that the ECO can tell the base's own misses from
+# those that the new views bring.
+ECO_START_DIR = $(BUILD)/kvf_top-base
+BASE_BANK_DIR = $(BUILD)/kvf_bank-base
+ECO_NETLIST = $(SYNTH_DIR)/kvf_top-base/synth.v
+ECO_ENV = ECO_START=$(abspath $(ECO_START_DIR))/6_final.odb \
+	ECO_START_METRICS=$(abspath $(ECO_START_DIR))/reports/$(TOP_FINAL_FROM).metrics \
+	ECO_BASE_MISSES=$(abspath $(TOP_DIR))/reports/base_misses.txt BASE_BANK_DIR=$(abspath $(BASE_BANK_DIR))
+$(TOP_DIR)/5_3_eco.odb: flow/kvf_top/p2m.tcl flow/kvf_top/p2m_base.tcl $(ECO_START_DIR)/6_final.odb \
+		$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib \
+		$(BASE_BANK_DIR)/kvf_bank_slow.lib $(BASE_BANK_DIR)/kvf_bank_fast.lib $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),flow/kvf_top/p2m_base.tcl,5_3_base,$(TOP_SDC),$(ECO_NETLIST),$(ECO_ENV) BANK_DIR=$(abspath $(BASE_BANK_DIR)))
+	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(ECO_NETLIST),$(ECO_ENV) $(TOP_ENV))
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(ECO_NETLIST),$(TOP_ENV) FINAL_FROM=5_3_eco)
+endif
 
 # The top's GDS takes each bank's own GDS in place of its abstract
 $(TOP_DIR)/6_final.gds: flow/common/gds.py $(TOP_DIR)/6_final.odb $(BANK_DIR)/6_final.gds

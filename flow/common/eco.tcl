@@ -5,28 +5,8 @@
 # violations) and eco_route_args (extra detailed_route options).
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
-# Pins and places of every net, to find the nets that the repair touches
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[kvf_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    dict set pins [$net getName] [lsort $items]
-  }
-  return $pins
-}
-
-set before [net_pins]
-set masters [dict create]
-foreach inst [[kvf_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set before [kvf_net_pins]
+set masters [kvf_masters]
 
 # Repair on the extracted wires, with fill out of the way. Slew and
 # capacitance come first and with a margin: a delay cell of the hold repair
@@ -45,33 +25,10 @@ if {1e12 * [sta::worst_slack_cmd min] < $eco_hold_margin} {
 }
 
 # Only new and resized cells move
-set locked {}
-foreach inst [[kvf_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+kvf_eco_place $masters 1
 
 # Wires of every net whose pins changed or moved are routed again
-set changed 0
-dict for {name items} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $items} {
-    continue
-  }
-  set net [[kvf_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
-}
+set changed [kvf_eco_unroute $before]
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 if {$changed > 0 || $eco_route_always} {

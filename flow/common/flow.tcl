@@ -143,6 +143,125 @@ proc kvf_global_route {args} {
   }
 }
 
+# Buffer of a hand-built clock tree, placed near x y (um) and driven by
+# input_net; returns its output net
+proc kvf_clock_buffer {name master x y input_net} {
+  set block [kvf_block]
+  set dbu [kvf_dbu]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set x_dbu [expr {round([kvf_snap [expr {$x - 0.5}] $::site_width] * $dbu)}]
+  set y_dbu [expr {round([kvf_snap $y $::row_height] * $dbu)}]
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  global_connect
+  return $output_net
+}
+
+# Mid-range clock tree insertion of a block from the max_clock_tree_path of
+# its view, in ps
+proc kvf_view_clock_tree {libs cell pin} {
+  foreach lib $libs {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+      continue
+    }
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)} \
+      [string range $text $start end] -> values]} {
+      set values [split $values ,]
+      return [lindex $values [expr {[llength $values] / 2}]]
+    }
+  }
+  error "clock: no max_clock_tree_path for $cell/$pin in $libs"
+}
+
+# Signal nets at a pin of a hardened block
+proc kvf_block_nets {} {
+  set nets {}
+  foreach net [[kvf_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Pins and places of every net, to find the nets that an ECO touches
+proc kvf_net_pins {} {
+  set pins [dict create]
+  foreach net [[kvf_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc kvf_masters {} {
+  set masters [dict create]
+  foreach inst [[kvf_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize after an ECO with the cells of masters locked where they stand:
+# new cells move, and resized ones too if move_resized is set
+proc kvf_eco_place {masters move_resized} {
+  set locked {}
+  foreach inst [[kvf_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
+      continue
+    }
+    if {$move_resized && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Takes the wires off every net whose pins changed or moved since before,
+# so that the next global and detailed routes lay them anew; returns their number
+proc kvf_eco_unroute {before} {
+  set changed 0
+  dict for {name items} [kvf_net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $items} {
+      continue
+    }
+    set net [[kvf_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  return $changed
+}
+
 # Nets with two or more pins and no wire after detailed routing
 proc kvf_unrouted_nets {} {
   set count 0

@@ -24,42 +24,6 @@ set bank_master [[$block findInst u_bank0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_pitch [expr {$bank_width + $column_channel}]
 
-proc kvf_clock_buffer {name master x y input_net} {
-  set block [kvf_block]
-  set dbu [kvf_dbu]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set x_dbu [expr {round([kvf_snap [expr {$x - 0.5}] $::site_width] * $dbu)}]
-  set y_dbu [expr {round([kvf_snap $y $::row_height] * $dbu)}]
-  $inst setLocation $x_dbu $y_dbu
-  $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  global_connect
-  return $output_net
-}
-
-# Mid-range clock tree insertion of a block from the max_clock_tree_path of
-# its view, in ps
-proc kvf_view_clock_tree {libs cell pin} {
-  foreach lib $libs {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-      continue
-    }
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)} \
-      [string range $text $start end] -> values]} {
-      set values [split $values ,]
-      return [lindex $values [expr {[llength $values] / 2}]]
-    }
-  }
-  error "clock: no max_clock_tree_path for $cell/$pin in $libs"
-}
-
 # Port registers: the endpoints of paths from the data inputs and the
 # startpoints of paths to the data outputs
 set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-kvf_load 5_2_route
+kvf_load $::env(FINAL_FROM)
 
 # Every row full and tapped
 set rows [kvf_check_rows]

@@ -129,3 +129,9 @@ set eco_hold_margin 5
 set eco_slew_margin 20
 set eco_route_always 1
 set eco_route_args [list -droute_end_iter $detail_route_iterations]
+
+# ECO of the p2m top on the base's final database
+# The specification holds the p2m bank's clock insertion within 5 ps of the
+# base's at SS and FF (section Revisions), which the top's balance takes as
+# it is: the tree is rebalanced only beyond that
+set eco_tree_tolerance 5.0
