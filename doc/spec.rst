@@ -734,7 +734,19 @@ shared_queue  two and three clients on one queue in one cycle
 resets        each reset alone and both together, in mid-traffic, at minimum length,
               from a random start state, in each cycle of an AHB-Lite crossing, and an
               access in the first cycle after each reset ends
+p2m           p2m revision only: fills with ``fill_page_2m`` set, 2 MB hits over both
+              ways, replacement among the six entries, deregistration against them and
+              its sweep's first and last sets, the checks at a 2 MB boundary and in the
+              region's last page, a core reset with entries held, eight lookups parked
+              in the thirteenth merge register, and traffic over more 2 MB pages than
+              a bank holds
 ============  ===========================================================================
+
+In the p2m revision every run carries ``+rev=p2m``, which turns on the
+model's 2 MB entries, and the sign-off's twelve runs take the ``p2m`` run in
+place of the second random seed. That run gives some keys 4 KB frames that
+do not follow the 2 MB frame, so each address shows whether a 2 MB entry
+answered.
 
 Two small Murphi models check the bank's protocol before its RTL, and
 ``make model`` runs them outside CI. The message model has lookups, merge

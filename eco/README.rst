@@ -90,3 +90,8 @@ p2m-patch      rewrites ``p2m.patch`` from an edited copy of ``rtl/`` named by
 
 For example ``make p2m-check THREADS=3`` runs the first four in turn. Its
 figures are in the run record p2m-sizing-1.
+
+``make bench REV=p2m`` builds the testbench from the patched copy and runs
+every base test and the ``p2m`` test with ``+rev=p2m``. The sign-off reads
+the same copy through ``designs/kvf_bank-p2m.json`` and
+``designs/kvf_top-p2m.json``, so ``make p2m-rtl`` must run first.

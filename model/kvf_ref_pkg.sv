@@ -18,6 +18,8 @@ package kvf_ref_pkg;
     bit        registered;
     context_t  ctx;
     bit        huge;
+    bit        scattered;
+    bit        skewed;
     bit        flaky;
     bit [31:0] salt;
   } host_key_t;
@@ -43,6 +45,8 @@ package kvf_ref_pkg;
     longint    not_before;
   } lookup_t;
 
+  localparam int CHOICES = 8;
+
   typedef struct {
     lookup_t   lookup;
     int        client;
@@ -50,8 +54,43 @@ package kvf_ref_pkg;
     longint    admitted;
     bit        strict;
     int        choices;
-    result_t   allowed[4];
+    result_t   allowed[CHOICES];
+    // p2m: choices that a 2 MB entry gives and that the host table gives, the domains the lookup may
+    // be checked against, and its host entry when it was admitted
+    bit [CHOICES-1:0] from_page2m;
+    bit [CHOICES-1:0] from_host;
+    bit [11:0] pds[4];
+    int        pd_count;
+    bit        host_added;
+    bit        host_present;
+    host_key_t host_seen;
   } entry_t;
+
+  // p2m revision: the six 2 MB entries of a bank
+  localparam int PAGE2M_SLOTS = 6;
+
+  typedef struct {
+    bit        valid;
+    bit [14:0] keyid;
+    bit [42:0] page;
+    bit [26:0] frame;
+  } page2m_entry_t;
+
+  typedef struct {
+    page2m_entry_t entry[PAGE2M_SLOTS];
+    int            pointer;
+  } page2m_bank_t;
+
+  // The cache writes of one fill, or the clear of a deregistration, in the order the bank makes them
+  typedef struct {
+    bit        clear;
+    bit [14:0] keyid;
+    bit        ctx_we;
+    context_t  ctx;
+    bit        page_we;
+    bit [42:0] page;
+    bit [26:0] frame;
+  } cache_write_t;
 
   // Time, errors and tracing
   longint now;
@@ -84,6 +123,24 @@ package kvf_ref_pkg;
   int        page_lookups[bit [83:0]];
   bit        strict_order;
   lookup_t   pending[int][$];
+
+  // p2m revision. The model cannot tell the cycle in which a bank makes a fill's writes, only that they
+  // are made once every lookup of the bank has been answered. So each bank keeps its state as settled
+  // then, and the writes since in fill order, and a lookup may get the result of any state from the
+  // settled one to the last that comes before its response.
+  bit           p2m;
+  page2m_bank_t page2m_settled[8];
+  page2m_bank_t page2m_latest[8];
+  context_t     ctx_settled[bit [10:0]];
+  context_t     ctx_latest[bit [10:0]];
+  cache_write_t bank_writes[int][$];
+  int           page2m_pending[bit [60:0]];
+  int           bank_lookups[8];
+  int           dereg_position;
+  bit [23:0]    miss_index[int];
+  bit           miss_cancelled[int];
+  int           page2m_hits;
+  int           page2m_strict;
 
   // Miss accounting and the fetch engine's settings
   int        page_misses[bit [83:0]];
@@ -135,10 +192,16 @@ package kvf_ref_pkg;
   longint      last_progress;
 
   function automatic void init();
+    string revision;
     now = 0;
     errors = 0;
     max_errors = 5;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("rev=%s", revision))
+      revision = "base";
+    p2m = revision == "p2m";
+    page2m_hits = 0;
+    page2m_strict = 0;
     client_name[0] = "gth";
     client_name[1] = "plc";
     client_name[2] = "atm";
@@ -201,9 +264,9 @@ package kvf_ref_pkg;
     bit [63:0] seed;
     bit [63:0] hashed;
     seed = mix({8'h0, index, host[index].salt});
-    if (host[index].huge) begin
+    if (host[index].huge && !host[index].scattered) begin
       hashed = mix(seed ^ {21'h0, page[51:9]});
-      return {hashed[26:0], page[8:0]};
+      return {hashed[26:0], host[index].skewed ? page[8:0] ^ (seed[40:32] | 9'h1) : page[8:0]};
     end
     hashed = mix(seed ^ {12'h0, page});
     return hashed[35:0];
@@ -326,11 +389,14 @@ package kvf_ref_pkg;
   endfunction
 
   // Host table edits
-  function automatic void host_register(bit [23:0] index, context_t ctx, bit huge = 0, bit flaky = 0);
+  function automatic void host_register(bit [23:0] index, context_t ctx, bit huge = 0, bit flaky = 0,
+                                       bit scattered = 0, bit skewed = 0);
     host_key_t entry;
     entry.registered = 1;
     entry.ctx = ctx;
     entry.huge = huge;
+    entry.scattered = scattered;
+    entry.skewed = skewed;
     entry.flaky = flaky;
     entry.salt = $urandom;
     host[index] = entry;
@@ -350,14 +416,20 @@ package kvf_ref_pkg;
   endfunction
 
   // Order and routing of responses
-  function automatic void add_choice(ref entry_t entry, input result_t result);
+  function automatic void add_choice(ref entry_t entry, input result_t result, input bit page2m_hit = 0);
     for (int i = 0; i < entry.choices; i++)
-      if (entry.allowed[i] == result)
+      if (entry.allowed[i] == result) begin
+        entry.from_page2m[i] = entry.from_page2m[i] || page2m_hit;
+        entry.from_host[i] = entry.from_host[i] || !page2m_hit;
         return;
-    if (entry.choices < 4) begin
+      end
+    if (entry.choices < CHOICES) begin
       entry.allowed[entry.choices] = result;
+      entry.from_page2m[entry.choices] = page2m_hit;
+      entry.from_host[entry.choices] = !page2m_hit;
       entry.choices++;
-    end
+    end else
+      fail($sformatf("model: more than %0d results allowed for one lookup", CHOICES));
   endfunction
 
   function automatic bit same_index(bit [31:0] key, bit [23:0] index);
@@ -375,9 +447,23 @@ package kvf_ref_pkg;
     entry.admitted = now;
     entry.strict = strict_order;
     entry.choices = 0;
-    add_choice(entry, expected(lookup.key, lookup.va, lookup.len, lookup.access, pd_table[queue]));
+    entry.from_page2m = '0;
+    entry.from_host = '0;
+    entry.pd_count = 0;
+    entry.host_added = 0;
+    entry.host_present = host.exists(lookup.key[31:8]);
+    if (entry.host_present)
+      entry.host_seen = host[lookup.key[31:8]];
+    add_pd(entry, pd_table[queue]);
     if (pd_changing[queue])
-      add_choice(entry, expected(lookup.key, lookup.va, lookup.len, lookup.access, pd_next[queue]));
+      add_pd(entry, pd_next[queue]);
+    if (p2m)
+      page2m_choices(entry);
+    else begin
+      add_choice(entry, expected(lookup.key, lookup.va, lookup.len, lookup.access, pd_table[queue]));
+      if (pd_changing[queue])
+        add_choice(entry, expected(lookup.key, lookup.va, lookup.len, lookup.access, pd_next[queue]));
+    end
     if (dereg_active && same_index(lookup.key, dereg_index)) begin
       add_choice(entry, expected_with(dereg_old, 1, lookup.key, lookup.va, lookup.len, lookup.access,
                                       pd_table[queue]));
@@ -391,6 +477,7 @@ package kvf_ref_pkg;
     client_order[32 * client + queue].push_back(id);
     queue_order[queue].push_back(id);
     page_lookups[{lookup.key, lookup.va[63:12]}]++;
+    bank_lookups[lookup.key[10:8]]++;
     admitted_count++;
     if (verbose)
       note($sformatf("admit %0d %s%s", id, describe(id), choices_text(id)));
@@ -443,8 +530,14 @@ package kvf_ref_pkg;
       seen.pa = pa[c];
       matched = 0;
       for (int i = 0; i < entries[ids[c]].choices; i++)
-        if (entries[ids[c]].allowed[i] == seen)
+        if (entries[ids[c]].allowed[i] == seen) begin
           matched = 1;
+          if (entries[ids[c]].from_page2m[i] && !entries[ids[c]].from_host[i]) begin
+            page2m_hits++;
+            if (entries[ids[c]].choices == 1)
+              page2m_strict++;
+          end
+        end
       if (!matched)
         fail($sformatf("%s response fault %0d pa %012h for %s, allowed:%s", client_name[c], fault[c], pa[c],
                        describe(ids[c]), choices_text(ids[c])));
@@ -482,6 +575,9 @@ package kvf_ref_pkg;
           break;
         end
       page_lookups[{entries[ids[c]].lookup.key, entries[ids[c]].lookup.va[63:12]}]--;
+      bank_lookups[entries[ids[c]].lookup.key[10:8]]--;
+      if (p2m && bank_lookups[entries[ids[c]].lookup.key[10:8]] == 0)
+        page2m_settle(entries[ids[c]].lookup.key[10:8]);
       entries.delete(ids[c]);
     end
   endfunction
@@ -501,6 +597,7 @@ package kvf_ref_pkg;
     admitted_count = 0;
     foreach (queue_responses[q])
       queue_responses[q] = 0;
+    page2m_reset();
   endfunction
 
   function automatic void core_reset_tables();
@@ -519,6 +616,10 @@ package kvf_ref_pkg;
       entry = entries[id];
       if (entry.lookup.queue == queue) begin
         add_choice(entry, expected(entry.lookup.key, entry.lookup.va, entry.lookup.len, entry.lookup.access, value));
+        if (p2m) begin
+          add_pd(entry, value);
+          page2m_choices(entry);
+        end
         entries[id] = entry;
       end
     end
@@ -538,6 +639,10 @@ package kvf_ref_pkg;
     invalid.pa = '0;
     dereg_active = 1;
     dereg_index = index;
+    dereg_position = bank_writes[index[2:0]].size();
+    foreach (miss_index[tag])
+      if (miss_index[tag] == index)
+        miss_cancelled[tag] = 1;
     dereg_old.registered = 0;
     if (host.exists(index)) begin
       host_key_t entry;
@@ -558,6 +663,318 @@ package kvf_ref_pkg;
 
   function automatic void dereg_end();
     dereg_active = 0;
+    if (p2m)
+      page2m_clear(dereg_index);
+  endfunction
+
+  // p2m: the 2 MB entries and the contexts that each bank holds
+  function automatic void page2m_reset();
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < PAGE2M_SLOTS; i++) begin
+        page2m_settled[b].entry[i].valid = 0;
+        page2m_settled[b].entry[i].keyid = '0;
+        page2m_settled[b].entry[i].page = '0;
+        page2m_settled[b].entry[i].frame = '0;
+      end
+      page2m_settled[b].pointer = 0;
+      page2m_latest[b] = page2m_settled[b];
+      bank_writes[b] = {};
+      bank_lookups[b] = 0;
+    end
+    ctx_settled.delete();
+    ctx_latest.delete();
+    page2m_pending.delete();
+    miss_index.delete();
+    miss_cancelled.delete();
+  endfunction
+
+  function automatic void add_pd(ref entry_t entry, input bit [11:0] pd);
+    for (int i = 0; i < entry.pd_count; i++)
+      if (entry.pds[i] == pd)
+        return;
+    if (entry.pd_count < 4) begin
+      entry.pds[entry.pd_count] = pd;
+      entry.pd_count++;
+    end
+  endfunction
+
+  // A fill goes into the entry of its key and page, else the lowest free one, else the round-robin victim
+  function automatic page2m_bank_t page2m_apply(page2m_bank_t state, cache_write_t write);
+    int slot;
+    if (write.clear) begin
+      for (int i = 0; i < PAGE2M_SLOTS; i++)
+        if (state.entry[i].valid && state.entry[i].keyid == write.keyid)
+          state.entry[i].valid = 0;
+      return state;
+    end
+    if (!write.page_we)
+      return state;
+    slot = -1;
+    for (int i = 0; i < PAGE2M_SLOTS; i++)
+      if (state.entry[i].valid && state.entry[i].keyid == write.keyid && state.entry[i].page == write.page)
+        slot = i;
+    for (int i = 0; i < PAGE2M_SLOTS; i++)
+      if (slot < 0 && !state.entry[i].valid)
+        slot = i;
+    if (slot < 0) begin
+      slot = state.pointer;
+      state.pointer = (state.pointer + 1) % PAGE2M_SLOTS;
+    end
+    state.entry[slot].valid = 1;
+    state.entry[slot].keyid = write.keyid;
+    state.entry[slot].page = write.page;
+    state.entry[slot].frame = write.frame;
+    return state;
+  endfunction
+
+  // A lookup hits a 2 MB entry only when its context is cached, as the checks need it
+  function automatic bit page2m_hit(page2m_bank_t state, bit cached, context_t ctx, lookup_t lookup,
+                                    output bit [26:0] frame);
+    frame = '0;
+    if (lookup.key[31:26] != 0 || !cached || !ctx.valid || ctx.tag != lookup.key[25:19])
+      return 0;
+    for (int i = 0; i < PAGE2M_SLOTS; i++)
+      if (state.entry[i].valid && state.entry[i].keyid == lookup.key[25:11] &&
+          state.entry[i].page == lookup.va[63:21]) begin
+        frame = state.entry[i].frame;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void add_page2m_hit(ref entry_t entry, input context_t ctx, input bit [26:0] frame);
+    lookup_t lookup;
+    result_t result;
+    lookup = entry.lookup;
+    for (int i = 0; i < entry.pd_count; i++) begin
+      result.fault = context_fault(lookup.key, lookup.va, lookup.len, lookup.access, entry.pds[i], ctx);
+      result.pa = (result.fault == FAULT_NONE) ? {frame, lookup.va[20:0]} : '0;
+      add_choice(entry, result, result.fault == FAULT_NONE);
+    end
+  endfunction
+
+  // The ways or a fill answer the lookup, as in the base revision
+  function automatic void add_host_choices(ref entry_t entry);
+    lookup_t lookup;
+    lookup = entry.lookup;
+    for (int i = 0; i < entry.pd_count; i++) begin
+      add_choice(entry, expected(lookup.key, lookup.va, lookup.len, lookup.access, entry.pds[i]));
+      add_choice(entry, expected_with(entry.host_seen, entry.host_present, lookup.key, lookup.va, lookup.len,
+                                      lookup.access, entry.pds[i]));
+    end
+    entry.host_added = 1;
+  endfunction
+
+  function automatic bit page2m_relevant(lookup_t lookup);
+    int bank;
+    bank = lookup.key[10:8];
+    if (lookup.key[31:26] != 0)
+      return 0;
+    for (int i = 0; i < PAGE2M_SLOTS; i++)
+      if (page2m_settled[bank].entry[i].valid && page2m_settled[bank].entry[i].keyid == lookup.key[25:11] &&
+          page2m_settled[bank].entry[i].page == lookup.va[63:21])
+        return 1;
+    return page2m_pending.exists({3'(bank), lookup.key[25:11], lookup.va[63:21]});
+  endfunction
+
+  // Results of a lookup in every state of its bank from the settled one to the latest
+  function automatic void page2m_choices(ref entry_t entry);
+    lookup_t      lookup;
+    int           bank;
+    bit [10:0]    slot;
+    page2m_bank_t state;
+    cache_write_t write;
+    bit           cached;
+    context_t     ctx;
+    bit [26:0]    frame;
+    bit           missed;
+    lookup = entry.lookup;
+    if (!page2m_relevant(lookup)) begin
+      add_host_choices(entry);
+      return;
+    end
+    bank = lookup.key[10:8];
+    slot = {lookup.key[10:8], lookup.key[18:11]};
+    state = page2m_settled[bank];
+    cached = ctx_settled.exists(slot);
+    ctx = cached ? ctx_settled[slot] : '0;
+    missed = 0;
+    for (int i = 0; i <= bank_writes[bank].size(); i++) begin
+      if (i > 0) begin
+        write = bank_writes[bank][i - 1];
+        state = page2m_apply(state, write);
+        if (write.keyid[7:0] == slot[7:0] && write.clear)
+          cached = 0;
+        else if (write.keyid[7:0] == slot[7:0] && write.ctx_we) begin
+          cached = 1;
+          ctx = write.ctx;
+        end
+      end
+      if (page2m_hit(state, cached, ctx, lookup, frame))
+        add_page2m_hit(entry, ctx, frame);
+      else
+        missed = 1;
+    end
+    if (missed)
+      add_host_choices(entry);
+  endfunction
+
+  // A new write in a bank, which every lookup of the bank still outstanding may see
+  function automatic void page2m_record(int bank, cache_write_t write);
+    bit [10:0] slot;
+    bit        touched;
+    bank_writes[bank].push_back(write);
+    if (write.page_we)
+      page2m_pending[{3'(bank), write.keyid, write.page}]++;
+    page2m_latest[bank] = page2m_apply(page2m_latest[bank], write);
+    slot = {3'(bank), write.keyid[7:0]};
+    if (write.clear)
+      ctx_latest.delete(slot);
+    else if (write.ctx_we)
+      ctx_latest[slot] = write.ctx;
+
+    // A context write changes only lookups of keys in its set that have an entry
+    touched = write.page_we || write.clear;
+    for (int i = 0; i < PAGE2M_SLOTS; i++)
+      if (page2m_latest[bank].entry[i].valid && page2m_latest[bank].entry[i].keyid[7:0] == write.keyid[7:0])
+        touched = 1;
+    if (!touched)
+      return;
+    foreach (entries[id])
+      if (entries[id].lookup.key[10:8] == 3'(bank)) begin
+        entry_t    entry;
+        bit [10:0] lookup_slot;
+        bit [26:0] frame;
+        bit        cached;
+        entry = entries[id];
+        lookup_slot = {entry.lookup.key[10:8], entry.lookup.key[18:11]};
+        cached = ctx_latest.exists(lookup_slot);
+        if (cached && page2m_hit(page2m_latest[bank], 1, ctx_latest[lookup_slot], entry.lookup, frame)) begin
+          add_page2m_hit(entry, ctx_latest[lookup_slot], frame);
+          entries[id] = entry;
+        end else if (!entry.host_added) begin
+          add_host_choices(entry);
+          entries[id] = entry;
+        end
+      end
+  endfunction
+
+  // Once every lookup of a bank is answered, the bank has made all its writes
+  function automatic void page2m_settle(int bank);
+    cache_write_t write;
+    bit [10:0]    slot;
+    if (dereg_active && dereg_index[2:0] == 3'(bank))
+      return;
+    for (int i = 0; i < bank_writes[bank].size(); i++) begin
+      write = bank_writes[bank][i];
+      page2m_settled[bank] = page2m_apply(page2m_settled[bank], write);
+      slot = {3'(bank), write.keyid[7:0]};
+      if (write.clear)
+        ctx_settled.delete(slot);
+      else if (write.ctx_we)
+        ctx_settled[slot] = write.ctx;
+      if (write.page_we) begin
+        page2m_pending[{3'(bank), write.keyid, write.page}]--;
+        if (page2m_pending[{3'(bank), write.keyid, write.page}] == 0)
+          page2m_pending.delete({3'(bank), write.keyid, write.page});
+      end
+    end
+    bank_writes[bank] = {};
+    page2m_latest[bank] = page2m_settled[bank];
+  endfunction
+
+  // Misses of a key sent before its deregistration completes belong to registers that it may cancel,
+  // and a cancelled register's fill writes nothing
+  function automatic void page2m_miss(bit [7:0] tag, bit [31:0] key);
+    if (!p2m)
+      return;
+    miss_index[tag] = key[31:8];
+    miss_cancelled[tag] = dereg_active && dereg_index == key[31:8];
+  endfunction
+
+  // The writes of a fill, decided as the bank decides them
+  function automatic void page2m_fill(bit [7:0] tag, bit [31:0] key, bit [51:0] page, fill_t fill);
+    cache_write_t write;
+    bit           cancelled;
+    bit           ctx_ok;
+    bit           in_region;
+    bit [20:0]    rpage;
+    bit [64:0]    limit;
+    if (!p2m)
+      return;
+    cancelled = miss_cancelled.exists(tag) && miss_cancelled[tag];
+    miss_index.delete(tag);
+    miss_cancelled.delete(tag);
+    ctx_ok = fill.ctx.valid && fill.ctx.tag == key[25:19];
+    rpage = page[20:0] - fill.ctx.base[32:12];
+    limit = {1'b0, fill.ctx.base} + {33'h0, fill.ctx.length};
+    in_region = !rpage[20] && page >= fill.ctx.base[63:12] && {1'b0, page, 12'h000} < limit;
+    write.clear = 0;
+    write.keyid = key[25:11];
+    write.ctx_we = !cancelled && ctx_ok && (fill.status == FILL_OK || fill.status == FILL_PAGE_ABSENT);
+    write.ctx = fill.ctx;
+    write.page_we = !cancelled && ctx_ok && fill.status == FILL_OK && in_region && fill.page_2m;
+    write.page = page[51:9];
+    write.frame = fill.frame[35:9];
+    if (write.ctx_we || write.page_we)
+      page2m_record(key[10:8], write);
+  endfunction
+
+  // The latest state of a bank again from its settled one, after a write was put in among the others
+  function automatic void page2m_rebuild(int bank);
+    cache_write_t write;
+    bit [10:0]    slot;
+    bit [10:0]    stale[$];
+    foreach (ctx_latest[key])
+      if (key[10:8] == 3'(bank))
+        stale.push_back(key);
+    foreach (stale[i])
+      ctx_latest.delete(stale[i]);
+    foreach (ctx_settled[key])
+      if (key[10:8] == 3'(bank))
+        ctx_latest[key] = ctx_settled[key];
+    page2m_latest[bank] = page2m_settled[bank];
+    for (int i = 0; i < bank_writes[bank].size(); i++) begin
+      write = bank_writes[bank][i];
+      page2m_latest[bank] = page2m_apply(page2m_latest[bank], write);
+      slot = {3'(bank), write.keyid[7:0]};
+      if (write.clear)
+        ctx_latest.delete(slot);
+      else if (write.ctx_we)
+        ctx_latest[slot] = write.ctx;
+    end
+  endfunction
+
+  // A deregistration clears the key's entries and its context set. It is placed at the command, and
+  // the writes of the key's own fills after that were cancelled.
+  function automatic void page2m_clear(bit [23:0] index);
+    cache_write_t write;
+    int           bank;
+    if (index[23:18] != 0)
+      return;
+    bank = index[2:0];
+    write.clear = 1;
+    write.keyid = index[17:3];
+    write.ctx_we = 0;
+    write.ctx = '0;
+    write.page_we = 0;
+    write.page = '0;
+    write.frame = '0;
+    if (dereg_position > bank_writes[bank].size())
+      dereg_position = bank_writes[bank].size();
+    bank_writes[bank].insert(dereg_position, write);
+
+    page2m_rebuild(bank);
+
+    foreach (entries[id])
+      if (entries[id].lookup.key[10:8] == 3'(bank)) begin
+        entry_t entry;
+        entry = entries[id];
+        page2m_choices(entry);
+        entries[id] = entry;
+      end
+    if (bank_lookups[bank] == 0)
+      page2m_settle(bank);
   endfunction
 
   function automatic int client_outstanding(int client, int queue);

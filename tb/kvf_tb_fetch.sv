@@ -116,6 +116,7 @@ module kvf_tb_fetch
     records.push_back(record);
     tag_busy[miss_tag] = 1;
     kvf_tb_pkg::miss_tag_of[{miss_key, miss_page}] = miss_tag;
+    page2m_miss(miss_tag, miss_key);
     if (verbose)
       note($sformatf("miss tag %02h key %08h page %013h due %0d", miss_tag, miss_key, miss_page, due));
     fetch_outstanding = records.size();
@@ -157,6 +158,7 @@ module kvf_tb_fetch
                          present_fill.frame, spurious ? " with no miss outstanding" : ""));
         last_progress = now;
         if (!spurious) begin
+          page2m_fill(present_tag, present_key_page[83:52], present_key_page[51:0], present_fill);
           foreach (records[i])
             if (records[i].tag == present_tag) begin
               records.delete(i);

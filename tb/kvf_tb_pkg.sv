@@ -1823,6 +1823,390 @@ package kvf_tb_pkg;
       check_counters();
     endtask
 
+    // p2m revision. When the 4 KB frames of a 2 MB page do not follow its 2 MB frame, every address
+    // shows whether a 2 MB entry answered the lookup, and the model predicts which entries a bank holds.
+    // Scattered frames are drawn for each 4 KB page, so each fill of a 2 MB page writes another 2 MB
+    // frame. Skewed frames lie inside the 2 MB frame at other offsets, so every fill writes the same
+    // one and a lookup in flight while the entries change has only two results.
+    static function bit [31:0] add_huge_key(int bank, int set, bit [63:0] base, bit [31:0] length,
+                                            bit scattered = 1, bit skewed = 0);
+      bit [23:0] index;
+      bit [7:0] variant;
+      index = make_index(bank, set, key_tag_next);
+      key_tag_next = (key_tag_next + 1) % 128;
+      variant = 8'($urandom);
+      host_register(index, make_context(index, variant, base, length), 1, 0, scattered, skewed);
+      return {index, variant};
+    endfunction
+
+    static function bit [63:0] huge_base();
+      return {19'h0, 24'($urandom_range(24'hFF_FFFF, 1)), 21'h0};
+    endfunction
+
+    // Page i of 2 MB page 'big' of a key, at its own translation set
+    static function int spread_page(int big, int i = 0);
+      return 512 * big + 5 + 17 * big + 64 * i;
+    endfunction
+
+    static task look_bigs(bit [31:0] key, int first, int count, int queue, int i = 0);
+      for (int big = first; big < first + count; big++)
+        push_good(big % 3, key, spread_page(big, i), 5'(queue + big % 4));
+    endtask
+
+    // Each section checks that its lookups went where it meant: answered by 2 MB entries that the model
+    // alone allowed, and with the misses it expects
+    static task expect_section(string what, int strict_before, int least, int misses_before, int misses);
+      note($sformatf("%s: %0d lookups answered by a 2 MB entry, %0d misses", what, page2m_strict - strict_before,
+                     miss_count - misses_before));
+      if (page2m_strict - strict_before < least)
+        fail($sformatf("%s: %0d lookups answered by a 2 MB entry alone, expected at least %0d", what,
+                       page2m_strict - strict_before, least));
+      if (misses >= 0 && miss_count - misses_before != misses)
+        fail($sformatf("%s: %0d misses, expected %0d", what, miss_count - misses_before, misses));
+    endtask
+
+    static task p2m_test();
+      bit [31:0] key;
+      bit [31:0] first_key;
+      bit [31:0] other;
+      int edge_pages[3];
+      longint start;
+      bit [31:0] keys[$];
+      bit [63:0] base;
+      bit [63:0] boundary;
+      int strict;
+      int hits;
+      int misses;
+      int polls;
+
+      if (!p2m) begin
+        fail("the p2m test needs +rev=p2m");
+        return;
+      end
+
+      // Four pages of one 2 MB page missed together: the first fill takes an entry and the others rewrite
+      // it, so it keeps the last fill's frame. Then the four, now in both ways, and other pages of the
+      // 2 MB page are answered by the entry, and none misses.
+      note("fills with fill_page_2m set, and 2 MB hits over both ways");
+      key = add_huge_key(1, 10, huge_base(), 32'd1024 * 32'd4096);
+      first_key = key;
+      base = host[key[31:8]].ctx.base;
+      for (int i = 0; i < 4; i++)
+        fetch_release[{key, base[63:12] + 52'(3 + 101 * i)}] = now + 60;
+      for (int i = 0; i < 4; i++)
+        push_good(i % 3, key, 3 + 101 * i, 5'(i));
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      for (int i = 0; i < 4; i++)
+        push_good(i % 3, key, 3 + 101 * i, 5'(4 + i));
+      for (int i = 0; i < 12; i++)
+        push_good(i % 3, key, 40 + 37 * i, 5'(8 + i % 4));
+      drain();
+      expect_section("one 2 MB page", strict, 15, misses, 0);
+
+      // Checks on a 2 MB hit as on a 4 KB one
+      set_pd(15, 12'h3);
+      push_lookup(0, key ^ 32'h1, base + 64'h5010, 16, ACCESS_LOCAL_READ, 12);
+      push_lookup(1, key, base + 64'h5FF8, 16, ACCESS_REMOTE_READ, 13);
+      push_lookup(2, key, base + 64'h6FF0, 16, 3'd6, 14);
+      push_lookup(0, key, base + 64'h7100, 16, ACCESS_LOCAL_WRITE, 15);
+      push_lookup(1, key, base + 64'h8FF8, 8, ACCESS_REMOTE_WRITE, 13);
+      push_lookup(2, key, base + 64'h9000, 0, ACCESS_REMOTE_ATOMIC, 14);
+      drain();
+      set_pd(15, 12'h0);
+
+      // Fills with the bit set but PAGE_ABSENT or HOST_ERROR write no entry, so a third page of that 2 MB
+      // page misses. Its entry then answers even the page that the host table holds absent.
+      note("2 MB fills that write no entry");
+      page_override[{key[31:8], base[63:12] + 52'd600}] = FILL_PAGE_ABSENT;
+      page_override[{key[31:8], base[63:12] + 52'd601}] = FILL_HOST_ERROR;
+      misses = miss_count;
+      push_good(0, key, 600, 5'd16);
+      drain();
+      push_good(1, key, 601, 5'd17);
+      drain();
+      push_good(2, key, 650, 5'd18);
+      drain();
+      strict = page2m_strict;
+      push_good(0, key, 600, 5'd16);
+      push_good(1, key, 601, 5'd17);
+      push_good(2, key, 700, 5'd18);
+      drain();
+      expect_section("second 2 MB page", strict, 3, misses, 3);
+
+      // Another key of the same set takes the context entry: the 2 MB entry is still there, but the lookup
+      // misses on the context and takes the 4 KB frame of its fill, which then rewrites the entry
+      note("2 MB entry without its context");
+      other = add_key(1, 10, 4);
+      push_good(0, other, 1, 5'd19);
+      drain();
+      misses = miss_count;
+      strict = page2m_strict;
+      push_good(1, key, 41, 5'd20);
+      drain();
+      push_good(2, key, 77, 5'd21);
+      push_good(0, key, 3, 5'd22);
+      drain();
+      expect_section("context missed", strict, 2, misses, 1);
+
+      // Replacement among the six entries of bank 2: six 2 MB pages take the free entries in order and a
+      // seventh takes the round-robin victim. Then three pages of another key's 2 MB page miss together:
+      // the first fill takes the next victim and the other two rewrite that entry without moving the
+      // pointer. Each 2 MB page keeps one 4 KB page in a way, so a page whose entry was taken is answered
+      // from the way, with no miss.
+      note("replacement among six 2 MB entries");
+      keys.delete();
+      keys.push_back(add_huge_key(2, 20, huge_base(), 32'd4096 * 32'd4096));
+      keys.push_back(add_huge_key(2, 21, huge_base(), 32'd2048 * 32'd4096));
+      for (int big = 0; big < 6; big++) begin
+        look_bigs(keys[0], big, 1, 0);
+        drain();
+      end
+      strict = page2m_strict;
+      misses = miss_count;
+      look_bigs(keys[0], 0, 6, 4);
+      drain();
+      expect_section("six entries", strict, 5, misses, 0);
+      look_bigs(keys[0], 6, 1, 8);
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      look_bigs(keys[0], 0, 7, 12);
+      drain();
+      expect_section("seventh 2 MB page", strict, 5, misses, 0);
+      for (int i = 0; i < 3; i++) begin
+        fetch_release[{keys[1], host[keys[1][31:8]].ctx.base[63:12] + 52'(spread_page(0, i))}] = now + 60;
+        look_bigs(keys[1], 0, 1, 16 + i, i);
+      end
+      drain();
+      // The second 2 MB page from three pages at once, two of them at translation sets 0 and 255
+      edge_pages = '{spread_page(1), 512 + int'(keys[1][18:11]), 512 + int'(keys[1][18:11] ^ 8'hFF)};
+      foreach (edge_pages[i]) begin
+        fetch_release[{keys[1], host[keys[1][31:8]].ctx.base[63:12] + 52'(edge_pages[i])}] = now + 60;
+        push_good(i, keys[1], edge_pages[i], 5'(20 + i));
+      end
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      look_bigs(keys[0], 0, 7, 24);
+      for (int i = 0; i < 3; i++)
+        look_bigs(keys[1], 0, 1, 28, i);
+      look_bigs(keys[1], 1, 1, 28);
+      drain();
+      expect_section("two keys over the six", strict, 7, misses, 0);
+
+      // Deregistration of the second key with lookups of both keys around the command. Afterwards its
+      // entries are free: the next 2 MB page takes the lowest of them and not the victim, and the key,
+      // registered again with new frames, gets none of its old ones.
+      note("deregistration against 2 MB entries");
+      for (int offset = -4; offset < 12; offset += 3) begin
+        push_good(offset & 1, keys[1], spread_page(0), 5'd0, now + 20 + offset);
+        push_good(2, keys[0], spread_page(4), 5'd1, now + 20 + offset);
+      end
+      begin
+        context_t registered;
+        registered = host[keys[1][31:8]].ctx;
+        deregister(keys[1][31:8], polls);
+        drain();
+        misses = miss_count;
+        look_bigs(keys[1], 0, 2, 0);
+        drain();
+        expect_section("deregistered key", page2m_strict, 0, misses, 2);
+        look_bigs(keys[0], 7, 1, 4);
+        drain();
+        host_register(keys[1][31:8], registered, 1, 0, 1);
+      end
+      look_bigs(keys[1], 0, 1, 8, 1);
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      look_bigs(keys[0], 3, 5, 12);
+      look_bigs(keys[1], 0, 1, 16);
+      drain();
+      expect_section("entries after the deregistration", strict, 5, misses, 0);
+      look_bigs(keys[0], 0, 1, 20, 2);
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      look_bigs(keys[0], 0, 8, 24);
+      look_bigs(keys[1], 0, 1, 28, 1);
+      drain();
+      expect_section("victim after the free entries", strict, 5, misses, 0);
+
+      // With the six full, a key whose context another key took misses on a 2 MB page that it holds, and
+      // the fill rewrites that entry in place, away from the pointer, which the next 2 MB page then takes
+      note("2 MB entry rewritten after a context miss");
+      other = add_key(2, 20, 4);
+      push_good(0, other, 1, 5'd0);
+      drain();
+      look_bigs(keys[0], 6, 1, 4, 1);
+      drain();
+      look_bigs(keys[0], 1, 1, 8, 1);
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      look_bigs(keys[0], 0, 8, 12);
+      look_bigs(keys[0], 6, 1, 16, 1);
+      look_bigs(keys[1], 0, 1, 20, 1);
+      drain();
+      expect_section("rewrite after a context miss", strict, 5, misses, 0);
+
+      // The deregistration's sweep left nothing of the second key at the first and last translation
+      // sets, and with no entry for its second 2 MB page both pages miss
+      misses = miss_count;
+      push_good(0, keys[1], edge_pages[1], 5'd0);
+      push_good(1, keys[1], edge_pages[2], 5'd1);
+      drain();
+      expect_section("sweep's first and last sets", page2m_strict, 0, misses, 2);
+
+      // Bounds and crossing at a 2 MB boundary, with entries on both sides of it
+      note("checks at a 2 MB boundary");
+      boundary = huge_base() + 64'h20_0000;
+      key = add_huge_key(3, 30, boundary - 64'h3000, 32'h8000);
+      push_lookup(0, key, boundary - 64'h0F00, 16, ACCESS_LOCAL_READ, 0);
+      push_lookup(1, key, boundary + 64'h0100, 16, ACCESS_REMOTE_READ, 1);
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      push_lookup(0, key, boundary - 64'h3008, 16, ACCESS_LOCAL_READ, 2);
+      push_lookup(1, key, boundary - 64'h4000, 8, ACCESS_REMOTE_READ, 3);
+      push_lookup(2, key, boundary - 64'h0008, 8, ACCESS_REMOTE_ATOMIC, 4);
+      push_lookup(0, key, boundary - 64'h0008, 16, ACCESS_LOCAL_READ, 5);
+      push_lookup(1, key, boundary, 8, ACCESS_REMOTE_READ, 6);
+      push_lookup(2, key, boundary + 64'h4FF8, 8, ACCESS_REMOTE_ATOMIC, 7);
+      push_lookup(0, key, boundary + 64'h4FF8, 9, ACCESS_LOCAL_READ, 8);
+      push_lookup(1, key, boundary + 64'h5000, 1, ACCESS_REMOTE_READ, 9);
+      push_lookup(2, key, boundary - 64'h3000, 1, ACCESS_REMOTE_ATOMIC, 10);
+      drain();
+      expect_section("2 MB boundary", strict, 3, misses, 0);
+
+      // A fill for a page below the region writes the context but no 2 MB entry, so a page of the region
+      // in the same 2 MB page still misses
+      key = add_huge_key(3, 31, huge_base() + 64'h8000, 32'h1_0000);
+      base = host[key[31:8]].ctx.base;
+      push_lookup(0, key, base - 64'h800, 16, ACCESS_LOCAL_READ, 11);
+      drain();
+      misses = miss_count;
+      push_lookup(1, key, base + 64'h2100, 16, ACCESS_REMOTE_READ, 12);
+      drain();
+      expect_section("fill outside the region", page2m_strict, 0, misses, 1);
+
+      // Region of 2^20 + 1 pages whose last page shares its 2 MB page with the one before: the entry
+      // answers, and the last page still faults with REGION
+      note("the region's last page on a 2 MB hit");
+      base = {19'h0, 24'($urandom_range(24'h7F_FFFF, 1)), 9'd5, 12'h800};
+      key = add_huge_key(3, 32, base, 32'hFFFF_FFFF);
+      boundary = {base[63:12], 12'h000} + (64'h1 << 32);
+      push_lookup(0, key, boundary - 64'h1000 + 64'h100, 16, ACCESS_LOCAL_READ, 13);
+      drain();
+      strict = page2m_strict;
+      misses = miss_count;
+      push_lookup(1, key, boundary + 64'h100, 16, ACCESS_REMOTE_READ, 14);
+      push_lookup(2, key, boundary + 64'h7F0, 16, ACCESS_REMOTE_ATOMIC, 15);
+      push_lookup(0, key, boundary + 64'h7F0, 15, ACCESS_LOCAL_READ, 16);
+      push_lookup(1, key, boundary - 64'h2000 + 64'h10, 8, ACCESS_REMOTE_READ, 17);
+      drain();
+      expect_section("region's last page", strict, 1, misses, 0);
+
+      // A core reset clears every 2 MB entry with the caches, and the clear holds no lookup after it. The
+      // first lookups after the clear miss, and with fills after at most 20 cycles they are answered
+      // well inside a second clear's time.
+      note("core reset with 2 MB entries held");
+      fetch_latency_min = 4;
+      fetch_latency_max = 20;
+      core_reset();
+      wait_ready();
+      start = now;
+      misses = miss_count;
+      look_bigs(keys[0], 4, 3, 0);
+      push_good(1, first_key, 40, 5'd4);
+      drain();
+      note($sformatf("lookups after the clear answered in %0d cycles", now - start));
+      if (now - start > 200)
+        fail($sformatf("four lookups sent as the clear ended took %0d cycles, more than 200", now - start));
+      expect_section("after core reset", page2m_strict, 0, misses, 4);
+      fetch_latency_max = 40;
+
+      // Twelve merge registers of bank 4 held on misses of twelve 2 MB pages, and eight lookups of one
+      // queue parked in the thirteenth. A second round, two sequence numbers on, puts the other half of
+      // the numbers in each place of the register. The twelve fills then write their entries back to back.
+      note("twelve merge registers held, eight lookups parked in the thirteenth");
+      for (int round = 0; round < 2; round++) begin
+        key = add_huge_key(4, 41 + round, huge_base(), 32'd8192 * 32'd4096);
+        base = host[key[31:8]].ctx.base;
+        for (int big = 0; big <= 12; big++)
+          fetch_release[{key, base[63:12] + 52'(512 * big + 7)}] = now + 64'd1_000_000;
+        misses = miss_count;
+        for (int big = 0; big < 12; big++)
+          push_good(big % 3, key, 512 * big + 7, 5'(big));
+        start = now;
+        while (miss_count - misses < 12 && now - start < 300)
+          @(posedge core_clock);
+        for (int i = 0; i < 8; i++)
+          push_good(i % 3, key, 512 * 12 + 7, 5'd24);
+        start = now;
+        while (!page_misses.exists({key, base[63:12] + 52'(512 * 12 + 7)}) && now - start < 300)
+          @(posedge core_clock);
+        cycles(40);
+        if (client_outstanding(0, 24) + client_outstanding(1, 24) + client_outstanding(2, 24) != 8 ||
+            !miss_tag_of.exists({key, base[63:12] + 52'(512 * 12 + 7)}) ||
+            miss_tag_of[{key, base[63:12] + 52'(512 * 12 + 7)}][4:0] != 5'd12)
+          fail("eight lookups of one page were not all parked in merge register 12");
+        fetch_release[{key, base[63:12] + 52'(512 * 12 + 7)}] = now;
+        cycles(100);
+        for (int big = 0; big < 12; big++)
+          fetch_release[{key, base[63:12] + 52'(512 * big + 7)}] = now;
+        drain();
+        push_good(0, key, 1, 5'd24);
+        push_good(1, key, 2, 5'd24);
+        drain();
+      end
+
+      // Traffic with back-pressure over more 2 MB pages than a bank holds, in banks 5 and 6, with keys of
+      // 4 KB and of following 2 MB frames beside them, and a deregistration in bank 7
+      note("random traffic over 2 MB pages");
+      keys.delete();
+      for (int k = 0; k < 3; k++)
+        keys.push_back(add_huge_key(5, 50 + k, huge_base(), 32'd2048 * 32'd4096, 0, 1));
+      for (int k = 0; k < 2; k++)
+        keys.push_back(add_huge_key(6, 60 + k, huge_base(), 32'd1024 * 32'd4096, 0, 1));
+      keys.push_back(add_huge_key(4, 40, huge_base(), 32'd1024 * 32'd4096, 0));
+      for (int b = 0; b < 8; b += 7)
+        keys.push_back(add_key(b, 70, 8));
+      hits = page2m_hits;
+      fetch_latency_min = 2;
+      fetch_latency_max = 60;
+      miss_ready_pct = 70;
+      rsp_ready_pct[0] = 80;
+      rsp_ready_pct[1] = 60;
+      rsp_ready_pct[2] = 90;
+      for (int n = 0; n < 900; n++)
+        for (int c = 0; c < 3; c++) begin
+          int k;
+          int page;
+          k = $urandom_range(keys.size() - 1);
+          page = (k < 6) ? 512 * $urandom_range((k < 3) ? 3 : 1) + $urandom_range(20) : $urandom_range(7);
+          if (k < 6 && $urandom_range(3) == 0)
+            push_random(c, keys[k], 16, 5'($urandom_range(31)), now + n / 2);
+          else
+            push_good(c, keys[k], page, 5'($urandom_range(31)), now + n / 2);
+        end
+      cycles(400);
+      deregister(keys[7][31:8], polls);
+      drain(40000);
+      rsp_ready_pct[0] = 100;
+      rsp_ready_pct[1] = 100;
+      rsp_ready_pct[2] = 100;
+      miss_ready_pct = 100;
+      fetch_latency_min = 4;
+      fetch_latency_max = 40;
+      note($sformatf("%0d lookups answered by a 2 MB entry under traffic", page2m_hits - hits));
+      if (page2m_hits - hits < 100)
+        fail($sformatf("only %0d lookups answered by a 2 MB entry under traffic", page2m_hits - hits));
+      check_counters();
+    endtask
+
     static task run();
       init();
       key_tag_next = 1;
@@ -1831,6 +2215,8 @@ package kvf_tb_pkg;
       void'($urandom(seed));
       if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
+      if ($test$plusargs("rev=") && !$test$plusargs("rev=base") && !p2m)
+        fail("unknown revision: +rev= takes base or p2m");
       start_run();
       case (test_name)
         "workload":    stream_test("workload", "lookups_per_cycle");
@@ -1844,6 +2230,7 @@ package kvf_tb_pkg;
         "resets":      resets_test();
         "reset_xfer":  reset_transfer_test();
         "random":      random_test();
+        "p2m":         p2m_test();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
