@@ -232,6 +232,40 @@ add_pdn_connect -grid side -layers {M2 M5}
 add_pdn_connect -grid side -layers {M5 M6}
 pdngen
 
+# The macros' M4 supply bars are 96 nm tall, and pdngen fills each bar's
+# crossing with an M5 strap by a two-row via whose M4 pad is as tall. The rule
+# deck forbids an M4 width that is an even multiple of 24 nm, so each of those
+# vias is replaced by one row of the same wide cut in a 72 nm pad.
+set block [kvf_block]
+set tech [[ord::get_db] getTech]
+set bar_via [odb::dbVia_create $block bar_via45_216_72]
+odb::dbBox_create $bar_via [$tech findLayer M4] -108 -36 108 36
+odb::dbBox_create $bar_via [$tech findLayer V4] -108 -12 108 12
+odb::dbBox_create $bar_via [$tech findLayer M5] -108 -12 108 12
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![string match via4_5_216_96_2_* [$via getName]]} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $bar_via $x $y $type
+      incr replaced
+    }
+  }
+}
+puts "pdn: $replaced macro bar vias in one row"
+if {$replaced == 0} {
+  error "pdn: no two-row macro bar via found to replace"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
