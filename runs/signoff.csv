@@ -8,18 +8,39 @@ kvf_bank-base,bench_shifted_lookups_per_cycle,3
 kvf_bank-base,bench_strided_lookups_per_cycle,3
 kvf_bank-base,bench_window_end_ns,3277.4
 kvf_bank-base,bench_window_start_ns,775.4
-kvf_bank-base,cell_area_um2,7060.9
+kvf_bank-base,cell_area_um2,7063.21
 kvf_bank-base,core_area_um2,16879
 kvf_bank-base,die_area_um2,17448.8
 kvf_bank-base,excepted_endpoints,0
 kvf_bank-base,exceptions,2
-kvf_bank-base,hold_slack_ns,0.012213
+kvf_bank-base,hold_slack_ns,0.00526
 kvf_bank-base,period_ns,0.833
-kvf_bank-base,power_mw,63.2535
-kvf_bank-base,setup_slack_ns,0.038213
+kvf_bank-base,power_mw,63.4075
+kvf_bank-base,setup_slack_ns,0.0188
 kvf_bank-base,synth_cells,34833
 kvf_bank-base,timed_endpoints,46848
-kvf_bank-base,wire_length_um,345769
+kvf_bank-base,wire_length_um,345819
+kvf_bank-p2m,bench_cycles,8746
+kvf_bank-p2m,bench_lookups_per_cycle,3
+kvf_bank-p2m,bench_queue_lookups_per_cycle,2
+kvf_bank-p2m,bench_random_lookups_per_cycle,2.64
+kvf_bank-p2m,bench_random_queue_lookups_per_cycle,3
+kvf_bank-p2m,bench_shifted_lookups_per_cycle,3
+kvf_bank-p2m,bench_strided_lookups_per_cycle,3
+kvf_bank-p2m,bench_window_end_ns,3277.4
+kvf_bank-p2m,bench_window_start_ns,775.4
+kvf_bank-p2m,cell_area_um2,7382.42
+kvf_bank-p2m,core_area_um2,16879
+kvf_bank-p2m,die_area_um2,17448.8
+kvf_bank-p2m,excepted_endpoints,0
+kvf_bank-p2m,exceptions,2
+kvf_bank-p2m,hold_slack_ns,0.011797
+kvf_bank-p2m,period_ns,0.833
+kvf_bank-p2m,power_mw,63.8873
+kvf_bank-p2m,setup_slack_ns,0.023192
+kvf_bank-p2m,synth_cells,36152
+kvf_bank-p2m,timed_endpoints,49252
+kvf_bank-p2m,wire_length_um,353515
 kvf_top-base,bench_cycles,8746
 kvf_top-base,bench_lookups_per_cycle,3
 kvf_top-base,bench_queue_lookups_per_cycle,2
