@@ -129,3 +129,7 @@ bank-full-6,de7eecd,kvf_bank,signoff,,,38.2,,12.2,,
 p2m-full-1,e56d9d6,kvf_bank,place,42655,7149.8,43.8,0.0,1.0,,
 p2m-full-1,e56d9d6,kvf_bank,eco,44859,7447.7,36.2,0.0,12.7,,0
 p2m-full-1,e56d9d6,kvf_bank,signoff,,,44.7,,11.4,,
+bank-full-7,b0062be,kvf_bank,eco,43302,7141.7,17.7,0.0,12.7,,0
+bank-full-7,b0062be,kvf_bank,signoff,,,18.8,,5.3,,
+p2m-full-2,b0062be,kvf_bank,eco,44851,7461.0,18.9,0.0,12.3,,0
+p2m-full-2,b0062be,kvf_bank,signoff,,,23.2,,11.8,,
