@@ -9,8 +9,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_DIR = $(BUILD)/checks
 CHECKS_THREADS ?= 2
 CHECKS_BANK_STAGE ?= 6_final
-CHECKS_TOP_STAGE ?= 3_3_place
 CHECKS_CLOCK_STAGE ?= 4_cts
+# The p2m top is an ECO of the base's final database and has only its ECO and final stages
+CHECKS_TOP_STAGE ?= $(if $(filter base,$(REV)),3_3_place,6_final)
+CHECKS_TOP_CLOCK_STAGE ?= $(if $(filter base,$(REV)),4_cts,6_final)
 
 CHECKS_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 CHECKS_MACRO_LEFS = $(foreach macro,$(CHECKS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -72,7 +74,7 @@ check-clock-bank:
 		MACRO_LIBS="$(CHECKS_MACRO_LIBS)")
 check-clock-top:
 	$(call router_check,scripts/clock_latency.tcl,clock-kvf_top,\
-		LEVEL=kvf_top DATABASE=$(TOP_DIR)/$(CHECKS_CLOCK_STAGE).odb SDC=constraints/kvf_top.func.sdc \
+		LEVEL=kvf_top DATABASE=$(TOP_DIR)/$(CHECKS_TOP_CLOCK_STAGE).odb SDC=constraints/kvf_top.func.sdc \
 		MACRO_LIBS= BLOCK_VIEWS="$(BANK_DIR)/kvf_bank_slow.lib")
 
 # Flat timing of the top with the eight banks linked from the routed bank netlist, each bank with its

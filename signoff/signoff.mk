@@ -16,9 +16,13 @@ signoff-kvf_bank: bank-gds bank-abstract
 	signoff run signoff/kvf_bank$(CONFIG_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_bank-$(REV)
 	$(MAKE) checks-bank REV=$(REV)
 
+# Flat timing reads the parasitics that each level's own sign-off run
+# extracted, since the router's extractor refuses the routed top
 signoff-kvf_top: top-gds
 	signoff run signoff/kvf_top$(CONFIG_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/kvf_top-$(REV)
-	$(MAKE) checks-top check-flat-top REV=$(REV) FLAT_TOP_STAGE=6_final FLAT_TOP_METHOD=extract
+	$(MAKE) checks-top check-flat-top REV=$(REV) FLAT_TOP_STAGE=6_final \
+		FLAT_TOP_SPEF=$(SIGNOFF_DIR)/kvf_top-$(REV)/parasitics/SS.spef \
+		FLAT_BANK_SPEF=$(SIGNOFF_DIR)/kvf_bank-$(REV)/parasitics/SS.spef
 
 # Views for the chip, for each level from the layout that its own sign-off run
 # read. Nothing is laid out again here: the flow's results and the run must
