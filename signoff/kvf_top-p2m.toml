@@ -14,5 +14,5 @@ gds = "build/kvf_top-$rev/6_final.gds"
 # An ECO on the base's routed top, which may only size and buffer
 [frozen]
 start = "build/kvf_top-base/6_final.def"
-keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the p2m top differs from the base only in its banks' views, so its ports, logic, pins and outline are the base's (specification, section Revisions); the ECO sizes cells in place and adds buffers in free rows, so no cell of the base moves, and it leaves the clock tree as it is while the p2m bank's insertion stays within the specification's 5 ps of the base's"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
+reason = "the p2m top differs from the base only in its banks' views, so its ports, logic, pins and outline are the base's (specification, section Revisions); the ECO sizes cells in place and adds buffers in free rows, so no cell of the base moves, and where the p2m bank's clock insertion differs from the base's by more than 5 ps it adds delay buffers to the banks' clock chains, so the clock tree is not held"
