@@ -133,3 +133,8 @@ bank-full-7,b0062be,kvf_bank,eco,43302,7141.7,17.7,0.0,12.7,,0
 bank-full-7,b0062be,kvf_bank,signoff,,,18.8,,5.3,,
 p2m-full-2,b0062be,kvf_bank,eco,44851,7461.0,18.9,0.0,12.3,,0
 p2m-full-2,b0062be,kvf_bank,signoff,,,23.2,,11.8,,
+top-full-10,b0062be,kvf_top,place,80851,10257.0,-63.2,-1800.1,1.2,,
+top-full-10,b0062be,kvf_top,cts,77583,10128.1,-88.6,-14861.4,4.3,,
+top-full-10,b0062be,kvf_top,grt,77086,10206.3,-180.7,-123712.4,5.8,14759,
+top-full-10,b0062be,kvf_top,route,77086,10206.3,-194.6,-100162.0,-6.2,,2605
+top-full-10,b0062be,kvf_top,signoff,,,-210.6,,-15.6,,
