@@ -138,3 +138,5 @@ top-full-10,b0062be,kvf_top,cts,77583,10128.1,-88.6,-14861.4,4.3,,
 top-full-10,b0062be,kvf_top,grt,77086,10206.3,-180.7,-123712.4,5.8,14759,
 top-full-10,b0062be,kvf_top,route,77086,10206.3,-194.6,-100162.0,-6.2,,2605
 top-full-10,b0062be,kvf_top,signoff,,,-210.6,,-15.6,,
+p2m-top-2,5424e4b,kvf_top,eco,77100,10207.5,-200.1,-99399.4,-7.0,,2593
+p2m-top-2,5424e4b,kvf_top,signoff,,,-216.1,,-16.0,,
