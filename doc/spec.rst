@@ -670,15 +670,12 @@ it. The integration notes therefore ask for that landing pitch. At the
 banks' measured 63.4 mW each (run bank-full-4) the same span drops about
 6.7 mV.
 
-The sign-off's drop check feeds each net over the whole of its M7 pin
-straps, so this span drop is not in its figure. Fed only at the landings
-(ten pairs, 27.4 um apart from 13.7 um), a routed top with a channel grid
-of M2 rails and column ties (run top-ir-1, not the main build) dropped about
-2.6% on both nets by the router's own drop analysis with the sign-off's
-instance powers, scaled by the 0.88 that separates the two tools when both
-feed the whole straps. The worst points are then the north banks, whose
-current runs along M7 to the landings. That is over the top's 2.0% share,
-and only a drop run with the landings as its sources will show it.
+The top's sign-off feeds each net at the landings (ten pairs, 27.4 um apart
+from 13.7 um, 350 points a net). On the routed top of run top-full-10 it
+reads 5.49% on VDD and 5.12% on VSS. The banks' M6 pins alone sit at 2.4 to
+2.6%, through the M7 straps and their V6 cuts, and the worst cells are where
+the row channel meets the middle column channel, whose rails reach the
+straps from one side. That is over the top's 2.0% share, and stays open.
 
 Revisions
 =========
