@@ -1,0 +1,150 @@
+==============================
+Ashford-KVF 1.0 release notes
+==============================
+
+Release 1.0 delivers the memory-key validation front end in both
+revisions, base and p2m (six fully associative 2 MB translations in each
+bank), laid out in ASAP7 at 1.2 GHz in the frozen outlines and pins. The
+banks of both revisions are signed off. The tops are not: their detailed
+route does not close, and the items below stay open with it. The release
+goes ahead with them listed, from the best routed top.
+
+Delivered
+=========
+
+- RTL of the base revision (rtl/) and of the p2m revision as a patch on it
+  (eco/p2m.patch), frozen on commit 018591b apart from the changes listed
+  at the end.
+- Reference model, the self-checking testbench of twelve runs for each
+  revision, and the two Murphi models of miss merging and in-order release.
+- The layout flow of both levels (flow/), which builds each level from its
+  netlist to GDS, and the p2m top as a scripted ECO of the base top's
+  routed database.
+- Sign-off configurations of both levels and revisions (signoff/), the
+  open items (signoff/pending) and the project's own checks (scripts/),
+  each shown failing on a bad input (tests/cases).
+- ``make handoff``: for each level and revision the GDS, LEF, Liberty at
+  SS, TT and FF, netlist, DEF, routed database, the sign-off run's SPEF,
+  SDC of both modes, the sign-off report and its excerpt.
+- Specification, interface, design review, integration notes with the pin
+  map, and the run records (runs/).
+
+Sign-off
+========
+
+====================  =================  ==================================  =========================
+run                   verdict            checks                              commit
+====================  =================  ==================================  =========================
+kvf_bank-base         SIGNOFF PASS       28 pass, 6 not applicable           b0062be (bank-full-7)
+kvf_bank-p2m          SIGNOFF PASS       29 pass, 5 not applicable           b0062be (p2m-full-2)
+kvf_top-base          SIGNOFF OPEN       22 pass, 7 open, each listed        b0062be (top-full-10)
+kvf_top-p2m           SIGNOFF FAIL       23 pass, 7 fail (see below)         5424e4b (p2m-top-2)
+====================  =================  ==================================  =========================
+
+``signoff run ... --release`` passes on both banks (kvf_bank-base: SIGNOFF
+PASS, 29 checks; kvf_bank-p2m: SIGNOFF PASS, 30 checks, both with their recorded
+figures compared). It was not run on the tops, whose own runs leave items
+open, which the release bars do not allow.
+
+The p2m top's whole run failed where the base top's was open, because the
+p2m configuration is a file of its own and the base's open items did not
+cover it, and on one start cell that the legaliser shifted after the ECO
+had sized it (record p2m-top-2). The open list now names the p2m top's
+items, and the [frozen] table excepts that cell with its reason. A partial
+run after that (frozen, slack, electrical, lvs and routing, commit
+2eeba37) gives frozen PASS and the other four OPEN, each on its listed row.
+
+Open items
+==========
+
+Each stands in signoff/pending with its figure. The tops' items share one
+cause, the route in the middle of the south channel, and were not closed
+by the attempts recorded in runs/ (top-mirror-1, top-plan-1, top-ir-1,
+top-release-1, top-cut-1 and the top-full records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - item
+     - best figure
+     - what limits it
+   * - top routing (router, routing check, LVS, parasitics)
+     - base: the router stops at 2,605 violations; the routing check lists 3,119, with 679 shorts and two open nets, and LVS 410 shorts (top-full-10). p2m: 3,104, 696 shorts, no open net, LVS 424 shorts (p2m-top-2)
+     - The release scheduler's and the sequencer's own wiring crosses the
+       middle of the 11.2 um south channel: 744 nets at x = 250 um against
+       about 410 horizontal tracks (record top-cut-1). Density ceilings,
+       fences, bank ports in the row channel, routability-driven placement,
+       long nets on the upper layers and the release pick over two
+       registers each moved the demand and did not lower it.
+   * - top setup and hold
+     - base: setup -210.6 ps at SS, output setup -127.1 ps, hold -15.6 ps at FF (top-full-10); p2m: -216.1, -130.4 and -16.0 ps (p2m-top-2)
+     - Paths inside the release scheduler whose wires detour round that
+       congestion (the pick alone takes three quarters of the period in
+       cells, record top-plan-1), the response FIFOs' output paths, and
+       hold on client inputs; no stage repairs the routed wires while the
+       route does not close.
+   * - top slew
+     - 59 pins over 0.32 ns at SS (base), 60 (p2m)
+     - The same detoured wires.
+   * - top DRC
+     - 365 markers in 9 spacing rules on the 331 sampled windows (base), 455 (p2m)
+     - The same route; the deck runs on a draw of windows.
+   * - top static drop at the M8 landings
+     - 5.49% VDD and 5.12% VSS (base), 5.46% and 5.12% (p2m), against 2.0%
+     - The eight banks' M6 pins alone read 2.4 to 2.6% through the M7 straps
+       and their V6 cuts, and the channels' cells reach the straps only over
+       M1 rails. A channel grid met the share fed over the whole straps but
+       raised the routing overflow (record top-ir-1). An M7 pair over the
+       middle of each bank brought the banks under the share in a trial,
+       but was not laid out (record top-ir-2).
+   * - flat timing across the hierarchy
+     - on both levels' sign-off parasitics, setup -219.3 ps at SS (-102.3 ps across a bank boundary) and hold -40.8 ps at FF (top-full-10)
+     - The sign-off's parasitics have no value on the top's open nets.
+   * - fabric reset bound
+     - the bench releases the fabric reset at 25 offsets and drives at the
+       fifth edge
+     - The synchronisers' late case is not simulated (record tb-bench-3).
+   * - mutant survivors
+     - base top 3 and 108, base bank 12, 20 and 23, p2m bank 13 and 94, p2m
+       top 3, 94, 96 and 109
+     - The sign-off's bars are met at every level. Survivor 108 (109 at
+       p2m) was shown equivalent (record tb-mutants-2); 3 changes an order
+       that the interface leaves free. The p2m top's survivors 94 (a merge
+       register's count reset) and 96 (the 2 MB replacement's rewrite test)
+       were drawn in the p2m top's run only, and have no better test yet.
+
+Known weaknesses
+================
+
+- The DRC deck runs on a draw of windows at each level. The bank's own draw
+  missed the M4 width class that the top's draw then found (record
+  bank-full-7).
+- The SDC files read the sign-off command's helper that finds the port
+  registers' mean clock arrival, so a chip team without it must set those
+  reference pins itself (integration notes, section Views).
+- The SRAM macros have typical timing only, so every slack through them is
+  an estimate.
+- The top's timing views carry the unclosed route's misses (record
+  handoff-1).
+- In a drop trial the top's sign-off, given a bank report from another
+  layout of the bank, took the banks as drawing nothing and said so nowhere
+  (record top-ir-2). The release runs used each bank's own report.
+- The p2m top's mutant survivors 94 and 96 and the flat check's hold figure,
+  25 ps worse than the top's own sign-off on the same input path (record
+  top-full-10), were not looked into.
+
+Changes to the RTL after the freeze
+===================================
+
+==========  =========================================  ============================================  ==============================
+commit      change                                     reason                                        state
+==========  =========================================  ============================================  ==============================
+7c735a9     release pick over two registers            placed paths of 735 to 771 ps in cells        taken back in 54dd487: a
+                                                       (record top-plan-1)                           client's rate fell to 2.18
+                                                                                                     (record top-release-1)
+54dd487     response FIFOs of nine entries, fill       the size derivation (specification, section   kept; workload 3.000
+            dispatch tags for 18 registers             Floorplan)
+b007495     simulation-only late edge in the           the fabric reset bound was never exercised    taken back in de7eecd (record
+            synchroniser wrappers                                                                    tb-bench-3)
+==========  =========================================  ============================================  ==============================
