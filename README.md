@@ -29,30 +29,30 @@ open item with its figure and cause.
 
 Slacks rest on typical-only SRAM timing views and are estimates.
 
-| target | specification | base | p2m | run |
-| --- | --- | --- | --- | --- |
-| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | bank-full-7, p2m-full-2 (commit b0062be) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, 7 open (listed) | SIGNOFF FAIL: 23 pass, 7 fail, the base's items, then listed for p2m | top-full-10 (commit b0062be), p2m-top-2 (commit 5424e4b) |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in the sign-off runs above |
-| lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs |
-| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-7, top-full-10, p2m-full-2, p2m-top-2 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 17 | the same runs |
-| bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7, p2m-full-2 |
-| bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank, same runs |
-| bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7, p2m-full-2 |
-| bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m, p2m-full-2 |
-| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.4 ps) | bank-full-7, p2m-full-2, p2m-top-2 |
-| top setup at SS / hold at FF, sign-off | >= 0 | -210.6 / -15.6 ps (open) | -216.1 / -16.0 ps (open) | top-full-10, p2m-top-2 |
-| top router violations | 0 | 2,605 where the router stops | 2,593 where the router stops | top-full-10, p2m-top-2 |
-| top static drop at the M8 landings | 2.0% | 5.49% VDD, 5.12% VSS | 5.46% VDD, 5.12% VSS | top-full-10, p2m-top-2 |
-| top global-route overflow | 0 | 11,926 first, 14,759 after the repair on it | the base's | top-full-10 |
-| flat setup and hold across the hierarchy | >= 0 | -219.3 / -40.8 ps on both levels' sign-off parasitics (open) | not run | make check-flat-top on top-full-10 |
-| top port skew at SS | at most 41.65 ps | 23.8 ps | 24.2 ps | top-full-10, p2m-top-2 |
-| SLVT share | at most 32% | bank 1.1%, top 17.8% | bank 0.8% | make checks on the same runs |
-| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 | bank 4 of 4 | make checks on the same runs |
-| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-10 |
-| top cells at synthesis | 60,000 limit | 46,214 | the base's | make synth-kvf_top, commit 54dd487 |
-| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-10 |
+| target | specification | base | p2m | run and commit | state |
+| --- | --- | --- | --- | --- | --- |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks; --release passes | SIGNOFF PASS, 29 checks; --release passes | bank-full-7 and p2m-full-2 (commit b0062be) | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 22 pass, 7 open | SIGNOFF FAIL: 23 pass, 7 fail; after listing, frozen pass and the rest open in a partial run | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b); partial run at commit 2eeba37 | open |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-7 and p2m-full-2 (commit b0062be) | met |
+| lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-7 and p2m-full-2 (commit b0062be) | reported |
+| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-7 and p2m-full-2 (commit b0062be), top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 17 | bank-full-7 and p2m-full-2 (commit b0062be), top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | met; top p2m survivors 94 and 96 have no better test |
+| bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be) | met |
+| bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be) | met |
+| bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be) | met |
+| bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) | met |
+| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.4 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-2 (commit 5424e4b) | taken up at the top |
+| top setup at SS / hold at FF, sign-off | >= 0 | -210.6 / -15.6 ps | -216.1 / -16.0 ps | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | open |
+| top router violations | 0 | 2,605 where the router stops | 2,593 where the router stops | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | open |
+| top static drop at the M8 landings | 2.0% | 5.49% VDD, 5.12% VSS | 5.46% VDD, 5.12% VSS | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | open |
+| top global-route overflow | 0 | 11,926 first, 14,759 after the repair on it | the base's | top-full-10 (commit b0062be) | open |
+| flat setup and hold across the hierarchy | >= 0 | -219.3 / -40.8 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-10 (commit 95880d7) | open |
+| top port skew at SS | at most 41.65 ps | 23.8 ps | 24.2 ps | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | met |
+| SLVT share | at most 32% | bank 1.1%, top 17.8% | bank 0.8% | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-10 | met |
+| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 | bank 4 of 4 | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-10 | met |
+| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-10 (commit b0062be) | met |
+| top cells at synthesis | 60,000 limit | 46,214 | the base's | make synth-kvf_top, commit 54dd487 | met |
+| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-10 (commit b0062be) | met |
 
 ## Open
 
