@@ -28,9 +28,15 @@ if {![info exists views]} {
 }
 set_load 5 [all_outputs]
 
+# Flat timing links the banks' registers too, so it names the top's own reference registers itself
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set fabric [at_mean_arrival fabric_clk]
+if {[info exists port_reference]} {
+    set core [list -clock core_clk -reference_pin [get_pins [dict get $port_reference core_clk]]]
+    set fabric [list -clock fabric_clk -reference_pin [get_pins [dict get $port_reference fabric_clk]]]
+} else {
+    set core [at_mean_arrival core_clk]
+    set fabric [at_mean_arrival fabric_clk]
+}
 
 proc port_budget {ports clock budget} {
     set inputs [get_ports -quiet -filter "direction == input" $ports]

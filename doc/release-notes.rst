@@ -99,7 +99,7 @@ top-release-1, top-cut-1 and the top-full records).
        middle of each bank brought the banks under the share in a trial,
        but was not laid out (record top-ir-2).
    * - flat timing across the hierarchy
-     - on both levels' sign-off parasitics, setup -219.3 ps at SS (-102.3 ps across a bank boundary) and hold -40.8 ps at FF (top-full-10)
+     - on both levels' sign-off parasitics, setup -211.3 ps at SS (-102.3 ps across a bank boundary) and hold -15.6 ps at FF (top-full-10's layout, port budgets from the top's own registers)
      - The sign-off's parasitics have no value on the top's open nets.
    * - fabric reset bound
      - the bench releases the fabric reset at 25 offsets and drives at the
@@ -130,9 +130,7 @@ Known weaknesses
 - In a drop trial the top's sign-off, given a bank report from another
   layout of the bank, took the banks as drawing nothing and said so nowhere
   (record top-ir-2). The release runs used each bank's own report.
-- The p2m top's mutant survivors 94 and 96 and the flat check's hold figure,
-  25 ps worse than the top's own sign-off on the same input path (record
-  top-full-10), were not looked into.
+- The p2m top's mutant survivors 94 and 96 were not looked into.
 
 Changes to the RTL after the freeze
 ===================================

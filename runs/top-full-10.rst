@@ -83,7 +83,25 @@ Project checks
 Flat timing now reads the parasitics of the two levels' own sign-off runs,
 so it runs on the routed top for the first time. Its worst hold, on a
 client input into its skid register, is 25 ps worse than the top's own
-sign-off reads for the same path, which was not looked into.
+sign-off reads for the same path.
+
+The cause is the reference of the port budgets. The constraints take it from
+the register nearest the mean clock arrival of every register that they
+see. In the top's sign-off the banks are blocks, so that mean is over the
+top's own registers. The flat check links the banks' registers too, which
+sit earlier in the tree, so its mean fell about 25 ps at FF and every port
+path moved with it. The flat check now finds the top's own reference
+register before it reads the constraints and hands it to them. Run again on
+this layout and the same parasitics, it reads what the top's sign-off reads::
+
+    flat func fast: core_clk port budgets from u_atm_response.u_fifo.store[1][58]$_DFFE_PP_/CLK, the mean of 11720 top registers being 331.9 ps
+    FAIL flat func slow: setup worst -211.3 ps (crossing a bank boundary -102.3 ps)
+    FAIL flat func fast: hold worst -15.6 ps (crossing a bank boundary 29.9 ps)
+    PASS flat shift slow: setup worst 7367.8 ps (crossing a bank boundary 9064.7 ps)
+    FAIL flat shift fast: hold worst -15.6 ps (crossing a bank boundary 29.9 ps)
+
+The paths that cross a bank boundary do not change, since no port is on
+them.
 
 Not done: the ECO stage on the routed database still waits for a route that
 closes, and no trial against the cause of record top-cut-1 was run.

@@ -152,8 +152,42 @@ if {$::env(TOP_ESTIMATED)} {
   puts "flat $label: top parasitics read from [file tail $top_spef]"
 }
 
-# Constraints after the tree, clocks propagated into the banks
+# Port budgets count from the top's own registers, as in the top's sign-off, where the banks are
+# blocks. The constraints would otherwise take the mean clock arrival over the banks' registers too,
+# which sit earlier in the tree (25 ps earlier at FF on run top-full-10), and every port path would
+# move by that much. The clocks are made once to find the register nearest that mean.
 set ::clock_tree_built 1
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name fabric_clk -period 1000 [get_ports fabric_clk]
+set_propagated_clock [all_clocks]
+set port_reference {}
+foreach clock {core_clk fabric_clk} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match u_bank* [get_full_name $pin]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || ![string is double $early] || ![string is double $late]} {
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    fail "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]
+  }]] 0 1]
+  dict set port_reference $clock $nearest
+  puts [format "flat %s: %s port budgets from %s, the mean of %d top registers being %.1f ps" \
+    $label $clock $nearest [llength $arrivals] $mean]
+}
+delete_clock -all
+
+# Constraints after the tree, clocks propagated into the banks
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

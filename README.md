@@ -46,7 +46,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | top router violations | 0 | 2,605 where the router stops | 2,593 where the router stops | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | open |
 | top static drop at the M8 landings | 2.0% | 5.49% VDD, 5.12% VSS | 5.46% VDD, 5.12% VSS | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | open |
 | top global-route overflow | 0 | 11,926 first, 14,759 after the repair on it | the base's | top-full-10 (commit b0062be) | open |
-| flat setup and hold across the hierarchy | >= 0 | -219.3 / -40.8 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-10 (commit 95880d7) | open |
+| flat setup and hold across the hierarchy | >= 0 | -211.3 / -15.6 ps on both levels' sign-off parasitics | not run | make check-flat-top on the layout of top-full-10, port budgets from the top's own registers (record top-full-10) | open |
 | top port skew at SS | at most 41.65 ps | 23.8 ps | 24.2 ps | top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | met |
 | SLVT share | at most 32% | bank 1.1%, top 17.8% | bank 0.8% | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-10 | met |
 | scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 | bank 4 of 4 | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-10 | met |
