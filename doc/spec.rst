@@ -626,6 +626,14 @@ points given in the integration notes. The M7 pairs repeat at a ninth of the ban
 so every bank sees them at the same offsets, and the bank's M5 straps lie
 under every pair and halfway between.
 
+In the channels the cells' M1 rails join each strap of their net through a
+stack of two cuts 80 nm apart, whose pads on M2 to M5 are about 0.1 um
+wide. Every rail has such a stack under every strap, so the stacks stand in
+a column across each channel every 16.128 um, and the horizontal wires must
+pass between them. With the cuts spread 0.34 um apart, as the grid first
+had them, the pads were 0.37 um wide and the columns held 87% of the
+detailed router's violations (record top-route-1).
+
 The 3% static drop is shared between the levels because their drops add.
 
 =========================  =====  =========  ===============

@@ -65,6 +65,7 @@ set rail_width 0.018
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set m6_m7_cut_pitch {0.34 0.08}
+set rail_cut_pitch {0.08 0.08}
 
 # Scan: one chain a scan port; chain k runs through a segment of the top's
 # core-domain flops and then through bank k/4's chain k%4, chain 32 through
