@@ -123,7 +123,7 @@ def trace_chain(chain, top_name, levels, modules):
             net = connections.get("SI")
         elif family.startswith(("BUF", "HB")):
             net = connections.get("A")
-        elif family.startswith("INV"):
+        elif family.startswith(("INV", "CKINVDC")):
             inversions += 1
             net = connections.get("A")
         elif master in modules and pin.startswith("scan_out["):
