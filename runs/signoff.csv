@@ -50,20 +50,20 @@ kvf_top-base,bench_shifted_lookups_per_cycle,3
 kvf_top-base,bench_strided_lookups_per_cycle,3
 kvf_top-base,bench_window_end_ns,3277.4
 kvf_top-base,bench_window_start_ns,775.4
-kvf_top-base,cell_area_um2,10004.7
+kvf_top-base,cell_area_um2,10012.1
 kvf_top-base,core_area_um2,161680
 kvf_top-base,die_area_um2,161712
 kvf_top-base,die_aspect,2
 kvf_top-base,excepted_endpoints,388
 kvf_top-base,exceptions,10
-kvf_top-base,hold_slack_ns,-0.015614
+kvf_top-base,hold_slack_ns,-0.007335
 kvf_top-base,max_delays_ns,12.083
 kvf_top-base,period_ns,0.833
-kvf_top-base,power_mw,554.695
-kvf_top-base,setup_slack_ns,-0.210587
+kvf_top-base,power_mw,554.572
+kvf_top-base,setup_slack_ns,-0.253543
 kvf_top-base,synth_cells,46206
 kvf_top-base,timed_endpoints,58091
-kvf_top-base,wire_length_um,1.64387e+06
+kvf_top-base,wire_length_um,1.65313e+06
 kvf_top-p2m,bench_cycles,8746
 kvf_top-p2m,bench_lookups_per_cycle,3
 kvf_top-p2m,bench_queue_lookups_per_cycle,2
