@@ -101,10 +101,6 @@ top-release-1, top-cut-1 and the top-full records).
    * - flat timing across the hierarchy
      - on both levels' sign-off parasitics, setup -219.3 ps at SS (-102.3 ps across a bank boundary) and hold -40.8 ps at FF (top-full-10)
      - The sign-off's parasitics have no value on the top's open nets.
-   * - fabric reset bound
-     - the bench releases the fabric reset at 25 offsets and drives at the
-       fifth edge
-     - The synchronisers' late case is not simulated (record tb-bench-3).
    * - mutant survivors
      - base top 3 and 108, base bank 12, 20 and 23, p2m bank 13 and 94, p2m
        top 3, 94, 96 and 109
@@ -148,3 +144,12 @@ commit      change                                     reason                   
 b007495     simulation-only late edge in the           the fabric reset bound was never exercised    taken back in de7eecd (record
             synchroniser wrappers                                                                    tb-bench-3)
 ==========  =========================================  ============================================  ==============================
+
+Closed after the release
+========================
+
+The fabric reset bound is no longer open. The bench now makes the
+synchronisers' late case at both reset pins, in directed sweeps and, for
+the fabric reset, at random, and the first AHB-Lite access at the fifth ``fabric_clk`` edge passes
+in every case, while an access at the fourth edge fails on late releases
+(record tb-bench-5).

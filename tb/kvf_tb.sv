@@ -1,4 +1,122 @@
 // Ashford-KVF top-level testbench
+
+// Reset pin with its synchroniser's late case. When the pin rises within WINDOW before a rising edge, the
+// first synchroniser flop may resolve late and take the release one edge later. A zero-delay simulation never
+// does that, and the bench may not reach inside the design, so for a release drawn late we hold the design's
+// pin low until just after that edge. The pin feeds only its own synchroniser in functional mode, so every
+// flop then sees what a late first flop gives. The fall, and any change in test mode, pass at once.
+module kvf_tb_release #(
+  parameter int WHICH = 0
+) (
+  input  logic clk,
+  input  logic pin,
+  input  logic test_mode,
+  output logic port
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kvf_ref_pkg::*;
+  import kvf_tb_pkg::*;
+
+  // Only the edge at which the design sees the release matters, so the width sets only how often a
+  // release falls inside the window
+  localparam realtime WINDOW = 0.1;
+  localparam realtime AFTER_EDGE = 0.02;
+
+  realtime   last_edge;
+  realtime   period;
+  logic      window_open;
+  logic      catch_rise;
+  logic      late;
+  int        run_seed;
+  bit [31:0] draw_state;
+
+  assign port = test_mode ? pin : pin && !late && !catch_rise;
+
+  // Own generator, so that the tests' draws stay as they were
+  function automatic bit draw_late();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state[7];
+  endfunction
+
+  function automatic bit take_late();
+    case (late_next[WHICH])
+      LATE_NEVER:  return 0;
+      LATE_ALWAYS: return 1;
+      default:     return draw_late();
+    endcase
+  endfunction
+
+  initial begin
+    late = 0;
+    catch_rise = 0;
+    window_open = 0;
+    last_edge = 0;
+    period = 0;
+    late_next[WHICH] = LATE_DRAWN;
+    late_in_window[WHICH] = 0;
+    late_taken[WHICH] = 0;
+    if (!$value$plusargs("seed=%d", run_seed))
+      run_seed = 1;
+    draw_state = 32'(run_seed) * 32'h9E37_79B9 + 32'(WHICH) * 32'h85EB_CA6B + 32'h2545_F491;
+    if (draw_state == 0)
+      draw_state = 1;
+
+    // Window before each edge, once the period is known
+    forever begin
+      @(posedge clk);
+      if (period > WINDOW) begin
+        #(period - WINDOW);
+        window_open = 1;
+        catch_rise = !pin && !test_mode && take_late();
+      end
+    end
+  end
+
+  // Caught rise held until just after the edge
+  always @(posedge clk) begin
+    if (last_edge > 0)
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+    window_open = 0;
+    if (catch_rise) begin
+      late = pin && !test_mode;
+      catch_rise = 0;
+      if (late) begin
+        #(AFTER_EDGE);
+        late = 0;
+      end
+    end
+  end
+
+  // A fall inside the window may be followed by a rise inside it
+  always @(negedge pin)
+    if (window_open)
+      catch_rise = !test_mode && take_late();
+
+  always @(posedge pin) begin
+    realtime ahead;
+    ahead = last_edge + period - $realtime;
+    if (!window_open && late_next[WHICH] == LATE_ALWAYS)
+      fail($sformatf("%s reset: release %0.0f ps before an edge, outside the late window, asked to be late",
+                     WHICH ? "fabric" : "core", ahead * 1000));
+    if (window_open && !test_mode) begin
+      late_in_window[WHICH]++;
+      if (catch_rise) begin
+        late_taken[WHICH]++;
+        if (verbose)
+          note($sformatf("%s reset released %0.0f ps before an edge, taken an edge late", WHICH ? "fabric" : "core",
+                         ahead * 1000));
+      end
+    end
+    late_next[WHICH] = LATE_DRAWN;
+  end
+
+endmodule
+
 module kvf_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -14,6 +132,8 @@ module kvf_tb;
   logic fabric_clk;
   logic core_rst_n;
   logic fabric_rst_n;
+  logic core_rst_port;
+  logic fabric_rst_port;
   logic judging_now;
 
   assign core_rst_n = core_pin;
@@ -92,11 +212,25 @@ module kvf_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
+  kvf_tb_release #(.WHICH(0)) u_core_release (
+    .clk       (core_clk),
+    .pin       (core_rst_n),
+    .test_mode (test_mode),
+    .port      (core_rst_port)
+  );
+
+  kvf_tb_release #(.WHICH(1)) u_fabric_release (
+    .clk       (fabric_clk),
+    .pin       (fabric_rst_n),
+    .test_mode (test_mode),
+    .port      (fabric_rst_port)
+  );
+
   kvf_top dut (
     .core_clk       (core_clk),
     .fabric_clk     (fabric_clk),
-    .core_rst_n     (core_rst_n),
-    .fabric_rst_n   (fabric_rst_n),
+    .core_rst_n     (core_rst_port),
+    .fabric_rst_n   (fabric_rst_port),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in),

@@ -33,6 +33,16 @@ package kvf_tb_pkg;
   int rsp_ready_pct[3];
   bit rsp_offered[3];
 
+  // Synchronisers' late case at the reset pins, index 0 the core's and 1 the fabric's. A test may set how the
+  // next release inside the window is taken (LATE_DRAWN by the run's draw, LATE_NEVER on time, LATE_ALWAYS
+  // an edge late).
+  localparam int LATE_DRAWN  = -1;
+  localparam int LATE_NEVER  = 0;
+  localparam int LATE_ALWAYS = 1;
+  int late_next[2];
+  int late_in_window[2];
+  int late_taken[2];
+
   // Fetch engine: the tag of the last miss of each {key, page}, and for chosen pages the frame that it
   // drives on the idle fill pins once their fill has been taken
   bit [7:0]  miss_tag_of[bit [83:0]];
@@ -1451,6 +1461,8 @@ package kvf_tb_pkg;
         hold_low(16, 8);
         set_reset(order, 1);
         cycles(7);
+        // Keep the release off the edge, where it would race the synchroniser's flops in the simulator
+        #(0.1);
         set_reset(1 - order, 1);
         fabric_cycles(10);
         begin
@@ -1604,6 +1616,60 @@ package kvf_tb_pkg;
       check_counters();
     endtask
 
+    // Fabric reset released before_ps before a fabric_clk edge, with a read of ID or a write of PD[29] queued
+    // for the bound. A bridge in reset answers OKAY with undefined read data (Ashford-KVF interface, section
+    // Fabric reset), so PD[29] is read first to keep a lost ID read from showing ID by chance.
+    static task fabric_release_at_bound(bit [31:0] keys[$], int before_ps, int late, bit read);
+      bit [11:0] value;
+      int id;
+      ahb_result_t result;
+      int late_before;
+      string how;
+      realtime edge_time;
+
+      background(keys, 10, 2);
+      value = 12'($urandom);
+      if (read)
+        pd29_check("PD[29] before a fabric reset");
+
+      fabric_pin = 0;
+      if (read)
+        id = ahb_push(0, REG_ID);
+      else begin
+        pd_begin(29, value);
+        id = ahb_push(1, REG_PD_BASE + 12'(4 * 29), {20'h0, value});
+      end
+      hold_low(16, 8);
+      @(posedge fabric_clock);
+      edge_time = $realtime;
+      @(posedge fabric_clock);
+      late_next[1] = late;
+      late_before = late_taken[1];
+      #($realtime - edge_time - 0.001 * before_ps);
+      fabric_pin = 1;
+
+      ahb_wait(id, result);
+      how = (late_taken[1] != late_before) ? ", taken an edge late" : "";
+      if (!read)
+        pd_end(29, !result.error);
+      if (result.error || (read && result.rdata != KVF_ID_VALUE))
+        fail($sformatf("%s at the bound after a release %0d ps before an edge%s: error %0d data %08h",
+                       read ? string'("ID read") : string'("write of PD[29]"), before_ps, how, result.error,
+                       result.rdata));
+      if (!read)
+        pd29_check($sformatf("PD[29] after a write at the bound, release %0d ps before an edge%s", before_ps, how));
+    endtask
+
+    // PD[29] against the model, which then takes the value read, so that one lost write fails once
+    static task pd29_check(string name);
+      bit [31:0] data;
+      reg_read(REG_PD_BASE + 12'(4 * 29), data);
+      if (data != {20'h0, pd_table[29]}) begin
+        fail($sformatf("%s read %08h, expected %08h", name, data, {20'h0, pd_table[29]}));
+        pd_table[29] = data[11:0];
+      end
+    endtask
+
     // Resets in every cycle of a register access crossing the clocks
     static task reset_transfer_test();
       bit [31:0] keys[$];
@@ -1643,42 +1709,54 @@ package kvf_tb_pkg;
       end
       drain();
 
-      // The pin rises 10 ps to 1.21 ns before an edge, in steps of 50 ps. Where it rises close before the
-      // edge, the synchroniser may take an edge more, and the first access still comes at the bound.
+      // The pin rises 10 ps to 1.21 ns before an edge in steps of 50 ps, with the late case drawn. Then it
+      // rises 5 ps to 95 ps before an edge, inside the window, each offset once late and once on time. Last
+      // come 24 releases at random offsets, half of them drawn inside the window, with the late case drawn.
+      // The access at the bound must be served every time.
       note("fabric reset released across a fabric cycle, first access at the bound");
-      begin
-        realtime edge_time;
-        realtime period;
-        @(posedge fabric_clock);
-        edge_time = $realtime;
-        @(posedge fabric_clock);
-        period = $realtime - edge_time;
-        for (int step = 0; step < 25; step++) begin
-          background(keys, 10, 2);
-          value = 12'($urandom);
-          fabric_pin = 0;
-          if (step % 2)
-            id = ahb_push(0, REG_ID);
-          else begin
-            pd_begin(29, value);
-            id = ahb_push(1, REG_PD_BASE + 12'(4 * 29), {20'h0, value});
-          end
-          hold_low(16, 8);
-          @(posedge fabric_clock);
-          #(period - 0.01 - 0.05 * step);
-          fabric_pin = 1;
-          ahb_wait(id, result);
-          if (step % 2 == 0)
-            pd_end(29, !result.error);
-          if (result.error || (step % 2 && result.rdata != KVF_ID_VALUE))
-            fail($sformatf("%s at the bound after a release %0d ps before an edge: error %0d data %08h",
-                           (step % 2) ? string'("ID read") : string'("write of PD[29]"), 10 + 50 * step,
-                           result.error, result.rdata));
-          if (step % 2 == 0)
-            expect_read(REG_PD_BASE + 12'(4 * 29), {20'h0, pd_table[29]}, "PD[29] after a write at the bound");
-        end
-      end
+      for (int step = 0; step < 25; step++)
+        fabric_release_at_bound(keys, 10 + 50 * step, LATE_DRAWN, step % 2);
+      for (int offset = 0; offset < 10; offset++)
+        for (int late = LATE_ALWAYS; late >= LATE_NEVER; late--)
+          fabric_release_at_bound(keys, 5 + 10 * offset, late, offset % 2);
+      for (int step = 0; step < 24; step++)
+        fabric_release_at_bound(keys, $urandom_range(1) ? $urandom_range(95, 5) : $urandom_range(1240, 5), LATE_DRAWN,
+                                step % 2);
+      note($sformatf("fabric resets: %0d releases in the late window, %0d taken an edge late",
+                     late_in_window[1], late_taken[1]));
       drain();
+
+      // Core reset released 5 ps to 75 ps before a core edge, late and on time in turn. An ID read whose
+      // address phase comes at the eighth fabric_clk edge after the rise must be served normally
+      // (Ashford-KVF interface, section Core reset).
+      note("core reset released in the late window, a read at the eighth fabric edge");
+      for (int step = 0; step < 16; step++) begin
+        realtime edge_time;
+        background(keys, 10, 2);
+        core_pin = 0;
+        hold_low(16, 8);
+        @(posedge core_clock);
+        edge_time = $realtime;
+        @(posedge core_clock);
+        late_next[0] = (step % 2) ? LATE_NEVER : LATE_ALWAYS;
+        #($realtime - edge_time - 0.005 - 0.01 * (step / 2));
+        core_pin = 1;
+        fabric_cycles(6);
+        #(0.1);
+        id = ahb_push(0, REG_ID);
+        ahb_wait(id, result);
+        if (result.reset_free || result.reset_error)
+          fail($sformatf("ID read after a core release %0d ps before an edge came before the eighth fabric edge",
+                         5 + 10 * (step / 2)));
+        else if (result.error || result.rdata != KVF_ID_VALUE)
+          fail($sformatf("ID read at the eighth fabric edge after a core release %0d ps before an edge%s: %s",
+                         5 + 10 * (step / 2), (step % 2) ? "" : ", taken an edge late",
+                         result.error ? "ERROR" : $sformatf("data %08h", result.rdata)));
+        wait_ready();
+        drain();
+      end
+      note($sformatf("core resets: %0d releases in the late window, %0d taken an edge late", late_in_window[0],
+                     late_taken[0]));
 
       note("core reset in each cycle of a read and of a write");
       for (int offset = 0; offset < 28; offset++) begin
@@ -2234,6 +2312,8 @@ package kvf_tb_pkg;
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
+      note($sformatf("late case: core reset %0d of %0d releases in the window taken late, fabric reset %0d of %0d",
+                     late_taken[0], late_in_window[0], late_taken[1], late_in_window[1]));
       $display("FIGURE cycles %0d", now);
       if (errors == 0)
         $display("BENCH PASS");

@@ -62,9 +62,10 @@ notes give each one's cause. In short: the top's route does not close
 south channel, where the release scheduler's and the sequencer's own wiring
 asks for about 744 tracks across a channel that has about 410, record
 top-cut-1), so its setup, hold, slew and deck items stay open with it; the
-top's drop at the M8 landings is over its 2% share; flat timing cannot run
-on parasitics with open nets; and the fabric reset bound's late case is not
-simulated.
+top's drop at the M8 landings is over its 2% share; and flat timing cannot
+run on parasitics with open nets. The bench now makes the synchronisers'
+late case at the reset pins, and the first access at the fabric reset bound
+passes with it (record tb-bench-5).
 
 ## Layout
 
