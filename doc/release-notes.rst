@@ -103,12 +103,12 @@ top-release-1, top-cut-1 and the top-full records).
      - The sign-off's parasitics have no value on the top's open nets.
    * - mutant survivors
      - base top 3 and 108, base bank 12, 20 and 23, p2m bank 13 and 94, p2m
-       top 3, 94, 96 and 109
+       top 3, 94 and 109 (run so-mut-p2m)
      - The sign-off's bars are met at every level. Survivor 108 (109 at
        p2m) was shown equivalent (record tb-mutants-2); 3 changes an order
-       that the interface leaves free. The p2m top's survivors 94 (a merge
-       register's count reset) and 96 (the 2 MB replacement's rewrite test)
-       were drawn in the p2m top's run only, and have no better test yet.
+       that the interface leaves free. The p2m top's survivor 94 (a merge
+       register's count reset) changes nothing at the ports as far as
+       reasoning and traces show, with no proof (record tb-mutants-3).
 
 Known weaknesses
 ================
@@ -126,9 +126,11 @@ Known weaknesses
 - In a drop trial the top's sign-off, given a bank report from another
   layout of the bank, took the banks as drawing nothing and said so nowhere
   (record top-ir-2). The release runs used each bank's own report.
-- The p2m top's mutant survivors 94 and 96 and the flat check's hold figure,
-  25 ps worse than the top's own sign-off on the same input path (record
-  top-full-10), were not looked into.
+- The flat check's hold figure, 25 ps worse than the top's own sign-off on
+  the same input path (record top-full-10), was not looked into.
+- The p2m run's replacement checks follow the reference model's order among
+  the six 2 MB entries, which the interface does not fix (record
+  tb-mutants-3).
 
 Changes to the RTL after the freeze
 ===================================
@@ -150,6 +152,12 @@ Closed after the release
 
 The fabric reset bound is no longer open. The bench now makes the
 synchronisers' late case at both reset pins, in directed sweeps and, for
-the fabric reset, at random, and the first AHB-Lite access at the fifth ``fabric_clk`` edge passes
-in every case, while an access at the fourth edge fails on late releases
-(record tb-bench-5).
+the fabric reset, at random. The first AHB-Lite access at the fifth
+``fabric_clk`` edge passes in every case, while an access at the fourth edge
+fails on late releases (record tb-bench-5).
+
+The p2m top's survivor 96 (the 2 MB replacement's rewrite test) is caught.
+The ``p2m`` run now rewrites a 2 MB entry with the six entries full in every
+bank, where it did so in bank 2 alone. The p2m top's mutants check gives 29
+of 30 and 18 of 20, where p2m-top-2 gave 29 and 17 (run so-mut-p2m, record
+tb-mutants-3).

@@ -737,8 +737,8 @@ p2m           p2m revision only: fills with ``fill_page_2m`` set, 2 MB hits over
               ways, replacement among the six entries, deregistration against them and
               its sweep's first and last sets, the checks at a 2 MB boundary and in the
               region's last page, a core reset with entries held, eight lookups parked
-              in the thirteenth merge register, and traffic over more 2 MB pages than
-              a bank holds
+              in the thirteenth merge register, traffic over more 2 MB pages than
+              a bank holds, and in every bank a rewrite with the six entries full
 ============  ===========================================================================
 
 In the p2m revision every run carries ``+rev=p2m``, which turns on the

@@ -2283,6 +2283,42 @@ package kvf_tb_pkg;
       if (page2m_hits - hits < 100)
         fail($sformatf("only %0d lookups answered by a 2 MB entry under traffic", page2m_hits - hits));
       check_counters();
+
+      // A rewrite with the six entries full leaves the round-robin pointer alone, in every bank, since each
+      // bank has its own pointer. From empty entries, six 2 MB pages take entries 0 to 5. Two pages of a
+      // seventh miss together, so its first fill replaces entry 0 and its second rewrites that entry. An
+      // eighth then replaces entry 1, and the second 2 MB page must be answered from its way while the
+      // third is still answered by its entry.
+      note("rewrite with the six entries full, in every bank");
+      core_reset();
+      wait_ready();
+      keys.delete();
+      for (int b = 0; b < 8; b++)
+        keys.push_back(add_huge_key(b, 90 + b, huge_base(), 32'd4096 * 32'd4096));
+      for (int big = 0; big < 6; big++) begin
+        for (int b = 0; b < 8; b++)
+          push_good(b % 3, keys[b], spread_page(big), 5'(b));
+        drain();
+      end
+
+      for (int b = 0; b < 8; b++)
+        for (int i = 0; i < 2; i++) begin
+          fetch_release[{keys[b], host[keys[b][31:8]].ctx.base[63:12] + 52'(spread_page(6, i))}] = now + 60;
+          push_good((b + i) % 3, keys[b], spread_page(6, i), 5'(8 + b));
+        end
+      drain();
+      for (int b = 0; b < 8; b++)
+        push_good(b % 3, keys[b], spread_page(7), 5'(16 + b));
+      drain();
+
+      strict = page2m_strict;
+      misses = miss_count;
+      for (int b = 0; b < 8; b++) begin
+        look_bigs(keys[b], 0, 8, 24);
+        push_good(b % 3, keys[b], spread_page(6, 1), 5'(28 + b % 4));
+      end
+      drain();
+      expect_section("rewrite with the six full, every bank", strict, 56, misses, 0);
     endtask
 
     static task run();

@@ -36,7 +36,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-7 and p2m-full-2 (commit b0062be) | reported |
 | line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-7 and p2m-full-2 (commit b0062be), top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 17 | bank-full-7 and p2m-full-2 (commit b0062be), top-full-10 (commit b0062be) and p2m-top-2 (commit 5424e4b) | met; top p2m survivors 94 and 96 have no better test |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 18 | bank-full-7 and p2m-full-2 (commit b0062be), top-full-10 (commit b0062be); p2m top so-mut-p2m (record tb-mutants-3) | met; top p2m survivor 96 now caught, 94 shows no port effect (reasoning, no proof) |
 | bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be) | met |
