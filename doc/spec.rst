@@ -738,13 +738,15 @@ registers     every register, error responses, PD writes against traffic
 shared_queue  two and three clients on one queue in one cycle
 resets        each reset alone and both together, in mid-traffic, at minimum length,
               from a random start state, in each cycle of an AHB-Lite crossing, and an
-              access in the first cycle after each reset ends
+              access in the first cycle after each reset ends, then releases spread
+              over a cycle with the synchronisers' late case swept and drawn at
+              random, each followed by an access at that reset's bound
 p2m           p2m revision only: fills with ``fill_page_2m`` set, 2 MB hits over both
               ways, replacement among the six entries, deregistration against them and
               its sweep's first and last sets, the checks at a 2 MB boundary and in the
               region's last page, a core reset with entries held, eight lookups parked
-              in the thirteenth merge register, and traffic over more 2 MB pages than
-              a bank holds
+              in the thirteenth merge register, traffic over more 2 MB pages than
+              a bank holds, and in every bank a rewrite with the six entries full
 ============  ===========================================================================
 
 In the p2m revision every run carries ``+rev=p2m``, which turns on the
