@@ -145,8 +145,30 @@ b007495     simulation-only late edge in the           the fabric reset bound wa
             synchroniser wrappers                                                                    tb-bench-3)
 ==========  =========================================  ============================================  ==============================
 
-Closed after the release
-========================
+After the release
+=================
+
+The tops were laid out again after the release, with narrower via stacks
+at the rails (record top-route-1). Every rail of a channel joined each
+strap of its net through a stack whose pads on M2 to M5 were 0.37 um wide,
+and those columns of pads held 87% of the detailed router's violations.
+With the stack's two cuts 80 nm apart the pads are about 0.1 um wide, and
+the same netlist and flow route to 417 violations where top-full-10 left
+2,605. The base top's whole sign-off (top-full-11, commit 7a5f9cf) lists
+439 routing violations (3,119), 77 LVS shorts (410), 96 DRC markers in five
+rules (365 in nine) and no open net, so its parasitics check now passes.
+Timing and the drop did not improve: setup -253.5 ps, output setup -235.5
+ps, hold -7.3 ps at SS, slew at 94 pins, and 6.35% / 5.69% at the M8
+landings. The p2m top, the ECO of that layout (p2m-top-3, commit be22355),
+has 375 routing violations and 83 LVS shorts, and its setup reads -325.6 ps
+on the fill dispatch's page-size register into u_bank0's fill_page_2m, a
+bank input that the base bank does not read and so the base layout never
+timed. The tops stay open.
+
+The flat check now takes the port budgets from the top's own registers, as
+the top's sign-off does (record top-full-10), and the scan check takes the
+kit's CKINVDC inverters as inverters on a chain (record top-full-11).
+
 
 The fabric reset bound is no longer open. The bench now makes the
 synchronisers' late case at both reset pins, in directed sweeps and, for

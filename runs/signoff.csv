@@ -73,17 +73,17 @@ kvf_top-p2m,bench_shifted_lookups_per_cycle,3
 kvf_top-p2m,bench_strided_lookups_per_cycle,3
 kvf_top-p2m,bench_window_end_ns,3277.4
 kvf_top-p2m,bench_window_start_ns,775.4
-kvf_top-p2m,cell_area_um2,10005.9
+kvf_top-p2m,cell_area_um2,10013.2
 kvf_top-p2m,core_area_um2,161680
 kvf_top-p2m,die_area_um2,161712
 kvf_top-p2m,die_aspect,2
 kvf_top-p2m,excepted_endpoints,388
 kvf_top-p2m,exceptions,10
-kvf_top-p2m,hold_slack_ns,-0.015972
+kvf_top-p2m,hold_slack_ns,-0.006527
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
-kvf_top-p2m,power_mw,558.544
-kvf_top-p2m,setup_slack_ns,-0.216102
+kvf_top-p2m,power_mw,558.409
+kvf_top-p2m,setup_slack_ns,-0.325566
 kvf_top-p2m,synth_cells,46206
 kvf_top-p2m,timed_endpoints,58107
-kvf_top-p2m,wire_length_um,1.64457e+06
+kvf_top-p2m,wire_length_um,1.6528e+06

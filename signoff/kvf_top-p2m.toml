@@ -15,5 +15,4 @@ gds = "build/kvf_top-$rev/6_final.gds"
 [frozen]
 start = "build/kvf_top-base/6_final.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-reason = "the p2m top differs from the base only in its banks' views, so its ports, logic, pins and outline are the base's (specification, section Revisions); the ECO sizes cells in place and adds buffers in free rows, so no other cell of the base moves, and where the p2m bank's clock insertion differs from the base's by more than 5 ps it adds delay buffers to the banks' clock chains, so the clock tree is not held; hold80658, a hold buffer that the ECO sized from BUFx2 to BUFx4, was shifted two sites west by the legaliser to fit"
-except = ["hold80658"]
+reason = "the p2m top differs from the base only in its banks' views, so its ports, logic, pins and outline are the base's (specification, section Revisions); the ECO sizes cells in place and adds buffers in free rows, so no other cell of the base moves, and where the p2m bank's clock insertion differs from the base's by more than 5 ps it adds delay buffers to the banks' clock chains, so the clock tree is not held"
