@@ -154,9 +154,12 @@ strap of its net through a stack whose pads on M2 to M5 were 0.37 um wide,
 and those columns of pads held 87% of the detailed router's violations.
 With the stack's two cuts 80 nm apart the pads are about 0.1 um wide, and
 the same netlist and flow route to 417 violations where top-full-10 left
-2,605. The base top's whole sign-off (top-full-11, commit 7a5f9cf) lists
+2,605. The base top's whole sign-off (top-full-11, SIGNOFF OPEN at commit
+c9c5992 with 23 checks passing, after a first run at 7a5f9cf whose one
+failure was the stale item below) lists
 439 routing violations (3,119), 77 LVS shorts (410), 96 DRC markers in five
-rules (365 in nine) and no open net, so its parasitics check now passes.
+rules (365 in nine) and no open net, so its parasitics check now passes and
+its open item went.
 Timing and the drop did not improve: setup -253.5 ps, output setup -235.5
 ps, hold -7.3 ps at SS, slew at 94 pins, and 6.35% / 5.69% at the M8
 landings. The p2m top, the ECO of that layout (p2m-top-3, commit be22355),

@@ -150,3 +150,4 @@ top-full-11,7a5f9cf,kvf_top,route,77194,10213.8,-239.7,-145501.7,5.4,,417
 top-full-11,7a5f9cf,kvf_top,signoff,,,-253.5,,-7.3,,439
 p2m-top-3,be22355,kvf_top,eco,77206,10214.8,-412.0,-146527.2,5.5,,328
 p2m-top-3,be22355,kvf_top,signoff,,,-325.6,,-6.5,,375
+top-full-11,c9c5992,kvf_top,signoff,,,-253.5,,-7.3,,439

@@ -38,7 +38,15 @@ Sign-off
 
 The only failure is the open-items list itself: the routed top has no open
 net any more, so the parasitics check passes in full and its pending row
-had to go. The row was taken out after the run (commit of this record).
+had to go. The row was taken out after the run (commit e6d3753). The bench
+then changed (late synchroniser case, record tb-bench-5), and the whole
+sign-off ran again on the same layout at commit c9c5992::
+
+    SIGNOFF OPEN kvf_top-base (not signed off): 23 passed; open: routing, ir, drc, lvs, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure below is the same in both runs; the second is the one that
+``make handoff`` took.
 
 ====================  ==========================  ==========================
 check                 top-full-10                 top-full-11
