@@ -142,7 +142,7 @@ p2m-top-2,5424e4b,kvf_top,eco,77100,10207.5,-200.1,-99399.4,-7.0,,2593
 p2m-top-2,5424e4b,kvf_top,signoff,,,-216.1,,-16.0,,
 top-route-1-P1,5462f1a,kvf_top,grt,77337,10208.9,-213.9,-149622.6,5.4,14437,
 top-route-1-P1,5462f1a,kvf_top,route,77337,10208.9,-499.7,-147720.4,-8.2,,1139
-top-route-1-P3,5462f1a,kvf_top,route,77194,10213.8,-239.7,-145501.7,5.4,,417
+top-route-1-P3,6c1df9d,kvf_top,route,77194,10213.8,-239.7,-145501.7,5.4,,417
 top-full-11,7a5f9cf,kvf_top,place,80621,10276.1,-44.7,-807.8,3.9,,
 top-full-11,7a5f9cf,kvf_top,cts,77092,10077.8,-95.6,-22204.1,3.5,,
 top-full-11,7a5f9cf,kvf_top,grt,77194,10213.8,-196.1,-140791.2,6.7,13261,
