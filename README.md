@@ -35,19 +35,19 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open (run again whole at commit c9c5992 with the merged bench; the first run at 7a5f9cf failed only on the stale parasitics item) | SIGNOFF FAIL on one stale frozen exception, 23 pass, 6 open; frozen alone passes once it is taken out (commit c9c5992) | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-7 and p2m-full-2 (commit b0062be) | reported |
-| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-7 and p2m-full-2 (commit b0062be); with the bench of commit be22355, a partial run of the base bank and the runs top-full-11-partial and p2m-top-3 | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 18 | bank-full-7 and p2m-full-2 (commit b0062be), top-full-11 (commit 7a5f9cf), p2m-top-3 (commit be22355) | met; top p2m survivor 96 now caught, 94 shows no port effect (reasoning, no proof) |
+| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-7 and p2m-full-2 (commit b0062be); with the bench of commit be22355, the partial runs bank-bench-5 and top-full-11-partial and the whole run p2m-top-3 (all commit be22355) and top-full-11 again (commit c9c5992) | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 18 | bank-full-7 and p2m-full-2 (commit b0062be), top-full-11 (commits 7a5f9cf and c9c5992), p2m-top-3 (commit be22355) | met; top p2m survivor 96 now caught, 94 shows no port effect (reasoning, no proof) |
 | bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) | met |
-| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.4 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-2 (commit 5424e4b) | taken up at the top |
-| top setup at SS / hold, sign-off | >= 0 | -253.5 ps / -7.3 ps at SS, -3.2 ps at FF | -325.6 ps / -6.5 ps at SS, -2.8 ps at FF | top-full-11 (commit 7a5f9cf) and p2m-top-3 (commit be22355) | open |
-| top router violations | 0 | 417 where the router stops (2,605 at top-full-10) | 328 where the ECO's route stops | top-full-11 (commit 7a5f9cf) and p2m-top-3 (commit be22355) | open |
-| top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.69% VSS | 6.36% VDD, 5.67% VSS | top-full-11 (commit 7a5f9cf) and p2m-top-3 (commit be22355) | open |
+| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.2 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-3 (commit be22355) | taken up at the top |
+| top setup at SS / hold, sign-off | >= 0 | -253.5 ps / -7.3 ps at SS, -3.2 ps at FF | -325.6 ps / -6.5 ps at SS, -2.8 ps at FF | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
+| top router violations | 0 | 417 where the router stops (2,605 at top-full-10) | 328 where the ECO's route stops | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
+| top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.69% VSS | 6.36% VDD, 5.67% VSS | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
 | top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-11 (commit 7a5f9cf) | open |
 | flat setup and hold across the hierarchy | >= 0 | -295.1 / -3.7 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-11 (commit 7e517a7) | open |
-| top port skew at SS | at most 41.65 ps | 40.3 ps | 40.2 ps | top-full-11 (commit 7a5f9cf) and p2m-top-3 (commit be22355) | met |
+| top port skew at SS | at most 41.65 ps | 40.3 ps | 40.2 ps | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | met |
 | SLVT share | at most 32% | bank 1.1%, top 16.4% | bank 0.8% | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-11 (commit 7e517a7) | met |
 | scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 | bank 4 of 4 | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-11 (commit 7e517a7) | met |
 | top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-11 (commit 7e517a7) | met |
