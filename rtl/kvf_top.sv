@@ -144,6 +144,7 @@ module kvf_top
   kvf_ingress u_gth_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_local_n),
+    .rst_sync_n     (core_rst_sync_n),
     .open           (all_ready),
     .req_valid      (gth_req_valid),
     .req_ready      (gth_req_ready),
@@ -168,6 +169,7 @@ module kvf_top
   kvf_ingress u_plc_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_local_n),
+    .rst_sync_n     (core_rst_sync_n),
     .open           (all_ready),
     .req_valid      (plc_req_valid),
     .req_ready      (plc_req_ready),
@@ -192,6 +194,7 @@ module kvf_top
   kvf_ingress u_atm_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_local_n),
+    .rst_sync_n     (core_rst_sync_n),
     .open           (all_ready),
     .req_valid      (atm_req_valid),
     .req_ready      (atm_req_ready),
@@ -405,6 +408,7 @@ module kvf_top
   kvf_fill_dispatch u_fill_dispatch (
     .clk           (core_clk),
     .rst_n         (core_rst_local_n),
+    .rst_sync_n    (core_rst_sync_n),
     .open          (all_ready),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
@@ -444,6 +448,7 @@ module kvf_top
   kvf_ahb_bridge u_ahb_bridge (
     .clk        (fabric_clk),
     .rst_n      (fabric_rst_local_n),
+    .rst_sync_n (fabric_rst_sync_n),
     .hsel       (ahb_hsel),
     .haddr      (ahb_haddr),
     .transfer   (ahb_htrans[1]),

@@ -5,6 +5,7 @@
 module kvf_ahb_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -45,6 +46,8 @@ module kvf_ahb_bridge (
   logic       core_up;
   logic       bad_format;
   logic       error;
+  logic       ready_q;
+  logic       resp_q;
 
   // Not reset with the bridge, so that the core side's acknowledge and reset
   // are already known when the bridge leaves reset
@@ -76,29 +79,34 @@ module kvf_ahb_bridge (
     end
   end
 
-  // Reset at once from the synchroniser, which asserts asynchronously
+  // The control flops are reset asynchronously from a fabric-domain copy of the synchronised reset,
+  // which falls an edge after the synchroniser's output. That output itself holds the response
+  // ready and OKAY from the fall of the reset pin until the bridge leaves reset.
+  assign hreadyout = ready_q | ~rst_sync_n;
+  assign hresp     = resp_q & rst_sync_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      xfer_req  <= 1'b0;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
+      state    <= IDLE;
+      xfer_req <= 1'b0;
+      ready_q  <= 1'b1;
+      resp_q   <= 1'b0;
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin
-          hresp <= 1'b0;
+          resp_q <= 1'b0;
           if (start) begin
-            state     <= DATA;
-            hreadyout <= 1'b0;
+            state   <= DATA;
+            ready_q <= 1'b0;
           end else begin
-            state     <= IDLE;
-            hreadyout <= 1'b1;
+            state   <= IDLE;
+            ready_q <= 1'b1;
           end
         end
         DATA: begin
           if (bad_format || !core_up) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
+            state  <= ERROR_FIRST;
+            resp_q <= 1'b1;
           end else if (ack) begin
             state <= DRAIN;
           end else begin
@@ -109,8 +117,8 @@ module kvf_ahb_bridge (
         // The previous access's acknowledge has not fallen yet
         DRAIN: begin
           if (!core_up) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
+            state  <= ERROR_FIRST;
+            resp_q <= 1'b1;
           end else if (!ack) begin
             state    <= WAIT_ACK;
             xfer_req <= 1'b1;
@@ -120,7 +128,7 @@ module kvf_ahb_bridge (
           if (!core_up) begin
             state    <= ERROR_FIRST;
             xfer_req <= 1'b0;
-            hresp    <= 1'b1;
+            resp_q   <= 1'b1;
           end else if (ack) begin
             state    <= RESPOND;
             xfer_req <= 1'b0;
@@ -128,16 +136,16 @@ module kvf_ahb_bridge (
         end
         RESPOND: begin
           if (error) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
+            state  <= ERROR_FIRST;
+            resp_q <= 1'b1;
           end else begin
-            state     <= IDLE;
-            hreadyout <= 1'b1;
+            state   <= IDLE;
+            ready_q <= 1'b1;
           end
         end
         ERROR_FIRST: begin
-          state     <= ERROR_LAST;
-          hreadyout <= 1'b1;
+          state   <= ERROR_LAST;
+          ready_q <= 1'b1;
         end
         default: begin
           state <= IDLE;

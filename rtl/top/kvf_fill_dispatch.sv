@@ -9,6 +9,7 @@ module kvf_fill_dispatch
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_sync_n,
   input  logic                  open,
 
   input  logic                  fill_valid,
@@ -60,6 +61,7 @@ module kvf_fill_dispatch
   ) u_skid (
     .clk        (clk),
     .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n),
     .open       (open),
     .in_valid   (fill_valid),
     .in_ready   (fill_ready),

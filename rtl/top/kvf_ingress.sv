@@ -5,6 +5,7 @@ module kvf_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_sync_n,
   input  logic                  open,
 
   input  logic                  req_valid,
@@ -35,6 +36,7 @@ module kvf_ingress
   ) u_skid (
     .clk        (clk),
     .rst_n      (rst_n),
+    .rst_sync_n (rst_sync_n),
     .open       (open),
     .in_valid   (req_valid),
     .in_ready   (req_ready),

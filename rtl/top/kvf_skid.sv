@@ -1,11 +1,15 @@
 // Two-entry skid buffer at an input port. Ready comes from a register, and the head entry is a
 // register of its own, so its user reads it without a multiplexer. While ready is high the second
 // entry is free and takes the pins in every cycle, and the valid pin reaches only the valid flops.
+// The buffer is reset from a registered copy of the reset, which falls an edge after the reset
+// synchroniser's output; ready is gated with that output as well, so that no transfer is taken
+// from the fall of the reset pin on.
 module kvf_skid #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_sync_n,
   input  logic             open,
   input  logic             in_valid,
   output logic             in_ready,
@@ -15,6 +19,7 @@ module kvf_skid #(
   output logic [WIDTH-1:0] head_data
 );
 
+  logic             ready_q;
   logic             second_valid;
   logic [WIDTH-1:0] second_data;
   logic             push;
@@ -23,6 +28,7 @@ module kvf_skid #(
   logic [WIDTH-1:0] refill;
   logic [WIDTH-1:0] keep;
 
+  assign in_ready          = ready_q & rst_sync_n;
   assign push              = in_valid & in_ready;
   assign head_valid_next   = pop ? (second_valid | push) : (head_valid | push);
   assign second_valid_next = pop ? (second_valid & push) : (second_valid | (head_valid & push));
@@ -31,11 +37,11 @@ module kvf_skid #(
     if (!rst_n) begin
       head_valid   <= 1'b0;
       second_valid <= 1'b0;
-      in_ready     <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
       head_valid   <= head_valid_next;
       second_valid <= second_valid_next;
-      in_ready     <= open & ~second_valid_next;
+      ready_q      <= open & ~second_valid_next;
     end
   end
 
@@ -47,8 +53,9 @@ module kvf_skid #(
     head_data <= pop ? refill : keep;
   end
 
+  // Loading the free second entry while the port is gated off takes nothing
   always_ff @(posedge clk) begin
-    if (in_ready) begin
+    if (ready_q) begin
       second_data <= in_data;
     end
   end
