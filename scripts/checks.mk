@@ -10,8 +10,9 @@ CHECKS_DIR = $(BUILD)/checks
 CHECKS_THREADS ?= 2
 CHECKS_BANK_STAGE ?= 6_final
 CHECKS_CLOCK_STAGE ?= 4_cts
-# The p2m top is an ECO of the base's final database and has only its ECO and final stages
-CHECKS_TOP_STAGE ?= $(if $(filter base,$(REV)),3_3_place,6_final)
+# Scan and SLVT read the handed-off netlist of either level. The p2m top is an ECO of the
+# base's final database and has only its ECO and final stages.
+CHECKS_TOP_STAGE ?= 6_final
 CHECKS_TOP_CLOCK_STAGE ?= $(if $(filter base,$(REV)),4_cts,6_final)
 
 CHECKS_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
