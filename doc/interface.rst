@@ -33,6 +33,8 @@ scan_in         33     in            Scan chain inputs
 scan_out        33     out           Scan chain outputs
 ==============  =====  =====  =====  =================================================================
 
+``fabric_clk`` may stop while no AHB-Lite access is in flight.
+
 In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode
 both are 1 and both clocks run at 10 ns. In test mode the reset pins bypass
 their synchronisers and the clock gates are held enabled. Core chain
@@ -47,8 +49,8 @@ fills. In functional mode each merge register keeps its own fill, but in
 test mode it goes on copying the fill pins after its fill has been taken.
 Take a lookup that waits on its miss when test mode begins and is the last
 lookup its bank has taken. If the fetch engine keeps ``fill_valid`` low
-after the fill's transfer and holds another ``fill_frame`` from then until
-the response, the lookup completes with that frame. No other result of a
+after the fill's transfer and holds another ``fill_frame``, and the other
+fill pins as transferred, from then until the response, the lookup completes with that frame. No other result of a
 lookup or a fill in test mode is defined.
 
 Client links
@@ -253,9 +255,9 @@ Results
 
 The result of a lookup depends only on the lookup, the PD register of its
 queue and the fetch engine's answer for its key and page, never on what the
-caches hold. This holds as long as the fetch engine answers one key with one
-context, and one key and page with one status and frame, until the key is
-deregistered. A testbench can therefore predict every result from the host
+caches hold. This holds as long as the fetch engine answers one index,
+whatever the variant, with one context, and one index and page with one
+status and frame, until the key is deregistered. A testbench can therefore predict every result from the host
 table alone. The fetch engine should send the key's context with every status
 other than KEY_INVALID, because the lookups that wait on the fill are checked
 against it.
@@ -345,7 +347,8 @@ as given in `Checks`_ and `Faults`_.
 Outside a core reset and the cache clear that follows it (see
 `Core reset`_), a fill is taken without waiting for any other port
 (``miss_ready``, ``X_rsp_ready`` or the AHB-Lite bus), because each merge
-register keeps its own fill. The fetch engine may hold ``miss_ready`` low for
+register keeps its own fill. ``fill_ready`` is low for at most three cycles
+in a row while a fill is offered. The fetch engine may hold ``miss_ready`` low for
 any time, and lookups that hit keep flowing meanwhile.
 
 A fill whose tag has no outstanding miss is taken and ignored. A miss is
@@ -367,9 +370,10 @@ high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY and have
 no effect. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
 Every access crosses to the core domain, so its data phase has wait states
-(``ahb_hreadyout`` low). An access completes within 16 ``fabric_clk``
-cycles of its address phase, counting any wait for the previous access's
-crossing to finish. A read's data is taken in the core domain at some cycle
+(``ahb_hreadyout`` low). At the nominal clock periods an access completes
+within 16 ``fabric_clk`` cycles of its address phase, counting any wait for
+the previous access's crossing to finish. Outside its own data phases the
+bridge drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. A read's data is taken in the core domain at some cycle
 during the access.
 
 These accesses get the two-cycle ERROR response (``ahb_hresp`` high with
@@ -436,7 +440,13 @@ Lookups of K accepted after a STATUS read has returned DEREG_BUSY = 0
 following the command find nothing cached, miss, and take the fetch engine's
 answer, which is KEY_INVALID. Lookups of K accepted before then get either
 the result of the old registration or the fault KEY_INVALID, each lookup on
-its own.
+its own, while K stays unregistered. A lookup that misses takes the fetch
+engine's answer to its own miss or to the miss it merged with, so if K is
+registered again while lookups of it are in flight, they and later lookups
+of the same key and page may get the result of either registration until
+they have completed. An index registered again under a new variant keeps
+them apart: lookups of the old key then get the old result, KEY_INVALID or
+VARIANT.
 
 A cancelled register matches no later lookup and keeps its tag until its
 fill returns. A register cancelled before its miss went out still sends the
@@ -477,12 +487,13 @@ Core reset
 ----------
 
 A core reset resets the banks, the queue sequencer, the release logic, the
-register file and the core half of the bridge. By the third rising edge of
-``core_clk`` after ``core_rst_n`` falls, ``X_req_ready``, ``X_rsp_valid``,
-``miss_valid`` and ``fill_ready`` are low, and they stay low through the
-reset. Every lookup in the block is dropped, and no response is sent for it,
-even one that was offered on ``X_rsp_valid`` and not yet taken. Misses
-waiting in the block are dropped, and fills taken before the reset are lost.
+register file and the core half of the bridge. ``X_req_ready`` and
+``fill_ready`` are low from the fall of ``core_rst_n``, and ``X_rsp_valid``
+and ``miss_valid`` are low at the third rising edge of ``core_clk`` after it
+and later. All four stay low through the reset. Every lookup in the block
+is dropped, and no response is sent for it, even one that was offered on
+``X_rsp_valid`` and not yet taken. Misses waiting in the block are dropped,
+and fills taken before the reset are lost.
 
 After ``core_rst_n`` rises, each bank clears all 256 context entries and
 both translation ways (256 cycles). ``X_req_ready`` and ``fill_ready`` stay
@@ -508,8 +519,9 @@ Fabric reset
 ------------
 
 A fabric reset resets only the fabric half of the AHB-Lite bridge. Lookups,
-misses, fills and a deregistration in progress go on unaffected. While the
-bridge is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. An
+misses, fills and a deregistration in progress go on unaffected. From the
+fall of ``fabric_rst_n`` until the bridge leaves reset, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` is low. An
 access in flight when ``fabric_rst_n`` falls is abandoned, and a write in it
 may or may not take effect. As AHB-Lite requires, the manager drives IDLE
 while ``fabric_rst_n`` is low, and it must go on doing so until the fifth
@@ -548,8 +560,10 @@ correct and a testbench must accept each of them.
        miss count is the same as if a register had been free.
    * - Lookups of one key, or of one context or translation set, with other
        pages or keys
-     - Each key and page gets its own register and miss. Which entries the
-       caches keep is free and never changes a result.
+     - Each key and page gets its own register and miss. A cached entry
+       stays until a later fill writes its set, a deregistration clears it or
+       a core reset. Which entries stay when fills compete for a set is free
+       and never changes a result.
    * - A lookup of a key and page whose fill is being written
      - It either hits the newly written entries or waits on the register and
        takes the fill. The result is the same.

@@ -75,7 +75,7 @@ Completion collector and release scheduler
 
 Response path
   Results come back from the banks a fixed time after their release and go
-  into that client's ten-entry response FIFO at its pins.
+  into that client's nine-entry response FIFO at its pins.
 
 Miss arbiter and fill dispatch
   The arbiter works in two levels. Each half of the die (banks 0, 1, 4, 5
@@ -100,11 +100,14 @@ Resets, clock gates and scan
   the scan ports. Chain ``4*b + c`` of the top's ``scan_in`` feeds bank b's
   chain c and then a segment of the top's core flops, and chain 32 holds
   the fabric-domain flops. The reset synchronisers, the register file's
-  ``kvf_sync`` and the bridge's control flops (state, request,
-  ``ahb_hreadyout`` and ``ahb_hresp``) are reset asynchronously, the bridge's
-  from a fabric-domain copy of its synchronised reset, so that no flop sees
-  the synchroniser's own asynchronous clear. The kit has no scan flop with an
-  asynchronous reset, so these 12 flops stay out of the chains. The bridge's
+  ``kvf_sync`` and the bridge's control flops (state, request, ready and
+  response) are reset asynchronously, the bridge's from a fabric-domain copy
+  of its synchronised reset, so that no flop sees the synchroniser's own
+  asynchronous clear. That copy falls an edge late, so the synchroniser's
+  output itself gates ``ahb_hreadyout`` high and ``ahb_hresp`` low, and in
+  the core domain it gates ``X_req_ready`` and ``fill_ready`` low, whose
+  skid buffers are reset from the core-domain copy. The kit has no scan flop
+  with an asynchronous reset, so these 12 flops stay out of the chains. The bridge's
   own ``kvf_sync`` (acknowledge and core reset) has no reset, so both are
   known as soon as the bridge leaves reset.
 
@@ -336,9 +339,9 @@ gives the bounds).
 A deregistration pauses B0 and lets the lookups in B1 to B4 drain. The bank
 then cancels every register with the key id, clears the context entry and
 sweeps both ways, reading each set and writing back every entry of the key
-id as invalid. The sweep takes 256 cycles and one more for each entry it
-clears, so a bank admits nothing for between about 260 and 520 cycles
-(0.22 us to 0.43 us), and its clients stall behind it. Deregistration is a
+id as invalid. The sweep takes 256 cycles and one more for each set in
+which it clears an entry, so a bank admits nothing for between about 260
+and 520 cycles (0.22 us to 0.43 us), and its clients stall behind it. Deregistration is a
 rare software command, so the bank keeps no index of each key's
 translations.
 
