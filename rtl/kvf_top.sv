@@ -126,6 +126,44 @@ module kvf_top
     core_rst_local_n <= core_rst_sync_n;
   end
 
+  // Ready gates: a synchroniser beside each ready pin's group holds the pin low
+  // from the fall of core_rst_n, an edge before the skid buffer's registered
+  // reset, because one synchroniser cannot reach pins 460 um apart within the
+  // port budget. A release an edge apart from the others' is harmless, since
+  // ready stays low through the cache clear.
+  logic gth_ready_rst_n;
+  logic plc_ready_rst_n;
+  logic atm_ready_rst_n;
+  logic fill_ready_rst_n;
+
+  kvf_reset_sync u_gth_ready_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (gth_ready_rst_n)
+  );
+
+  kvf_reset_sync u_plc_ready_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (plc_ready_rst_n)
+  );
+
+  kvf_reset_sync u_atm_ready_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (atm_ready_rst_n)
+  );
+
+  kvf_reset_sync u_fill_ready_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fill_ready_rst_n)
+  );
+
   assign scan_out = '0;
 
   // Client ingress
@@ -144,7 +182,7 @@ module kvf_top
   kvf_ingress u_gth_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_local_n),
-    .rst_sync_n     (core_rst_sync_n),
+    .rst_sync_n     (gth_ready_rst_n),
     .open           (all_ready),
     .req_valid      (gth_req_valid),
     .req_ready      (gth_req_ready),
@@ -169,7 +207,7 @@ module kvf_top
   kvf_ingress u_plc_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_local_n),
-    .rst_sync_n     (core_rst_sync_n),
+    .rst_sync_n     (plc_ready_rst_n),
     .open           (all_ready),
     .req_valid      (plc_req_valid),
     .req_ready      (plc_req_ready),
@@ -194,7 +232,7 @@ module kvf_top
   kvf_ingress u_atm_ingress (
     .clk            (core_clk),
     .rst_n          (core_rst_local_n),
-    .rst_sync_n     (core_rst_sync_n),
+    .rst_sync_n     (atm_ready_rst_n),
     .open           (all_ready),
     .req_valid      (atm_req_valid),
     .req_ready      (atm_req_ready),
@@ -408,7 +446,7 @@ module kvf_top
   kvf_fill_dispatch u_fill_dispatch (
     .clk           (core_clk),
     .rst_n         (core_rst_local_n),
-    .rst_sync_n    (core_rst_sync_n),
+    .rst_sync_n    (fill_ready_rst_n),
     .open          (all_ready),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
