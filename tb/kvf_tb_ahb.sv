@@ -41,6 +41,10 @@ module kvf_tb_ahb
   int           data_waits;
   bit           error_first;
   int           reset_cycles;
+  realtime      fall_time;
+  bit           fall_seen;
+  int           fall_edges;
+  string        fall_place;
   int           since_release;
   int           since_core_fall;
   int           since_core_rise;
@@ -55,6 +59,10 @@ module kvf_tb_ahb
     data_waits = 0;
     error_first = 0;
     reset_cycles = 0;
+    fall_time = 0;
+    fall_seen = 1;
+    fall_edges = 0;
+    fall_place = "";
     since_release = 0;
     since_core_fall = 1 << 20;
     since_core_rise = 1 << 20;
@@ -118,14 +126,26 @@ module kvf_tb_ahb
 
   always @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
+      if (reset_cycles == 0) begin
+        if (data_active)
+          fall_place = $sformatf("%s of a %s of %03h",
+                                 data_waits ? $sformatf("wait state %0d", data_waits) : string'("the first data cycle"),
+                                 data_command.write ? string'("write") : string'("read"), data_command.addr);
+        else
+          fall_place = address_active ? "an address phase" : "an idle bus";
+        if (verbose)
+          note($sformatf("fabric_rst_n fell in %s", fall_place));
+      end
       if (data_active)
         finish_data(0, 1, '0);
       error_first = 0;
       since_release = 0;
-      // Like the core outputs, judged from the third rising edge of the reset on (the first event is the
-      // fall of fabric_rst_n itself)
-      if (judging && reset_cycles >= 3 && (hreadyout !== 1'b1 || hresp !== 1'b0))
-        fail($sformatf("hreadyout %b hresp %b at event %0d of fabric reset", hreadyout, hresp, reset_cycles));
+      if (fall_seen && $realtime > fall_time) begin
+        fall_edges++;
+        if (judging && (hreadyout !== 1'b1 || hresp !== 1'b0))
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b at rising edge %0d after fabric_rst_n fell in %s", hreadyout,
+                         hresp, fall_edges, fall_place));
+      end
       reset_cycles++;
       if (!address_active && ahb_queue.size() > 0) begin
         address_command = ahb_queue.pop_front();
@@ -133,6 +153,8 @@ module kvf_tb_ahb
       end
     end else begin
       reset_cycles = 0;
+      fall_seen = 0;
+      fall_edges = 0;
       since_release++;
 
       if (judging) begin
@@ -178,6 +200,13 @@ module kvf_tb_ahb
 
     // A read counts every transfer before its address phase: the count one edge earlier avoids a tie
     counts_now(counts_last);
+  end
+
+  // The fall is asynchronous, so its time decides which edges come after it. A test may drop the pin in the
+  // time step of an edge, which then does not count as after the fall.
+  always @(negedge fabric_rst_n) begin
+    fall_time = $realtime;
+    fall_seen = 1;
   end
 
   // Outputs change only just after a rising edge

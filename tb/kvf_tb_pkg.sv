@@ -1678,19 +1678,38 @@ package kvf_tb_pkg;
       int check_id;
       ahb_result_t result;
       bit [11:0] value;
+      realtime edge_time;
+      realtime fabric_period;
 
       for (int b = 0; b < 8; b++)
         keys.push_back(add_key(b, 170 + b, 8));
 
-      note("fabric reset in each cycle of a write");
-      for (int offset = 0; offset < 20; offset++) begin
+      // The fall comes 5 ps after an edge, 5 ps before the next one, or in between, in each cycle of a write
+      // and of a read, and on the idle bus after them
+      note("fabric reset in each cycle of a write and of a read, falling across a fabric cycle");
+      @(posedge fabric_clock);
+      edge_time = $realtime;
+      @(posedge fabric_clock);
+      fabric_period = $realtime - edge_time;
+      for (int step = 0; step < 44; step++) begin
+        int offset;
+        bit write;
+        realtime phase;
+        offset = step % 22;
+        write = step < 22;
+        case ((offset + step / 22) % 3)
+          0: phase = 0.005;
+          1: phase = fabric_period - 0.005;
+          default: phase = 0.001 * $urandom_range(int'(fabric_period * 1000) - 5, 5);
+        endcase
         background(keys, 30, 2);
         value = 12'($urandom);
-        pd_begin(30, value);
+        if (write)
+          pd_begin(30, value);
         @(posedge fabric_clock);
-        id = ahb_push(1, REG_PD_BASE + 12'(4 * 30), {20'h0, value});
+        id = write ? ahb_push(1, REG_PD_BASE + 12'(4 * 30), {20'h0, value}) : ahb_push(0, REG_ID);
         fabric_cycles(offset);
-        #(0.1 + 0.02 * $urandom_range(20));
+        #(phase);
         fabric_pin = 0;
         check_id = ahb_push(offset % 2 ? 0 : 1, offset % 2 ? REG_ID : REG_PD_BASE + 12'(4 * 29), 32'(offset));
         hold_low(16, 8);
@@ -1701,10 +1720,12 @@ package kvf_tb_pkg;
                          offset, result.error, result.rdata));
         if (offset % 2 == 0)
           pd_table[29] = 12'(offset);
-        reg_read(REG_PD_BASE + 12'(4 * 30), data);
-        if (data != {20'h0, value} && data != {20'h0, pd_table[30]})
-          fail($sformatf("PD[30] read %08h after a write cut at offset %0d", data, offset));
-        pd_end(30, data == {20'h0, value});
+        if (write) begin
+          reg_read(REG_PD_BASE + 12'(4 * 30), data);
+          if (data != {20'h0, value} && data != {20'h0, pd_table[30]})
+            fail($sformatf("PD[30] read %08h after a write cut at offset %0d", data, offset));
+          pd_end(30, data == {20'h0, value});
+        end
         expect_read(REG_PD_BASE + 12'(4 * 29), {20'h0, pd_table[29]}, "PD[29]");
       end
       drain();
