@@ -350,6 +350,10 @@ module kvf_tb;
   bit [47:0] waiting_pa[3];
 
   // Reset tracking, in core cycles
+  realtime  core_fall_time;
+  bit       core_fall_seen;
+  bit       ready_in_cycle[3];
+  bit       reset_entered;
   int       core_low;
   int       core_high;
   bit       clear_checked;
@@ -364,12 +368,21 @@ module kvf_tb;
     fabric_pin = 0;
     scan_en = 0;
     scan_in = '0;
+    core_fall_time = 0;
+    core_fall_seen = 1;
+    reset_entered = 0;
     core_low = 0;
     core_high = 1 << 20;
     clear_checked = 1;
     run_limit = 200000;
     watchdog_cycles = 4000;
     accepted_in_reset = 0;
+    fall_links = 0;
+    fall_ready_links = 0;
+    fall_fill = 0;
+    fall_ready_edges = 0;
+    fall_fill_edges = 0;
+    fall_transfers = 0;
     for (int c = 0; c < 3; c++) begin
       req_valid[c] = 0;
       req_key[c] = '0;
@@ -390,6 +403,7 @@ module kvf_tb;
       waiting_fault[c] = '0;
       waiting_pa[c] = '0;
       ready_seen[c] = 0;
+      ready_in_cycle[c] = 0;
       ready_rise[c] = 0;
       request[c].key = '0;
       request[c].va = '0;
@@ -398,6 +412,32 @@ module kvf_tb;
       request[c].queue = '0;
       request[c].not_before = 0;
     end
+  end
+
+  // What the links and the fetch engine offer, and the links' ready just after each edge, for the tests
+  always @(req_valid[0], req_valid[1], req_valid[2], fill_valid)
+    offer_pins = {fill_valid === 1'b1, req_valid[2] === 1'b1, req_valid[1] === 1'b1, req_valid[0] === 1'b1};
+
+  always @(posedge core_clk) begin
+    #(0.001);
+    for (int c = 0; c < 3; c++)
+      ready_in_cycle[c] = (req_ready[c] === 1'b1);
+    ready_pins = {ready_in_cycle[2], ready_in_cycle[1], ready_in_cycle[0]};
+  end
+
+  // The fall is asynchronous, so its time decides which edges come after it. A test may drop the pin in the
+  // time step of an edge, where the monitor can see the pin low before the design does; that edge does not
+  // count as after the fall.
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_seen = 1;
+    fall_links = 0;
+    fall_ready_links = 0;
+    for (int c = 0; c < 3; c++) begin
+      fall_links += (req_valid[c] === 1'b1);
+      fall_ready_links += (req_valid[c] === 1'b1 && ready_in_cycle[c]);
+    end
+    fall_fill = (fill_valid === 1'b1);
   end
 
   always @(posedge core_clk) begin
@@ -412,14 +452,18 @@ module kvf_tb;
       if (core_high < (1 << 20))
         core_high++;
       core_low = 0;
+      core_fall_seen = 0;
+      reset_entered = 0;
     end else begin
-      core_low++;
+      if (core_fall_seen && $realtime > core_fall_time)
+        core_low++;
       core_high = 0;
     end
 
     if (judging) begin
-      // Core reset: lookups dropped, ports closed through the reset and the cache clear
-      if (!core_rst_n && core_low == GRACE) begin
+      // Core reset: lookups dropped, ports closed from the fall through the reset and the cache clear
+      if (!core_rst_n && core_low >= 1 && !reset_entered) begin
+        reset_entered = 1;
         flush();
         core_reset_tables();
         for (int c = 0; c < 3; c++) begin
@@ -428,22 +472,33 @@ module kvf_tb;
         end
         clear_checked = 0;
       end
-      if ((!core_rst_n && core_low >= GRACE) || (core_rst_n && core_high <= CLEAR_MIN && !clear_checked)) begin
+      if ((!core_rst_n && core_low >= 1) || (core_rst_n && core_high <= CLEAR_MIN && !clear_checked)) begin
         for (int c = 0; c < 3; c++)
-          if (req_ready[c] !== 1'b0)
+          if (req_ready[c] !== 1'b0) begin
             fail($sformatf("%s_req_ready high %s", client_name[c],
                            core_rst_n ? $sformatf("%0d cycles after core reset, during the cache clear", core_high)
-                                      : $sformatf("at rising edge %0d of core reset", core_low)));
-        if (fill_ready !== 1'b0)
+                                      : $sformatf("at rising edge %0d after core_rst_n fell", core_low)));
+            if (!core_rst_n)
+              fall_ready_edges++;
+          end
+        if (fill_ready !== 1'b0) begin
           fail($sformatf("fill_ready high %s", core_rst_n ? $sformatf("%0d cycles after core reset", core_high)
-                                                          : $sformatf("at rising edge %0d of core reset", core_low)));
+                                                          : $sformatf("at rising edge %0d after core_rst_n fell",
+                                                                      core_low)));
+          if (!core_rst_n)
+            fall_fill_edges++;
+        end
+        if (!core_rst_n && fill_valid === 1'b1 && fill_ready === 1'b1) begin
+          fail($sformatf("fill tag %02h transferred at rising edge %0d after core_rst_n fell", fill_tag, core_low));
+          fall_transfers++;
+        end
       end
-      if (!core_rst_n && core_low >= GRACE) begin
+      if (!core_rst_n && core_low >= VALID_QUIET_EDGE) begin
         for (int c = 0; c < 3; c++)
           if (rsp_valid[c] !== 1'b0)
-            fail($sformatf("%s_rsp_valid high at rising edge %0d of core reset", client_name[c], core_low));
+            fail($sformatf("%s_rsp_valid high at rising edge %0d after core_rst_n fell", client_name[c], core_low));
         if (miss_valid !== 1'b0)
-          fail($sformatf("miss_valid high at rising edge %0d of core reset", core_low));
+          fail($sformatf("miss_valid high at rising edge %0d after core_rst_n fell", core_low));
       end
       if (core_rst_n && !clear_checked) begin
         for (int c = 0; c < 3; c++)
@@ -493,14 +548,21 @@ module kvf_tb;
       if (core_rst_n)
         respond_cycle(seen_valid, seen_queue, seen_tag, seen_fault, seen_pa);
 
-      // Admissions, in client order
+      // Admissions, in client order. A lookup taken after the fall is dropped by the reset, so the model is
+      // not told of it and expects no response.
       for (int c = 0; c < 3; c++)
         if (holding[c] && req_ready[c] === 1'b1) begin
           if (core_rst_n) begin
             admit(c, request[c], next_tag[c]);
             last_progress = now;
-          end else
+          end else begin
             accepted_in_reset++;
+            if (core_low >= 1) begin
+              fail($sformatf("%s lookup tag %02h transferred at rising edge %0d after core_rst_n fell, never answered",
+                             client_name[c], next_tag[c], core_low));
+              fall_transfers++;
+            end
+          end
           next_tag[c]++;
           holding[c] = 0;
         end

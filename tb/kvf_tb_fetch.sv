@@ -225,12 +225,17 @@ module kvf_tb_fetch
   end
 
   always @(negedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fill_valid <= 0;
+    if (!core_rst_n)
       miss_ready <= 0;
-    end else begin
+    else
       miss_ready <= ready_next;
-      fill_valid <= presenting;
+  end
+
+  // A fill on offer stays until the next falling clock edge, so that when core_rst_n falls late in a cycle
+  // the block is offered a fill at the first rising edge after the fall
+  always @(negedge core_clk) begin
+    fill_valid <= presenting;
+    if (core_rst_n) begin
       fill_tag <= present_tag;
       fill_status <= present_fill.status;
       fill_context <= present_fill.ctx;

@@ -6,9 +6,9 @@ package kvf_tb_pkg;
   import kvf_pkg::*;
   import kvf_ref_pkg::*;
 
-  // Outputs named in the core reset rule are low after the third rising edge of the reset, so the
-  // values sampled from the fourth edge on are judged
-  localparam int GRACE = 4;
+  // In a core reset the ready outputs are judged from the first rising edge after the fall of core_rst_n,
+  // and X_rsp_valid and miss_valid from this one
+  localparam int VALID_QUIET_EDGE = 3;
   localparam int CLEAR_MIN = 256;
   localparam int CLEAR_MAX = 280;
 
@@ -42,6 +42,17 @@ package kvf_tb_pkg;
   int late_next[2];
   int late_in_window[2];
   int late_taken[2];
+
+  // Core reset entry: the valid pins of the three links and the fill channel, the links' ready as driven in
+  // the current cycle, what was on offer at the fall, and what the design took after it
+  bit [3:0] offer_pins;
+  bit [2:0] ready_pins;
+  int fall_links;
+  int fall_ready_links;
+  bit fall_fill;
+  int fall_ready_edges;
+  int fall_fill_edges;
+  int fall_transfers;
 
   // Fetch engine: the tag of the last miss of each {key, page}, and for chosen pages the frame that it
   // drives on the idle fill pins once their fill has been taken
@@ -371,6 +382,7 @@ package kvf_tb_pkg;
       if (mode == "workload")
         queue_spread_streams(keys);
     endtask
+
 
     // The workload's stream again after its window, with each client's four queues spread across the groups
     // of four queues. A scheduler that works on those groups can be at full rate on queues 4c+k alone.
@@ -1489,6 +1501,8 @@ package kvf_tb_pkg;
       end
       check_counters();
 
+      core_fall_sweep(keys);
+
       // In test mode the reset pins act past their synchronisers; the clock gates are held open too, so the
       // block is left idle until test mode ends after the release
       note("both resets in test mode");
@@ -1508,6 +1522,81 @@ package kvf_tb_pkg;
       check_counters();
 
       test_mode_fills(keys);
+    endtask
+
+    // Twelve core resets falling across a core cycle, from 5 ps after an edge to 5 ps before the next, each
+    // with lookups waiting on every link and misses and fills flowing. The ready outputs are judged at every
+    // edge from the fall in the bench's monitor; this adds up what each reset saw.
+    static task core_fall_sweep(bit [31:0] keys[$]);
+      bit [31:0] cold[$];
+      realtime period;
+      realtime edge_time;
+      int full_offers;
+      int latency_min;
+      int latency_max;
+
+      note("core reset falling across a core cycle, in traffic");
+      for (int b = 0; b < 8; b++)
+        cold.push_back(add_key(b, 200 + b, 64));
+      latency_min = fetch_latency_min;
+      latency_max = fetch_latency_max;
+      fetch_latency_min = 2;
+      fetch_latency_max = 12;
+      @(posedge core_clock);
+      edge_time = $realtime;
+      @(posedge core_clock);
+      period = $realtime - edge_time;
+      full_offers = 0;
+
+      for (int i = 0; i < 12; i++) begin
+        realtime phase;
+        int waited;
+
+        // Mostly hits, on eight queues a client, and one lookup in 128 to a cold page, so that the links keep
+        // taking lookups while misses go out and fills come back. More misses would fill the queues' windows
+        // and hold the links up.
+        for (int c = 0; c < 3; c++)
+          while (pending[c].size() < 300)
+            if ($urandom_range(127) == 0)
+              push_good(c, cold[$urandom_range(7)], $urandom_range(63), 5'(8 * c + $urandom_range(7)));
+            else
+              push_good(c, keys[$urandom_range(keys.size() - 1)], $urandom_range(7), 5'(8 * c + $urandom_range(7)));
+        cycles(120 + $urandom_range(20));
+        case (i % 4)
+          0: phase = 0.005;
+          1: phase = period - 0.005;
+          default: phase = 0.001 * $urandom_range(int'(period * 1000) - 5, 5);
+        endcase
+
+        // The fall at that phase of the first cycle in which every link offers a lookup and is ready and a fill
+        // is offered, or of the 400th cycle
+        waited = 0;
+        do begin
+          @(posedge core_clock);
+          #(phase);
+          waited++;
+        end while ((offer_pins != 4'hF || ready_pins != 3'b111) && waited < 400);
+        fall_ready_edges = 0;
+        fall_fill_edges = 0;
+        fall_transfers = 0;
+        core_reset(16 + 8 * (i % 3), 8);
+        note({$sformatf("core reset %0d fell %0.0f ps into a cycle, lookups waiting on %0d links (%0d ready), ", i,
+                        phase * 1000, fall_links, fall_ready_links),
+              $sformatf("%s: X_req_ready high at %0d link-edges after the fall, fill_ready at %0d, %0d transfers",
+                        fall_fill ? string'("a fill on offer") : string'("no fill on offer"), fall_ready_edges,
+                        fall_fill_edges, fall_transfers)});
+        if (fall_links == 3 && fall_ready_links == 3 && fall_fill)
+          full_offers++;
+        wait_ready();
+      end
+      note($sformatf("%0d of 12 core resets fell with every link ready and offering a lookup and a fill on offer",
+                     full_offers));
+      if (full_offers == 0)
+        fail("no core reset of the sweep fell with every link ready and offering a lookup and a fill on offer");
+      fetch_latency_min = latency_min;
+      fetch_latency_max = latency_max;
+      drain();
+      check_counters();
     endtask
 
     // In test mode the clock gates are held enabled, so a merge register goes on copying the fill pins
@@ -2350,6 +2439,8 @@ package kvf_tb_pkg;
       void'($urandom(seed));
       if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
+      // A run may raise the error limit to count every failure
+      void'($value$plusargs("max_errors=%d", max_errors));
       if ($test$plusargs("rev=") && !$test$plusargs("rev=base") && !p2m)
         fail("unknown revision: +rev= takes base or p2m");
       start_run();
