@@ -45,6 +45,7 @@ module kvf_tb_ahb
   bit           fall_seen;
   int           fall_edges;
   string        fall_place;
+  logic         ready_before_fall;
   int           since_release;
   int           since_core_fall;
   int           since_core_rise;
@@ -63,6 +64,7 @@ module kvf_tb_ahb
     fall_seen = 1;
     fall_edges = 0;
     fall_place = "";
+    ready_before_fall = 1;
     since_release = 0;
     since_core_fall = 1 << 20;
     since_core_rise = 1 << 20;
@@ -128,9 +130,9 @@ module kvf_tb_ahb
     if (!fabric_rst_n) begin
       if (reset_cycles == 0) begin
         if (data_active)
-          fall_place = $sformatf("%s of a %s of %03h",
-                                 data_waits ? $sformatf("wait state %0d", data_waits) : string'("the first data cycle"),
-                                 data_command.write ? string'("write") : string'("read"), data_command.addr);
+          fall_place = $sformatf("data cycle %0d of a %s of %03h%s", data_waits + 1,
+                                 data_command.write ? string'("write") : string'("read"), data_command.addr,
+                                 ready_before_fall === 1'b1 ? string'(", its last") : string'(""));
         else
           fall_place = address_active ? "an address phase" : "an idle bus";
         if (verbose)
@@ -208,6 +210,11 @@ module kvf_tb_ahb
     fall_time = $realtime;
     fall_seen = 1;
   end
+
+  // Whether the data cycle cut by a fall was its access's last, before the reset forces hreadyout high
+  always @(hreadyout)
+    if (fabric_rst_n)
+      ready_before_fall = hreadyout;
 
   // Outputs change only just after a rising edge
   always @(posedge fabric_clk) begin
