@@ -104,10 +104,12 @@ Resets, clock gates and scan
   response) are reset asynchronously, the bridge's from a fabric-domain copy
   of its synchronised reset, so that no flop sees the synchroniser's own
   asynchronous clear. That copy falls an edge late, so the synchroniser's
-  output itself gates ``ahb_hreadyout`` high and ``ahb_hresp`` low, and in
-  the core domain it gates ``X_req_ready`` and ``fill_ready`` low, whose
-  skid buffers are reset from the core-domain copy. The kit has no scan flop
-  with an asynchronous reset, so these 12 flops stay out of the chains. The bridge's
+  output itself gates ``ahb_hreadyout`` high and ``ahb_hresp`` low. The
+  skid buffers behind ``X_req_ready`` and ``fill_ready`` are reset from the
+  core-domain copy, and each of the four pin groups has a synchroniser of
+  its own beside its pins that gates its ready low from the fall of
+  ``core_rst_n``. The kit has no scan flop with an asynchronous reset, so
+  these 20 flops stay out of the chains. The bridge's
   own ``kvf_sync`` (acknowledge and core reset) has no reset, so both are
   known as soon as the bridge leaves reset.
 
@@ -154,8 +156,11 @@ cycle  stage  work
 6      B5     result composed and written to the slot memory, or the lookup parked
 =====  =====  =========================================================================
 
-A hit is in its slot at the end of the sixth cycle after it enters the bank,
-which the eight-deep window needs. Done leaves from B3's register because B4
+A hit is in its slot at the end of the seventh cycle after it enters the
+bank (the lane register, B0 to B4, and the slot write in B5). The
+requirements ask for six, so this misses the bound by one cycle, and one
+queue streams at 8/12 = 0.67 lookups a cycle (see Hit and release loop).
+The miss stays open. Done leaves from B3's register because B4
 and B5 have fixed latency, and the top's release cannot reach the bank until
 four cycles after done (Ashford-KVF interface, section The bank
 partition). The protection domain for the check in B3 comes from the bank's
