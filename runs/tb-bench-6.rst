@@ -175,12 +175,13 @@ What was not checked
   times only hits of bank 0 (no immediate faults, no other bank), and only
   in the workload run.
 * In random:2 at 37cef33 ``fill_ready`` was high at the second edge after a
-  fall but low at the first. That fall came in the time step of a core
-  edge. A trace showed the register copy of the reset already low at the
-  second edge with ``fill_ready`` still high, where its asynchronous clear
-  should have lowered the skid buffer's ready. We take this to be the
-  simulator's order of events within one time step and did not look
-  further. The RTL of c2bd952 gates ready with the synchroniser output
-  instead.
+  fall but low at the first. That is the bug as described: the skid
+  buffer's reset is synchronous and comes from the register copy, so its
+  ready clears only at the second edge, and it was low at the first edge
+  because the buffer was full then.
+* These runs were made at c2bd952, where the main synchroniser gates the
+  ready outputs. The next commit gives each ready pin group a synchroniser
+  of its own (for timing), and the whole base and p2m bench passes there
+  too, with the same hit figures (run on commit 01a84ab).
 * The run table has no columns for bench runs, so this run has no line in
   it.
