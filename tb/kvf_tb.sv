@@ -362,10 +362,13 @@ module kvf_tb;
   int       watchdog_cycles;
   int       accepted_in_reset;
 
+  // Power-up reset: both pins fall just after time 0, because a pin that starts low gives the
+  // synchronisers' asynchronous clear no edge in simulation, and they would clear only at the first
+  // clock edge
   initial begin
     judging = 0;
-    core_pin = 0;
-    fabric_pin = 0;
+    core_pin = 1;
+    fabric_pin = 1;
     scan_en = 0;
     scan_in = '0;
     core_fall_time = 0;
@@ -416,6 +419,9 @@ module kvf_tb;
       request[c].queue = '0;
       request[c].not_before = 0;
     end
+    #0.001;
+    core_pin = 0;
+    fabric_pin = 0;
   end
 
   // What the links and the fetch engine offer, and the links' ready just after each edge, for the tests
