@@ -107,8 +107,8 @@ Resets, clock gates and scan
   output itself gates ``ahb_hreadyout`` high and ``ahb_hresp`` low. The
   skid buffers behind ``X_req_ready`` and ``fill_ready`` are reset from the
   core-domain copy, and each of the four pin groups has a synchroniser of
-  its own beside its pins that gates its ready low from the fall of
-  ``core_rst_n``. The kit has no scan flop with an asynchronous reset, so
+  its own beside its pins, with no test-mode bypass, that gates its ready
+  low from the fall of ``core_rst_n``. The kit has no scan flop with an asynchronous reset, so
   these 20 flops stay out of the chains. The bridge's
   own ``kvf_sync`` (acknowledge and core reset) has no reset, so both are
   known as soon as the bridge leaves reset.

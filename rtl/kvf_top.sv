@@ -130,34 +130,44 @@ module kvf_top
   // from the fall of core_rst_n, an edge before the skid buffer's registered
   // reset, because one synchroniser cannot reach pins 460 um apart within the
   // port budget. A release an edge apart from the others' is harmless, since
-  // ready stays low through the cache clear.
+  // ready stays low through the cache clear. They have no test-mode bypass,
+  // which synthesis would merge into the skid buffers' logic and so let the
+  // asynchronous pin reach their flops.
   logic gth_ready_rst_n;
   logic plc_ready_rst_n;
   logic atm_ready_rst_n;
   logic fill_ready_rst_n;
 
-  kvf_reset_sync u_gth_ready_sync (
+  kvf_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_gth_ready_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (gth_ready_rst_n)
   );
 
-  kvf_reset_sync u_plc_ready_sync (
+  kvf_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_plc_ready_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (plc_ready_rst_n)
   );
 
-  kvf_reset_sync u_atm_ready_sync (
+  kvf_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_atm_ready_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (atm_ready_rst_n)
   );
 
-  kvf_reset_sync u_fill_ready_sync (
+  kvf_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_fill_ready_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),

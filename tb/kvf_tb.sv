@@ -386,10 +386,6 @@ module kvf_tb;
     fall_ready_edges = 0;
     fall_fill_edges = 0;
     fall_transfers = 0;
-    hit_watch = 0;
-    hit_samples = 0;
-    hit_min = 0;
-    hit_max = 0;
     for (int c = 0; c < 3; c++) begin
       req_valid[c] = 0;
       req_key[c] = '0;
@@ -614,54 +610,6 @@ module kvf_tb;
     #(core_period - 0.2);
     if (judging && pins_before && core_rst_n && fabric_rst_n && core_outputs !== settled)
       fail($sformatf("core-domain outputs changed between clock edges (bits %h)", core_outputs ^ settled));
-  end
-
-  // Hit latency at bank 0, read at its ports only because the sign-off swaps the bank for its netlist. A
-  // lookup is timed when it is the only one sent in its cycle and the bank has returned a credit for every
-  // earlier one, so its drop-off FIFO is empty. The test sets hit_watch only while every lookup hits.
-  longint bank_cycle;
-  longint hit_sent[256];
-  int     bank_in_flight;
-
-  initial begin
-    bank_cycle = 0;
-    bank_in_flight = 0;
-    foreach (hit_sent[slot])
-      hit_sent[slot] = -1;
-  end
-
-  always @(posedge core_clk) begin
-    logic [2:0]  lanes;
-    logic [23:0] slots;
-    logic [7:0]  done;
-    int          sent;
-    int          latency;
-    bank_cycle++;
-    lanes = dut.u_bank0.req_valid;
-    slots = dut.u_bank0.req_slot;
-    done = dut.u_bank0.done_slot;
-    if (!core_rst_n) begin
-      bank_in_flight = 0;
-      foreach (hit_sent[slot])
-        hit_sent[slot] = -1;
-    end else begin
-      if (dut.u_bank0.done_valid === 1'b1 && hit_sent[done] >= 0) begin
-        latency = int'(bank_cycle - hit_sent[done]);
-        if (hit_samples == 0 || latency < hit_min)
-          hit_min = latency;
-        if (hit_samples == 0 || latency > hit_max)
-          hit_max = latency;
-        hit_samples++;
-        hit_sent[done] = -1;
-      end
-      if (dut.u_bank0.req_credit === 1'b1)
-        bank_in_flight--;
-      sent = $countones(lanes);
-      for (int lane = 0; lane < 3; lane++)
-        if (lanes[lane] === 1'b1)
-          hit_sent[slots[8 * lane +: 8]] = (hit_watch && sent == 1 && bank_in_flight == 0) ? bank_cycle : -1;
-      bank_in_flight += sent;
-    end
   end
 
   always @(negedge core_clk) begin

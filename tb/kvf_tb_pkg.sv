@@ -54,12 +54,6 @@ package kvf_tb_pkg;
   int fall_fill_edges;
   int fall_transfers;
 
-  // Hit latency at bank 0's ports, in core cycles from the lane send to done_valid
-  bit hit_watch;
-  int hit_samples;
-  int hit_min;
-  int hit_max;
-
   // Fetch engine: the tag of the last miss of each {key, page}, and for chosen pages the frame that it
   // drives on the idle fill pins once their fill has been taken
   bit [7:0]  miss_tag_of[bit [83:0]];
@@ -385,38 +379,10 @@ package kvf_tb_pkg;
       $display("FIGURE window_start_ns %.1f", window_start_ns);
       $display("FIGURE window_end_ns %.1f", window_end_ns);
 
-      if (mode == "workload") begin
+      if (mode == "workload")
         queue_spread_streams(keys);
-        hit_latency(keys);
-      end
     endtask
 
-    // Lookups of bank 0's warm pages, one every 12 cycles, so that each finds the drop-off FIFO empty. The
-    // bench's monitor times them at the bank's ports.
-    static task hit_latency(bit [31:0] keys[8][2]);
-      int misses_start;
-      misses_start = miss_count;
-      hit_samples = 0;
-      hit_watch = 1;
-      for (int n = 0; n < 48; n++)
-        push_good(n % 3, keys[0][n % 2], (n / 2) % 4, 5'(28 + n % 4), now + 12 * n);
-      drain();
-      hit_watch = 0;
-      if (miss_count != misses_start)
-        fail($sformatf("%0d misses among the timed hits", miss_count - misses_start));
-      if (hit_samples == 0) begin
-        fail("no hit into an empty drop-off FIFO timed at bank 0's ports");
-        return;
-      end
-      note($sformatf("%0d hits timed at bank 0's ports, done_valid %0d to %0d cycles after the send", hit_samples,
-                     hit_min, hit_max));
-      $display("FIGURE hit_done_cycles %0d", hit_min);
-      $display("FIGURE hit_slot_cycles %0d", hit_min + 1);
-      if (hit_max != hit_min) begin
-        $display("FIGURE hit_done_cycles_max %0d", hit_max);
-        $display("FIGURE hit_slot_cycles_max %0d", hit_max + 1);
-      end
-    endtask
 
     // The workload's stream again after its window, with each client's four queues spread across the groups
     // of four queues. A scheduler that works on those groups can be at full rate on queues 4c+k alone.

@@ -1,8 +1,14 @@
 // Reset synchroniser: asserted asynchronously, released after two clock edges
-module kvf_reset_sync (
+module kvf_reset_sync #(
+  // Without the bypass the output always comes from the last flop, so the pin
+  // never meets the logic that the output gates
+  parameter bit TEST_BYPASS = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic rst_out_n
 );
 
@@ -17,6 +23,10 @@ module kvf_reset_sync (
   end
 
   // Scan controls the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  if (TEST_BYPASS) begin : g_bypass
+    assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  end else begin : g_direct
+    assign rst_out_n = stage[1];
+  end
 
 endmodule
