@@ -128,6 +128,12 @@ came one cycle later gave ``hit_done_cycles 7``, and a monitor pointed at
 bank 1 failed with ``no hit into an empty drop-off FIFO timed at bank 0's
 ports``.
 
+The sign-off command's design check then refused the bench at both levels
+(``bench/inside``: five places where the bench reaches inside the design,
+all ``dut.u_bank0``), because a bench may not reach inside the design. The
+probe was taken out again (commit b6142d9), so no run measures the hit
+latency now, and the figure above stands from these runs.
+
 Results
 -------
 
