@@ -82,8 +82,8 @@ set place_density 0.75
 # The global placer's draw. The top's overflow moves by a factor of two or
 # more between draws of one netlist, and any change to the RTL redraws it,
 # since synthesis optimises across the units. Draws 5, 3 and 2 of the netlist
-# with the ready gates gave 36,692, 30,203 and 18,178 at the first global
-# route (run top-full-12).
+# with the ready gates gave 14,335, 16,528 and 10,380 at the first global
+# route (run top-full-13).
 set place_seed 2
 set place_setup_margin 10
 set port_buffer_cell BUFx2_ASAP7_75t_R
