@@ -185,7 +185,7 @@ a new miss. After ``core_rst_n`` rises the block takes no lookup or fill for
 256 to 280 ``core_clk`` cycles while the banks clear their caches. The
 AHB-Lite manager drives IDLE while ``fabric_rst_n`` is low and until the
 fifth ``fabric_clk`` rising edge after it rises. In test mode the reset pins
-bypass the synchronisers. The full rules are in Ashford-KVF interface,
+bypass the synchronisers that reset the logic. The full rules are in Ashford-KVF interface,
 section Resets.
 
 Power

@@ -462,7 +462,8 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchroniser in its own
 domain, which releases the logic after two rising edges of its clock. In
-test mode the pins bypass the synchronisers.
+test mode the pins bypass the synchronisers that reset the logic, and the
+ready outputs keep their own.
 
 ===============  =======================================  ===========================
 reset            minimum low time                         at the nominal periods
