@@ -143,6 +143,13 @@ commit      change                                     reason                   
             dispatch tags for 18 registers             Floorplan)
 b007495     simulation-only late edge in the           the fabric reset bound was never exercised    taken back in de7eecd (record
             synchroniser wrappers                                                                    tb-bench-3)
+c2bd952     ready outputs and the bridge's response    X_req_ready and fill_ready took transfers at  kept; bench checks from the
+            gated by the reset synchronisers' outputs  the two edges after core_rst_n fell, and      first edge (record tb-bench-6)
+                                                       ahb_hreadyout could be low at the first
+                                                       edge of a fabric reset
+bfae319,    a synchroniser of its own, with no         one synchroniser could not reach ready pins   kept (record top-full-13)
+b6142d9     test-mode bypass, for each ready pin       460 um apart in time, and its merged bypass
+            group                                      let the raw pin reach data flops
 ==========  =========================================  ============================================  ==============================
 
 After the release
