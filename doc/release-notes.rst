@@ -191,3 +191,32 @@ The ``p2m`` run now rewrites a 2 MB entry with the six entries full in every
 bank, where it did so in bank 2 alone. The p2m top's mutants check gives 29
 of 30 and 18 of 20, where p2m-top-2 gave 29 and 17 (run so-mut-p2m, record
 tb-mutants-3).
+
+Reset entry and the layout after it
+-----------------------------------
+
+``X_req_ready`` and ``fill_ready`` took transfers at the two ``core_clk``
+edges after ``core_rst_n`` fell, and ``ahb_hreadyout`` could be low at the
+first ``fabric_clk`` edge of a fabric reset, because the skid buffers and
+the bridge are reset from register copies of the synchronisers' outputs.
+The synchronisers' own outputs now gate those pins, each ready pin group
+from a synchroniser of its own beside its pins, and the bench judges every
+edge from the fall (record tb-bench-6). The top's scan and SLVT checks now
+read the final database (22.7% SLVT, 33 of 33 chains).
+
+The change redrew the top's placement, and its best draw routes worse than
+top-full-11's: the router stops at 8,106 violations where it stopped at 417,
+the routing check lists 9,735 with 2,338 shorts and one open net, LVS 301
+shorts and the deck 1,055 markers, all in the middle of the south channel
+(record top-full-13). Setup improved to -225.2 ps at SS and meets at TT,
+and the gather response path now meets timing, but ``atm_req_ready`` misses
+by 10.2 ps through its gate. The base top's whole run ended SIGNOFF FAIL on
+its parasitics item alone, the one open net, which the open list named only
+after the run began; a partial run with the list as it stands reads it as
+open. The p2m top is the ECO of this layout (record p2m-top-4). Both banks
+were signed off again with the new bench on layouts that rebuild to the
+same DEF (record bank-full-8).
+
+A hit is in its slot seven cycles after it enters the bank, one more than
+the specification asks for, so one queue streams at 0.67 lookups a cycle.
+It stays an open item.

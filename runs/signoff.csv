@@ -50,20 +50,20 @@ kvf_top-base,bench_shifted_lookups_per_cycle,3
 kvf_top-base,bench_strided_lookups_per_cycle,3
 kvf_top-base,bench_window_end_ns,3277.4
 kvf_top-base,bench_window_start_ns,775.4
-kvf_top-base,cell_area_um2,10012.1
+kvf_top-base,cell_area_um2,10098
 kvf_top-base,core_area_um2,161680
 kvf_top-base,die_area_um2,161712
 kvf_top-base,die_aspect,2
-kvf_top-base,excepted_endpoints,388
+kvf_top-base,excepted_endpoints,428
 kvf_top-base,exceptions,10
-kvf_top-base,hold_slack_ns,-0.007335
+kvf_top-base,hold_slack_ns,-0.0098
 kvf_top-base,max_delays_ns,12.083
 kvf_top-base,period_ns,0.833
-kvf_top-base,power_mw,554.572
-kvf_top-base,setup_slack_ns,-0.253543
-kvf_top-base,synth_cells,46206
-kvf_top-base,timed_endpoints,58091
-kvf_top-base,wire_length_um,1.65313e+06
+kvf_top-base,power_mw,553.578
+kvf_top-base,setup_slack_ns,-0.225246
+kvf_top-base,synth_cells,48918
+kvf_top-base,timed_endpoints,58114
+kvf_top-base,wire_length_um,1.5978e+06
 kvf_top-p2m,bench_cycles,8746
 kvf_top-p2m,bench_lookups_per_cycle,3
 kvf_top-p2m,bench_queue_lookups_per_cycle,2
@@ -73,17 +73,16 @@ kvf_top-p2m,bench_shifted_lookups_per_cycle,3
 kvf_top-p2m,bench_strided_lookups_per_cycle,3
 kvf_top-p2m,bench_window_end_ns,3277.4
 kvf_top-p2m,bench_window_start_ns,775.4
-kvf_top-p2m,cell_area_um2,10013.2
+kvf_top-p2m,cell_area_um2,10099.3
 kvf_top-p2m,core_area_um2,161680
 kvf_top-p2m,die_area_um2,161712
 kvf_top-p2m,die_aspect,2
-kvf_top-p2m,excepted_endpoints,388
+kvf_top-p2m,excepted_endpoints,428
 kvf_top-p2m,exceptions,10
-kvf_top-p2m,hold_slack_ns,-0.006527
+kvf_top-p2m,hold_slack_ns,-0.008228
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
-kvf_top-p2m,power_mw,558.409
-kvf_top-p2m,setup_slack_ns,-0.325566
-kvf_top-p2m,synth_cells,46206
-kvf_top-p2m,timed_endpoints,58107
-kvf_top-p2m,wire_length_um,1.6528e+06
+kvf_top-p2m,setup_slack_ns,-0.352023
+kvf_top-p2m,synth_cells,48918
+kvf_top-p2m,timed_endpoints,58130
+kvf_top-p2m,wire_length_um,1.59792e+06

@@ -76,7 +76,45 @@ that channel held 16,227 tracks of overflow against 13,261.
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+The whole sign-off ran with eight jobs and ``--record`` on commit 85175f7,
+whose open list did not yet name the parasitics item::
+
+    SIGNOFF FAIL kvf_top-base (not signed off): 22 passed; failed: parasitics; open: routing,
+    ir, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The only failure is that item, one open net (``_09517_``, on M1 at
+(329.8, 7.2 um)) that the router left in the middle of the south channel;
+the open list now names it for the base revision alone, since the p2m
+ECO's route closes that net. The crossing and design checks that failed
+top-full-12 pass.
+
+==================================  ===================  ===================
+figure                              top-full-11          top-full-13
+==================================  ===================  ===================
+setup at SS                         -253.5 ps            -225.2 ps
+setup at TT                         -19.9 ps             +11.3 ps
+output setup at SS                  -235.5 ps            -10.2 ps
+                                    (gth_rsp_pa[0])      (atm_req_ready)
+hold at SS / FF                     -7.3 / -3.2 ps       -0.9 / -9.8 ps
+slew over 0.32 ns at SS             94 pins              71 pins
+routing check                       439, 106 shorts,     9,735, 2,338 shorts,
+                                    no open net          one open net
+LVS                                 77 shorts            301 shorts, one open
+DRC markers on the sampled windows  96 in 5 rules        1,055 in 10 rules
+static drop, VDD / VSS              6.35% / 5.69%        6.35% / 5.28%
+port skew at SS                     40.3 ps              39.9 ps
+power                               554.6 mW             553.6 mW
+coverage, lines / branches          100% / 99.8%         100% / 99.8%
+mutants, all / control              29 / 19             29 / 18
+flat setup / hold                   -295.1 / -3.7 ps     -225.1 / -9.9 ps
+==================================  ===================  ===================
+
+The output path of ``atm_req_ready`` now runs through the ready gate, and
+its pins lie in the crowded middle of the south channel; it misses by
+10.2 ps. The gather response FIFO's output path, -235.5 ps at top-full-11,
+meets timing in this placement. Flat timing now reads the same worst setup
+path as the sign-off, so the 60 ps gap of record top-full-11 does not
+appear here.
 
 Project checks on the final database
 ------------------------------------
@@ -84,7 +122,14 @@ Project checks on the final database
 The top's scan and SLVT checks now read the final netlist and DEF, as the
 bank's do::
 
-    CHECKS_PLACEHOLDER
+    PASS scan kvf_top: 33 of 33 chains shift, 3259 shift clocks, lengths 86 to 3195
+    PASS slvt kvf_top: 22.7% SLVT (16280 of 71779 standard cells; LVT 10341, RVT 45158; 77211 fill, decap and tap cells left out), limit 32%
+    PASS channels kvf_top: widest gap 11.904 um over 22 gaps around 8 banks, 0 wider than the limit of 12 um
+
+The SLVT share was 15.7% on the placed netlist; the clock-tree and
+global-route repairs took it to 22.7%, within the 32% limit, so the flow
+needed no change. (On the final database of top-full-12 the same checks
+read 21.0% and 33 of 33.)
 
 What was not done
 -----------------

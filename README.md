@@ -12,17 +12,17 @@ the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C). The p2m revision adds six fully
 associative 2 MB translations to each bank, in the same outlines and pins.
 
-![Routed top, run top-full-11](doc/layout-top-routed.png)
+![Routed top, run top-full-13](doc/layout-top-routed.png)
 
-The routed top of run top-full-11 (commit 7a5f9cf), drawn by `make
+The routed top of run top-full-13 (commit 1746138), drawn by `make
 top-picture PICTURE_STAGE=6_final`: banks in two rows of four, the south row
 mirrored so that every bank's pins face the row channel, the top's cells in
 the 12 um channels, its M7 buses over the banks.
 
-**Version 1.0. Both revisions of the bank are signed off (SIGNOFF PASS); the
-top is not, in either revision.** The top's detailed route does not close,
-and it misses setup, hold, its drop share and the deck's rules in the middle
-of its south channel. The release notes (doc/release-notes.rst) list every
+**Version 1.0, with the reset-entry mend. Both revisions of the bank are
+signed off (SIGNOFF PASS); the top is not, in either revision.** The top's
+detailed route does not close, and it misses setup, hold, its drop share and
+the deck's rules in the middle of its south channel. The release notes (doc/release-notes.rst) list every
 open item with its figure and cause.
 
 ## Targets and measured results
@@ -31,44 +31,46 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
-| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks; --release passes | SIGNOFF PASS, 29 checks; --release passes | bank-full-7 and p2m-full-2 (commit b0062be) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open (run again whole at commit c9c5992 with the merged bench; the first run at 7a5f9cf failed only on the stale parasitics item) | SIGNOFF FAIL on one stale frozen exception, 23 pass, 6 open; frozen alone passes once it is taken out (commit c9c5992) | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
-| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-7 and p2m-full-2 (commit b0062be) | met |
-| lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-7 and p2m-full-2 (commit b0062be) | reported |
-| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-7 and p2m-full-2 (commit b0062be); with the bench of commit be22355, the partial runs bank-bench-5 and top-full-11-partial and the whole run p2m-top-3 (all commit be22355) and top-full-11 again (commit c9c5992) | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 19 | bank 29 / 19, top 29 / 18 | bank-full-7 and p2m-full-2 (commit b0062be), top-full-11 (commits 7a5f9cf and c9c5992), p2m-top-3 (commit be22355) | met; top p2m survivor 96 now caught, 94 shows no port effect (reasoning, no proof) |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on its parasitics item alone, one open net that the open list named only after the run began; 22 pass, 6 open. A partial run of that item with the open list as it stands reads it as open (partial run at commit 85175f7 with that row added) | TOP_P2M_VERDICT | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
+| sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
+| lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
+| hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | missed by one cycle |
+| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-13 (commit 85175f7), bank-full-8 (p2m, commit 85175f7) and p2m-top-4 (commit 85175f7) | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-13 (commit 85175f7), bank-full-8 (p2m) and p2m-top-4 (commit 85175f7) | met |
 | bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) | met |
 | bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.2 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-3 (commit be22355) | taken up at the top |
-| top setup at SS / hold, sign-off | >= 0 | -253.5 ps / -7.3 ps at SS, -3.2 ps at FF | -325.6 ps / -6.5 ps at SS, -2.8 ps at FF | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
-| top router violations | 0 | 417 where the router stops (2,605 at top-full-10) | 328 where the ECO's route stops | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
-| top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.69% VSS | 6.36% VDD, 5.67% VSS | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | open |
-| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-11 (commit 7a5f9cf) | open |
-| flat setup and hold across the hierarchy | >= 0 | -295.1 / -3.7 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-11 (commit 7e517a7) | open |
-| top port skew at SS | at most 41.65 ps | 40.3 ps | 40.2 ps | top-full-11 (commits 7a5f9cf and c9c5992) and p2m-top-3 (commit be22355) | met |
-| SLVT share | at most 32% | bank 1.1%, top 16.4% | bank 0.8% | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-11 (commit 7e517a7) | met |
-| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 | bank 4 of 4 | make checks on bank-full-7 and p2m-full-2 (commit b0062be) and top-full-11 (commit 7e517a7) | met |
-| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-11 (commit 7e517a7) | met |
-| top cells at synthesis | 60,000 limit | 46,214 | the base's | make synth-kvf_top, commit 54dd487 | met |
-| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-11 (commit 7a5f9cf) | met |
+| top setup at SS / hold, sign-off | >= 0 | -225.2 ps / -0.9 ps at SS, -9.8 ps at FF; output setup -10.2 ps on atm_req_ready; met at TT (+11.3 ps) | -352.0 ps / -0.2 ps at SS, -8.2 ps at FF; -15.5 ps at TT (fill_page_2m into the far banks); output setup -10.4 ps | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
+| top router violations | 0 | 8,106 where the router stops after five rounds (417 at top-full-11, another netlist and placement) | 8,736 where the ECO's route stops | top-full-13 (commit 1746138) and p2m-top-4 (commit 85175f7) | open |
+| top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.28% VSS | P2M_IR | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
+| top global-route overflow | 0 | 10,380 first, 16,227 after the repair on it | the base's | top-full-13 (commit 1746138) | open |
+| flat setup and hold across the hierarchy | >= 0 | -225.1 / -9.9 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-13 (commit 85175f7) | open |
+| top port skew at SS | at most 41.65 ps | 39.9 ps | 36.5 ps | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | met |
+| SLVT share | at most 32% | bank 1.1%, top 22.7% (final netlist; 15.7% placed) | bank 0.8% | make checks on bank-full-8 (commit 1746138), p2m-full-2 (commit b0062be) and top-full-13's final database (commit 85175f7) | met |
+| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8 (commit 1746138), p2m-full-2 (commit b0062be) and top-full-13's final database (commit 85175f7) | met |
+| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-13 (commit 85175f7) | met |
+| top cells at synthesis | 60,000 limit | 48,926 | the base's | make synth-kvf_top, commit b6142d9 | met |
+| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-13 (commit 1746138) | met |
 
 ## Open
 
 Every miss stands in `signoff/pending` with its figure, and the release
-notes give each one's cause. In short: the top's route does not close. With
-the rails' via stacks narrowed (record top-route-1) the router stops at 417
-violations where it stopped at 2,605, and the routing check lists 439 with
-106 shorts and no open net, most of them in the middle of the south
-channel, where the release scheduler's and the sequencer's own wiring asks
-for about 744 tracks across a channel that has about 410 (record
-top-cut-1). Its setup, hold, slew and deck items stay open with it, and the
-p2m top also misses setup on the fill dispatch's page-size register into
-the far banks (record p2m-top-3). The top's drop at the M8 landings is over
-its 2% share. The bench now makes the synchronisers' late case at the reset
-pins, and the first access at the fabric reset bound passes with it (record
-tb-bench-5).
+notes give each one's cause. In short: the top's route does not close. The
+ready gates changed the netlist throughout, and its placement draws the
+release scheduler and the sequencer into the middle of the south channel
+harder than top-full-11's did, so the router now stops at 8,106 violations
+(417 before), the routing check lists 9,735 with 2,338 shorts and one open
+net, and LVS 301 shorts (record top-full-13). That channel carries about
+744 tracks of the scheduler's and the sequencer's own wiring across a width
+of about 410 (record top-cut-1). Setup, hold, slew and the deck's items
+stay open with the route, and the p2m top also misses setup on the fill
+dispatch's page-size register into the far banks. The top's drop at the M8
+landings is over its 2% share. A hit reaches its slot one cycle later than
+the six that the specification asks for, so one queue streams at 0.67
+lookups a cycle.
 
 ## Layout
 
@@ -99,9 +101,10 @@ both base levels at full size through detailed routing, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. It takes about an hour on eight threads, over its aim of 30
-minutes, because the top's detailed route now runs 14 rounds (38 minutes
-alone) before it stops (record top-route-1).
+last netlist. It took about an hour on eight threads at top-full-11, over
+its aim of 30 minutes, when the top's detailed route ran 14 rounds; at
+top-full-13 the route stops after five rounds (about 20 minutes here), and
+CI has not been timed on it.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
