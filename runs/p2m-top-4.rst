@@ -26,7 +26,14 @@ bank report to read::
 The p2m bank was then signed off (record bank-full-8), and the p2m top run
 again whole.
 
-SECOND_PLACEHOLDER
+::
+
+    SIGNOFF OPEN kvf_top-p2m (not signed off): 24 passed; open: routing, ir, drc, lvs, slack,
+    electrical; not applicable: antenna, rebuilt, faults, record
+
+Every figure the two runs share is the same. With the bank's report in
+place, power reads 557.4 mW on the workload and the drop 6.30% VDD and
+5.25% VSS at the base top's worst points (6.36% and 5.67% at p2m-top-3).
 
 The frozen check passes on every item (ports, logic, placement, pins, pin
 order and outline unchanged from the base top's final DEF).

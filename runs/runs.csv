@@ -151,3 +151,16 @@ top-full-11,7a5f9cf,kvf_top,signoff,,,-253.5,,-7.3,,439
 p2m-top-3,be22355,kvf_top,eco,77206,10214.8,-412.0,-146527.2,5.5,,328
 p2m-top-3,be22355,kvf_top,signoff,,,-325.6,,-6.5,,375
 top-full-11,c9c5992,kvf_top,signoff,,,-253.5,,-7.3,,439
+top-full-12,742fc0e,kvf_top,place,78641,10079.6,-57.3,-433.2,0.9,,
+top-full-12,742fc0e,kvf_top,cts,74924,9940.2,-140.6,-24255.9,2.2,,
+top-full-12,742fc0e,kvf_top,grt,75237,10087.6,-282.9,-274761.2,1.0,24977,
+top-full-12,742fc0e,kvf_top,route,75237,10087.6,-284.1,-211443.4,-16.7,,12198
+top-full-13,1746138,kvf_top,place,80289,10120.2,-30.2,-191.5,0.9,,
+top-full-13,1746138,kvf_top,cts,77653,9971.8,-94.9,-18054.3,1.0,,
+top-full-13,1746138,kvf_top,grt,78694,10299.7,-181.2,-78154.5,2.3,16227,
+top-full-13,1746138,kvf_top,route,78694,10299.7,-215.7,-50212.0,-10.4,,8106
+top-full-13,85175f7,kvf_top,signoff,,,-225.2,,-9.8,,9735
+bank-full-8,1746138,kvf_bank,signoff,,,18.8,,5.3,,
+bank-full-8,85175f7,kvf_bank,signoff,,,23.2,,11.8,,
+p2m-top-4,85175f7,kvf_top,eco,78709,10300.9,-437.9,-51312.9,-10.6,,8736
+p2m-top-4,85175f7,kvf_top,signoff,,,-352.0,,-8.2,,10510

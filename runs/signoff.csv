@@ -82,6 +82,7 @@ kvf_top-p2m,exceptions,10
 kvf_top-p2m,hold_slack_ns,-0.008228
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
+kvf_top-p2m,power_mw,557.417
 kvf_top-p2m,setup_slack_ns,-0.352023
 kvf_top-p2m,synth_cells,48918
 kvf_top-p2m,timed_endpoints,58130

@@ -32,7 +32,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on its parasitics item alone, one open net that the open list named only after the run began; 22 pass, 6 open. A partial run of that item with the open list as it stands reads it as open (partial run at commit 85175f7 with that row added) | TOP_P2M_VERDICT | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on its parasitics item alone, one open net that the open list named only after the run began; 22 pass, 6 open. A partial run of that item with the open list as it stands reads it as open (partial run at commit 85175f7 with that row added) | SIGNOFF OPEN, 24 pass, 6 open, each listed (a first run failed power and levels, which read the p2m bank's report before that bank was signed off here) | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
 | hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | missed by one cycle |
@@ -42,10 +42,10 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) | met |
-| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.2 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-3 (commit be22355) | taken up at the top |
+| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.1 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-4 (commit 85175f7) | taken up at the top |
 | top setup at SS / hold, sign-off | >= 0 | -225.2 ps / -0.9 ps at SS, -9.8 ps at FF; output setup -10.2 ps on atm_req_ready; met at TT (+11.3 ps) | -352.0 ps / -0.2 ps at SS, -8.2 ps at FF; -15.5 ps at TT (fill_page_2m into the far banks); output setup -10.4 ps | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
 | top router violations | 0 | 8,106 where the router stops after five rounds (417 at top-full-11, another netlist and placement) | 8,736 where the ECO's route stops | top-full-13 (commit 1746138) and p2m-top-4 (commit 85175f7) | open |
-| top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.28% VSS | P2M_IR | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
+| top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.28% VSS | 6.30% VDD, 5.25% VSS | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
 | top global-route overflow | 0 | 10,380 first, 16,227 after the repair on it | the base's | top-full-13 (commit 1746138) | open |
 | flat setup and hold across the hierarchy | >= 0 | -225.1 / -9.9 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-13 (commit 85175f7) | open |
 | top port skew at SS | at most 41.65 ps | 39.9 ps | 36.5 ps | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | met |
@@ -59,9 +59,10 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 
 Every miss stands in `signoff/pending` with its figure, and the release
 notes give each one's cause. In short: the top's route does not close. The
-ready gates changed the netlist throughout, and its placement draws the
-release scheduler and the sequencer into the middle of the south channel
-harder than top-full-11's did, so the router now stops at 8,106 violations
+ready gates changed the netlist throughout, and the best of its three
+placement draws crowds the middle of the south channel more than
+top-full-11's did (16,227 tracks of overflow after the repair on the global
+route against 13,261), so the router now stops at 8,106 violations
 (417 before), the routing check lists 9,735 with 2,338 shorts and one open
 net, and LVS 301 shorts (record top-full-13). That channel carries about
 744 tracks of the scheduler's and the sequencer's own wiring across a width
