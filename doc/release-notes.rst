@@ -210,10 +210,10 @@ the routing check lists 9,735 with 2,338 shorts and one open net, LVS 301
 shorts and the deck 1,055 markers, all in the middle of the south channel
 (record top-full-13). Setup improved to -225.2 ps at SS and meets at TT,
 and the gather response path now meets timing, but ``atm_req_ready`` misses
-by 10.2 ps through its gate. The base top's whole run ended SIGNOFF FAIL on
-its parasitics item alone, the one open net, which the open list named only
-after the run began; a partial run with the list as it stands reads it as
-open. The p2m top is the ECO of this layout (record p2m-top-4). Both banks
+by 10.2 ps through its gate. The base top's first whole run ended SIGNOFF FAIL
+on its parasitics item alone, the one open net, which the open list named
+only after the run began; run again whole at commit 880e040 it is SIGNOFF
+OPEN with 22 checks passing. The p2m top is the ECO of this layout (record p2m-top-4). Both banks
 were signed off again with the new bench on layouts that rebuild to the
 same DEF (record bank-full-8).
 

@@ -164,3 +164,4 @@ bank-full-8,1746138,kvf_bank,signoff,,,18.8,,5.3,,
 bank-full-8,85175f7,kvf_bank,signoff,,,23.2,,11.8,,
 p2m-top-4,85175f7,kvf_top,eco,78709,10300.9,-437.9,-51312.9,-10.6,,8736
 p2m-top-4,85175f7,kvf_top,signoff,,,-352.0,,-8.2,,10510
+top-full-13,880e040,kvf_top,signoff,,,-225.2,,-9.8,,9735

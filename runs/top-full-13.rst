@@ -85,7 +85,13 @@ whose open list did not yet name the parasitics item::
 The only failure is that item, one open net (``_09517_``, on M1 at
 (329.8, 7.2 um)) that the router left in the middle of the south channel;
 the open list now names it for the base revision alone, since the p2m
-ECO's route closes that net. The crossing and design checks that failed
+ECO's route closes that net. The whole run was then repeated on the same
+layout at commit 880e040, with the open list as it stands::
+
+    SIGNOFF OPEN kvf_top-base (not signed off): 22 passed; open: routing, ir, drc, lvs,
+    parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures as the first run. The crossing and design checks that failed
 top-full-12 pass.
 
 ==================================  ===================  ===================

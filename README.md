@@ -32,7 +32,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on its parasitics item alone, one open net that the open list named only after the run began; 22 pass, 6 open. A partial run of that item with the open list as it stands reads it as open (partial run at commit 85175f7 with that row added) | SIGNOFF OPEN, 24 pass, 6 open, each listed (a first run failed power and levels, which read the p2m bank's report before that bank was signed off here) | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 22 pass, 7 open, each listed (run again whole at commit 880e040; the first run at 85175f7 failed only on the open net, which the open list named after that run began) | SIGNOFF OPEN, 24 pass, 6 open, each listed (a first run failed power and levels, which read the p2m bank's report before that bank was signed off here) | top-full-13 (commits 85175f7 and 880e040) and p2m-top-4 (commit 85175f7) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
 | hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | missed by one cycle |
