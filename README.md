@@ -35,22 +35,22 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 22 pass, 7 open, each listed (run again whole at commit 880e040; the first run at 85175f7 failed only on the open net, which the open list named after that run began) | SIGNOFF OPEN, 24 pass, 6 open, each listed (a first run failed power and levels, which read the p2m bank's report before that bank was signed off here) | top-full-13 (commits 85175f7 and 880e040) and p2m-top-4 (commit 85175f7) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
-| hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | missed by one cycle |
+| hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | open: missed by one cycle |
 | line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-13 (commit 85175f7), bank-full-8 (p2m, commit 85175f7) and p2m-top-4 (commit 85175f7) | met |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-13 (commit 85175f7), bank-full-8 (p2m) and p2m-top-4 (commit 85175f7) | met |
-| bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be) | met |
-| bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be) | met |
-| bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be) | met |
-| bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) | met |
+| bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
+| bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be); the same on bank-full-8 (commits 1746138 and 85175f7) | met |
+| bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
+| bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) and bank-full-8 (commit 85175f7) | met |
 | bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.1 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-4 (commit 85175f7) | taken up at the top |
 | top setup at SS / hold, sign-off | >= 0 | -225.2 ps / -0.9 ps at SS, -9.8 ps at FF; output setup -10.2 ps on atm_req_ready; met at TT (+11.3 ps) | -352.0 ps / -0.2 ps at SS, -8.2 ps at FF; -15.5 ps at TT (fill_page_2m into the far banks); output setup -10.4 ps | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
 | top router violations | 0 | 8,106 where the router stops after five rounds (417 at top-full-11, another netlist and placement) | 8,736 where the ECO's route stops | top-full-13 (commit 1746138) and p2m-top-4 (commit 85175f7) | open |
 | top static drop at the M8 landings | 2.0% | 6.35% VDD, 5.28% VSS | 6.30% VDD, 5.25% VSS | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | open |
 | top global-route overflow | 0 | 10,380 first, 16,227 after the repair on it | the base's | top-full-13 (commit 1746138) | open |
-| flat setup and hold across the hierarchy | >= 0 | -225.1 / -9.9 ps on both levels' sign-off parasitics | not run | make check-flat-top on top-full-13 (commit 85175f7) | open |
+| flat setup and hold across the hierarchy | >= 0 | -225.1 / -9.9 ps on both levels' sign-off parasitics | -349.7 / -8.3 ps (bus_page_2m into u_bank4, atm_req_key[27]) | make check-flat-top on top-full-13 and p2m-top-4 (commit 85175f7) | open |
 | top port skew at SS | at most 41.65 ps | 39.9 ps | 36.5 ps | top-full-13 (commit 85175f7) and p2m-top-4 (commit 85175f7) | met |
-| SLVT share | at most 32% | bank 1.1%, top 22.7% (final netlist; 15.7% placed) | bank 0.8% | make checks on bank-full-8 (commit 1746138), p2m-full-2 (commit b0062be) and top-full-13's final database (commit 85175f7) | met |
-| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8 (commit 1746138), p2m-full-2 (commit b0062be) and top-full-13's final database (commit 85175f7) | met |
+| SLVT share | at most 32% | bank 1.1%, top 22.7% (final netlist; 15.7% placed) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-13's final database (commit 85175f7) | met |
+| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-13's final database (commit 85175f7) | met |
 | top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-13 (commit 85175f7) | met |
 | top cells at synthesis | 60,000 limit | 48,926 | the base's | make synth-kvf_top, commit b6142d9 | met |
 | die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-13 (commit 1746138) | met |
