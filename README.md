@@ -102,10 +102,11 @@ both base levels at full size through detailed routing, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. It took about an hour on eight threads at top-full-11, over
-its aim of 30 minutes, when the top's detailed route ran 14 rounds; at
-top-full-13 the route stops after five rounds (about 20 minutes here), and
-CI has not been timed on it.
+last netlist. On a clean clone with an empty HOME at commit e2295e0 it
+passed 15 of 15 steps in about 26 minutes on eight threads, within its aim
+of 30, and rebuilt top-full-13's final DEF to the same file; the top's
+detailed route now stops after five rounds (it ran 14, and CI about an
+hour, at top-full-11).
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
