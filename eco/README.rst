@@ -95,3 +95,35 @@ figures are in the run record p2m-sizing-1.
 every base test and the ``p2m`` test with ``+rev=p2m``. The sign-off reads
 the same copy through ``designs/kvf_bank-p2m.json`` and
 ``designs/kvf_top-p2m.json``, so ``make p2m-rtl`` must run first.
+
+The base top's placed netlist
+=============================
+
+Any change to the RTL redraws the whole top's placement, because synthesis
+optimises across the units, and the top's route is sensitive to the draw. So
+the base top is placed and routed globally from one netlist, that of the RTL
+in ``placed.patch`` (``rtl/`` without the four ready-gate synchronisers and
+their gates, a reverse patch on ``rtl/``), and the logic by which the netlist
+of ``rtl/`` differs from it comes in as a patch ahead of the detailed route
+(record top-full-14):
+
+=============================  ================================================================
+step                           what it does
+=============================  ================================================================
+``make placed-rtl``            copies ``rtl/`` to ``build/placed/rtl`` and applies
+                               ``placed.patch`` without fuzz
+``make placed-synth``          synthesizes the top from that copy into
+                               ``build/placed/synth/kvf_top-base``, with the base's
+                               script and settings
+top flow to ``5_1_grt``        floorplan, placement, clock tree and global route of that
+                               netlist, with the base's scripts
+``mend_patch.tcl``             ``scripts/eco_patch.py`` compares the netlist of ``5_1_grt``
+                               with the synthesis netlist of ``rtl/`` and writes the patch
+``5_1_patch``                  ``flow/kvf_top/patch.tcl`` applies it, places the new cells
+                               and repairs only what it changed
+``5_2_route`` and on           the detailed route and the rest of the base flow
+=============================  ================================================================
+
+The sign-off's equivalence checks compare the final netlist with the
+synthesis netlist of ``rtl/`` and with ``rtl/`` itself, so they prove the
+patch. ``placed.patch`` changes only when the top is to be placed anew.

@@ -18,13 +18,18 @@ endif
 p2m-rtl: $(P2M_DIR)/rtl.stamp
 
 # Without fuzz every hunk's context must match rtl/ exactly, or the copy fails
+# $(call patched_rtl,FOLDER,PATCH,NAME): a copy of rtl/ in FOLDER/rtl with the patch applied
+define patched_rtl
+	rm -rf $(1)/rtl $(1)/rtl.stamp
+	mkdir -p $(1)
+	cp -R rtl $(1)/rtl
+	patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(2) \
+		> $(1)/patch.log 2>&1 || { cat $(1)/patch.log; echo "$(3): the patch does not apply cleanly to rtl/"; exit 1; }
+	touch $(1)/rtl.stamp
+endef
+
 $(P2M_DIR)/rtl.stamp: eco/p2m.patch $(P2M_SOURCES)
-	rm -rf $(P2M_RTL) $@
-	mkdir -p $(P2M_DIR)
-	cp -R rtl $(P2M_RTL)
-	patch -d $(P2M_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/p2m.patch \
-		> $(P2M_DIR)/patch.log 2>&1 || { cat $(P2M_DIR)/patch.log; echo "p2m: the patch does not apply cleanly to rtl/"; exit 1; }
-	touch $@
+	$(call patched_rtl,$(P2M_DIR),eco/p2m.patch,p2m)
 
 # Same synthesis script and settings as base, reading the patched copy
 p2m-synth: p2m-rtl
@@ -47,3 +52,20 @@ p2m-patch:
 	cp -R $(P2M_EDIT) $(P2M_DIR)/diff/b/rtl
 	cd $(P2M_DIR)/diff && { diff -ruN a/rtl b/rtl > p2m.diff; test $$? -eq 1; }
 	sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(P2M_DIR)/diff/p2m.diff > eco/p2m.patch
+
+# Base top: the RTL that its layout is placed from, a copy of rtl/ with the
+# patch, and its netlist by the same synthesis script and settings. The ECO
+# stage of the base top brings in the rest from the netlist of rtl/ itself.
+PLACED_DIR = $(BUILD)/placed
+PLACED_RTL = $(PLACED_DIR)/rtl
+PLACED_NETLIST = $(PLACED_DIR)/synth/kvf_top-base/synth.v
+
+.PHONY: placed-rtl placed-synth
+placed-rtl: $(PLACED_DIR)/rtl.stamp
+placed-synth: $(PLACED_NETLIST)
+
+$(PLACED_DIR)/rtl.stamp: eco/placed.patch $(P2M_SOURCES)
+	$(call patched_rtl,$(PLACED_DIR),eco/placed.patch,placed)
+
+$(PLACED_NETLIST): $(PLACED_DIR)/rtl.stamp tools/synth.tcl constraints/kvf_top.sdc constraints/kvf_top.func.sdc
+	$(MAKE) synth-kvf_top REV=base SYNTH_DIR=$(abspath $(PLACED_DIR))/synth SYNTH_RTL_DIR=$(PLACED_RTL)

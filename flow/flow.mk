@@ -87,26 +87,48 @@ top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
-# The stage that the base top's final takes: its ECO stage waits for a
-# detailed route that closes, since on one with thousands of violations left
-# its repairs buffer against shorted wires
-TOP_FINAL_FROM = 5_2_route
+# The stage that the base top's final takes: its ECO, which pads hold and
+# lets the router go on from the detailed route's wires
+TOP_FINAL_FROM = 5_3_eco
 
 ifeq ($(REV),base)
-$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) \
-		$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib
-	$(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/2_2_pdn.odb: flow/kvf_top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_SETUP)
-	$(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/3_3_place.odb: flow/kvf_top/place.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_SETUP)
-	$(call flow_stage,$(TOP_DIR),$<,3_place,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/4_cts.odb: flow/kvf_top/clock.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETUP)
-	$(call flow_stage,$(TOP_DIR),$<,4_cts,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SETUP)
-	$(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+# The base top is placed and routed globally from the netlist of the RTL
+# before the ready gates (eco/eco.mk); a patch that scripts/eco_patch.py
+# derives from that layout's netlist and the netlist of rtl/ then brings in
+# the ready gates ahead of the detailed route
+TOP_PLACED_NETLIST = $(PLACED_NETLIST)
+MEND_PATCH = $(TOP_DIR)/mend_patch.tcl
+MEND_RENAMES = $(foreach unit,gth_ingress plc_ingress atm_ingress fill_dispatch,\
+	--rename 'u_$(unit).u_skid.in_ready$$_SDFF_PP0_=u_$(unit).u_skid.ready_q$$_SDFF_PP0_') \
+	--rename 'u_ahb_bridge.hreadyout$$_DFFE_PN1P_=u_ahb_bridge.ready_q$$_DFFE_PN1P_' \
+	--rename 'u_ahb_bridge.hresp$$_DFFE_PN0P_=u_ahb_bridge.resp_q$$_DFFE_PN0P_'
+MEND_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
 
-$(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_grt.odb $(TOP_SETUP)
-	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/2_1_floorplan.odb: flow/kvf_top/floorplan.tcl $(TOP_SETUP) $(TOP_PLACED_NETLIST) $(TOP_SDC) \
+		$(BANK_DIR)/kvf_bank.lef $(BANK_DIR)/kvf_bank_slow.lib $(BANK_DIR)/kvf_bank_fast.lib
+	$(call flow_stage,$(TOP_DIR),$<,2_1_floorplan,$(TOP_SDC),$(TOP_PLACED_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/2_2_pdn.odb: flow/kvf_top/pdn.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,2_2_pdn,$(TOP_SDC),$(TOP_PLACED_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/3_3_place.odb: flow/kvf_top/place.tcl $(TOP_DIR)/2_2_pdn.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,3_place,$(TOP_SDC),$(TOP_PLACED_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/4_cts.odb: flow/kvf_top/clock.tcl $(TOP_DIR)/3_3_place.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,4_cts,$(TOP_SDC),$(TOP_PLACED_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/5_1_grt.odb: flow/kvf_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,5_1_grt,$(TOP_SDC),$(TOP_PLACED_NETLIST),$(TOP_ENV))
+
+$(MEND_PATCH): scripts/eco_patch.py $(TOP_DIR)/5_1_grt.odb $(TOP_NETLIST) $(BANK_DIR)/kvf_bank.lef
+	$(PYTHON) scripts/eco_patch.py --placed $(TOP_DIR)/5_1_grt.v --target $(TOP_NETLIST) \
+		$(foreach lef,$(CELL_LEFS) $(BANK_DIR)/kvf_bank.lef,--lef $(lef)) \
+		$(foreach lib,$(MEND_LIBERTY),--liberty $(lib)) $(MEND_RENAMES) \
+		--inserted 'scan_out*' --inserted 'u_bank*/scan_in*' --out $@ > $(TOP_DIR)/mend_patch.log 2>&1 \
+		|| { cat $(TOP_DIR)/mend_patch.log; exit 1; }
+$(TOP_DIR)/5_1_patch.odb: flow/kvf_top/patch.tcl flow/kvf_top/mend.tcl $(MEND_PATCH) $(TOP_DIR)/5_1_grt.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,5_1_patch,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV) MEND_PATCH=$(abspath $(MEND_PATCH)))
+
+$(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_patch.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV) ROUTE_FROM=5_1_patch)
 $(TOP_DIR)/5_3_eco.odb: flow/kvf_top/eco.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_SETUP)

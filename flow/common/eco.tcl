@@ -40,12 +40,4 @@ if {$changed > 0 || $eco_route_always} {
   close $handle
 }
 set eco_figures [list drc $drc unrouted [kvf_unrouted_nets] eco_nets $changed]
-check_antennas -report_file $reports_dir/eco_antenna.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement
-kvf_save 5_3_eco
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-kvf_report 5_3_eco $eco_figures
+kvf_eco_finish 5_3_eco $eco_figures

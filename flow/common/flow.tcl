@@ -262,6 +262,18 @@ proc kvf_eco_unroute {before} {
   return $changed
 }
 
+# End of an ECO stage on a routed database: antennas, fill, the database and
+# its figures on the extracted wires
+proc kvf_eco_finish {stage figures} {
+  check_antennas -report_file $::reports_dir/eco_antenna.rpt
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+  kvf_save $stage
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  kvf_report $stage $figures
+}
+
 # Nets with two or more pins and no wire after detailed routing
 proc kvf_unrouted_nets {} {
   set count 0

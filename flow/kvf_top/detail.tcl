@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-kvf_load 5_1_grt
+kvf_load $::env(ROUTE_FROM)
 
 # The global route again, in this session, for the detailed router's guides
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment

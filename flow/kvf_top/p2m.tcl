@@ -298,12 +298,4 @@ set eco_figures [list drc $drc unrouted [kvf_unrouted_nets] eco_nets $changed ce
   cells_resized $resized tree_shift_ps [format %.1f [expr {$bank_tree - $base_tree}]] \
   fast_tree_shift_ps [format %.1f $fast_shift] chain_buffers [expr {$chain_buffers * [llength $taps]}] \
   balance_error_ps [format %.1f $balance_error] {*}$start_figures {*}$repair_figures]
-check_antennas -report_file $reports_dir/eco_antenna.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement
-kvf_save 5_3_eco
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-kvf_report 5_3_eco $eco_figures
+kvf_eco_finish 5_3_eco $eco_figures

@@ -81,10 +81,12 @@ set scan_no_chain_end [list {*u_sync.stage\[0\]*}]
 set place_density 0.75
 # The global placer's draw. The top's overflow moves by a factor of two or
 # more between draws of one netlist, and any change to the RTL redraws it,
-# since synthesis optimises across the units. Draws 5, 3 and 2 of the netlist
-# with the ready gates gave 14,335, 16,528 and 10,380 at the first global
-# route (run top-full-13).
-set place_seed 2
+# since synthesis optimises across the units, so the top is placed from one
+# netlist (eco/placed.patch) and later RTL comes in by ECO. Its draw 3 routed
+# to 417 router violations (run top-full-11); draws 2, 3 and 5 of the RTL's
+# own netlist gave 10,380 to 16,528 tracks of overflow at the first global
+# route, and draw 2 routed to 8,106 (run top-full-13).
+set place_seed 3
 set place_setup_margin 10
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
@@ -131,6 +133,19 @@ set eco_hold_margin 5
 set eco_slew_margin 20
 set eco_route_always 1
 set eco_route_args [list -droute_end_iter $detail_route_iterations]
+# The base top's ECO (eco.tcl) pads hold only at the ends under this margin:
+# the detailed route moved the worst hold from +6.8 ps at the global route to
+# +3.2 ps (record top-full-14), so the margin leaves room for the new wires.
+# Its route may run on with new starts while they gain.
+set route_on_hold_margin 8
+set route_on_args [list -droute_time_limit 1200]
+
+# Functional patch of the base top (patch.tcl). Setup repair reaches only the
+# paths that the patch made, and only those that miss by more than the margin,
+# so that they stay clear of the standing worst path (-239.7 ps after the
+# detailed route, run top-full-11) while the buffers of a full repair stay
+# out of the crowded south channel.
+set mend_setup_margin -150
 
 # ECO of the p2m top on the base's final database
 # The specification holds the p2m bank's clock insertion within 5 ps of the
