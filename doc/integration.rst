@@ -241,7 +241,7 @@ Core chain ``4*b + c`` runs through bank ``b``'s chain ``c`` and a segment
 of the top's own core-domain flops, and chain 32 holds the fabric-domain
 flops. They shift at 100 MHz with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` also holds the clock gates enabled and takes the reset pins
-past their synchronisers. All 33 chains shift through the placed top's
+past the synchronisers that reset the logic. All 33 chains shift through the placed top's
 netlist with the banks' final netlists, 86 to 3,195 flops long, in 3,259
 shift clocks (run top-full-11). A bank's four chains are 2,827 or 2,828
 flops long in the base and 2,976 or 2,977 in p2m (runs bank-full-7 and

@@ -37,7 +37,8 @@ scan_out        33     out           Scan chain outputs
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode
 both are 1 and both clocks run at 10 ns. In test mode the reset pins bypass
-their synchronisers and the clock gates are held enabled. Core chain
+the synchronisers that reset the logic (section Resets), and the clock gates
+are held enabled. Core chain
 ``4*b + c`` runs through bank ``b``'s chain ``c`` and then a segment of the
 top's own core-domain flops, and chain 32 holds the top's fabric-domain
 flops. The chains are stitched in the layout, so ``scan_out`` is 0 in
