@@ -265,6 +265,27 @@ foreach {check side} {max -setup min -hold} {
   }
 }
 
+# The bank pins that only the p2m bank reads were never timed in the base,
+# so their nets need buffers along their whole length, which the few-cell
+# repair leaves to far ends it sets apart (-512 ps on record top-full-14's
+# layout). Buffering and sizing then run on those ends alone, with no cell
+# of the start database moved.
+set untimed_ends [get_pins -quiet [lmap pin $p2m_untimed_pins {string cat u_bank*/ $pin}]]
+set others {}
+foreach pin [all_registers -data_pins] {
+  if {[lsearch -exact $untimed_ends $pin] < 0} {
+    lappend others $pin
+  }
+}
+set_false_path -setup -to [concat $others [all_outputs]]
+set untimed_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+if {[llength $untimed_ends] > 0 && $untimed_wns < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence {buffer size} -skip_placing_again -skip_remap
+}
+lappend repair_figures untimed_start_wns_ps [format %.1f $untimed_wns] \
+  untimed_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]
+unset_path_exceptions -setup -to [concat $others [all_outputs]]
+
 # New cells alone move
 kvf_eco_place $masters 0
 set added 0

@@ -152,3 +152,5 @@ set mend_setup_margin -150
 # base's at SS and FF (section Revisions), which the top's balance takes as
 # it is: the tree is rebalanced only beyond that
 set eco_tree_tolerance 5.0
+# Bank pins that only the p2m bank reads, which the base layout never timed
+set p2m_untimed_pins {fill_page_2m}
