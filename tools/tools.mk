@@ -20,7 +20,12 @@ synth: synth-kvf_bank synth-kvf_top
 synth-kvf_bank: $(SYNTH_DIR)/kvf_bank-$(REV)/synth.v
 synth-kvf_top: $(SYNTH_DIR)/kvf_top-$(REV)/synth.v
 
+# $(call synthesize,LEVEL,FOLDER,RTL_FOLDER): one level's netlist and reports into FOLDER
+define synthesize
+	mkdir -p $(2)
+	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(3) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+endef
+
 $(SYNTH_DIR)/%-$(REV)/synth.v: tools/synth.tcl constraints/%.sdc constraints/%.func.sdc $(SYNTH_RTL) $(SYNTH_RTL_STAMP)
-	mkdir -p $(@D)
-	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(SYNTH_RTL_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(call synthesize,$*,$(@D),$(SYNTH_RTL_DIR))
 
