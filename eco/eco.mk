@@ -68,4 +68,4 @@ $(PLACED_DIR)/rtl.stamp: eco/placed.patch $(P2M_SOURCES)
 	$(call patched_rtl,$(PLACED_DIR),eco/placed.patch,placed)
 
 $(PLACED_NETLIST): $(PLACED_DIR)/rtl.stamp tools/synth.tcl constraints/kvf_top.sdc constraints/kvf_top.func.sdc
-	$(MAKE) synth-kvf_top REV=base SYNTH_DIR=$(abspath $(PLACED_DIR))/synth SYNTH_RTL_DIR=$(PLACED_RTL)
+	$(call synthesize,kvf_top,$(@D),$(PLACED_RTL))

@@ -127,21 +127,24 @@ proc kvf_place_pin_groups {groups slots edge_y layer pin_size gap anchor anchor_
 }
 
 # A buffer at every data, test and reset port whose net meets logic directly,
-# placed at its pin; the clock pins keep their trees
-proc kvf_buffer_ports {buffer_cell exclude} {
+# placed at its pin; the clock pins keep their trees. directions limits the
+# ports by their direction (INPUT, OUTPUT, INOUT), and buffers matches the
+# masters that count as buffers rather than logic.
+proc kvf_buffer_ports {buffer_cell exclude {directions {INPUT OUTPUT INOUT}} {buffers {^BUF}}} {
   set block [kvf_block]
   set dbu [kvf_dbu]
   set die [$block getDieArea]
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [regexp $exclude [$bterm getName]]} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [regexp $exclude [$bterm getName]]
+        || [$bterm getIoType] ni $directions} {
       continue
     }
     set logic 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+      if {[$master isBlock] || ![regexp $buffers [$master getName]]} {
         set logic 1
       }
     }

@@ -136,9 +136,12 @@ set eco_route_args [list -droute_end_iter $detail_route_iterations]
 # The base top's ECO (eco.tcl) pads hold only at the ends under this margin:
 # the detailed route moved the worst hold from +6.8 ps at the global route to
 # +3.2 ps (record top-full-14), so the margin leaves room for the new wires.
-# Its route may run on with new starts while they gain.
+# Its router is called route_on_calls times, each going on from the wires of
+# the last, with new starts while they gain; the count where a call stops
+# moves by some hundreds from one call to the next (record top-full-14).
 set route_on_hold_margin 8
 set route_on_args [list -droute_time_limit 1200]
+set route_on_calls 2
 
 # Functional patch of the base top (patch.tcl). Setup repair reaches only the
 # paths that the patch made, and only those that miss by more than the margin,
