@@ -165,3 +165,10 @@ bank-full-8,85175f7,kvf_bank,signoff,,,23.2,,11.8,,
 p2m-top-4,85175f7,kvf_top,eco,78709,10300.9,-437.9,-51312.9,-10.6,,8736
 p2m-top-4,85175f7,kvf_top,signoff,,,-352.0,,-8.2,,10510
 top-full-13,880e040,kvf_top,signoff,,,-225.2,,-9.8,,9735
+top-full-14,e549f2d,kvf_top,place,80621,10276.1,-44.7,-807.8,3.9,,
+top-full-14,e549f2d,kvf_top,cts,77092,10077.8,-95.6,-22204.1,3.5,,
+top-full-14,e549f2d,kvf_top,grt,77194,10213.8,-196.1,-140791.2,6.7,13261,
+top-full-14,e549f2d,kvf_top,patch,77242,10220.3,-197.1,-123233.1,6.8,,
+top-full-14,e549f2d,kvf_top,route,77242,10220.3,-211.0,-144326.3,3.2,9530,565
+top-full-14,5195b9a,kvf_top,eco,77261,10221.7,-212.8,-147158.6,6.0,,290
+top-full-14,5195b9a,kvf_top,signoff,,,-232.5,,-1.5,,330
