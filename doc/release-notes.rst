@@ -202,20 +202,27 @@ the bridge are reset from register copies of the synchronisers' outputs.
 The synchronisers' own outputs now gate those pins, each ready pin group
 from a synchroniser of its own beside its pins, and the bench judges every
 edge from the fall (record tb-bench-6). The top's scan and SLVT checks now
-read the final database (22.7% SLVT, 33 of 33 chains).
+read the final database (22.2% SLVT, 33 of 33 chains).
 
-The change redrew the top's placement, and its best draw routes worse than
-top-full-11's: the router stops at 8,106 violations where it stopped at 417,
-the routing check lists 9,735 with 2,338 shorts and one open net, LVS 301
-shorts and the deck 1,055 markers, all in the middle of the south channel
-(record top-full-13). Setup improved to -225.2 ps at SS and meets at TT,
-and the gather response path now meets timing, but ``atm_req_ready`` misses
-by 10.2 ps through its gate. The base top's first whole run ended SIGNOFF FAIL
-on its parasitics item alone, the one open net, which the open list named
-only after the run began; run again whole at commit 880e040 it is SIGNOFF
-OPEN with 22 checks passing. The p2m top is the ECO of this layout (record p2m-top-4). Both banks
-were signed off again with the new bench on layouts that rebuild to the
-same DEF (record bank-full-8).
+Any change to the RTL redraws the top's whole placement, since synthesis
+optimises across the units, and every draw of the new netlist routed far
+worse than top-full-11 (record top-full-13: 8,106 router violations). The
+base top is now placed and routed globally from the netlist before the
+change, which rebuilds top-full-11's placement exactly, and the ready gates
+come in by a functional patch ahead of the detailed route (eco/README.rst);
+the sign-off's equivalence checks prove the patched netlist equal to the
+RTL's own. An ECO on the routed database pads hold and calls the router
+again (record top-full-14). Against top-full-11 the router stops at 290
+violations (417), the routing check lists 330 (439), setup is -232.5 ps at
+SS (-253.5) and met at TT, hold -1.5 ps at FF (-3.2) and met at SS, and the
+parasitics check passes; but the routing check's shorts (136 against 106),
+the LVS shorts (80 against 77), the deck's markers (98 in 7 rules against 96
+in 5) and the drop (6.43% against 6.35%) are worse, in the middle of the
+south channel where the route does not close. The base top's whole sign-off
+is SIGNOFF OPEN with 23 checks passing. The p2m top is the ECO of this
+layout, and its ECO now buffers the nets to the pins that only the p2m bank
+reads (record p2m-top-5). Both banks were signed off again with the new
+bench on layouts that rebuild to the same DEF (record bank-full-8).
 
 A hit is in its slot seven cycles after it enters the bank, one more than
 the specification asks for, so one queue streams at 0.67 lookups a cycle.

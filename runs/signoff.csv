@@ -73,17 +73,17 @@ kvf_top-p2m,bench_shifted_lookups_per_cycle,3
 kvf_top-p2m,bench_strided_lookups_per_cycle,3
 kvf_top-p2m,bench_window_end_ns,3277.4
 kvf_top-p2m,bench_window_start_ns,775.4
-kvf_top-p2m,cell_area_um2,10099.3
+kvf_top-p2m,cell_area_um2,10027.2
 kvf_top-p2m,core_area_um2,161680
 kvf_top-p2m,die_area_um2,161712
 kvf_top-p2m,die_aspect,2
-kvf_top-p2m,excepted_endpoints,428
+kvf_top-p2m,excepted_endpoints,430
 kvf_top-p2m,exceptions,10
-kvf_top-p2m,hold_slack_ns,-0.008228
+kvf_top-p2m,hold_slack_ns,-0.002658
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
-kvf_top-p2m,power_mw,557.417
-kvf_top-p2m,setup_slack_ns,-0.352023
+kvf_top-p2m,power_mw,558.456
+kvf_top-p2m,setup_slack_ns,-0.234048
 kvf_top-p2m,synth_cells,48918
-kvf_top-p2m,timed_endpoints,58130
-kvf_top-p2m,wire_length_um,1.59792e+06
+kvf_top-p2m,timed_endpoints,58132
+kvf_top-p2m,wire_length_um,1.6611e+06
