@@ -45,6 +45,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-5 (commit 3a46958) | taken up at the top |
 | top setup at SS / hold, sign-off | >= 0 | -232.5 ps at SS, met at TT (+6.5 ps); hold -1.5 ps at FF, met at SS and TT; output setup -139.7 ps on gth_rsp_pa[0] | -234.0 ps at SS, met at TT (+4.3 ps); hold -2.7 ps at FF, met at SS and TT; output setup -139.5 ps on gth_rsp_pa[0]; the reset's max-delay budget to u_gth_ready_sync -73.9 ps | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
 | top router violations | 0 | 290 where the ECO's second router call stops (565 after the detailed route; 417 at top-full-11) | 163 where the ECO's route stops (328 at p2m-top-3) | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
+| top routing check, LVS and deck, sign-off | none | routing check 330 with 136 shorts, no open net; LVS 80 shorts; 98 deck markers in 7 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11: the shorts and the markers are worse) | routing check 175 with 89 shorts; LVS 71 shorts; 74 deck markers in 5 rules (375 / 116, 83 and 96 at p2m-top-3) | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
 | top static drop at the M8 landings | 2.0% | 6.43% VDD, 5.78% VSS (6.35% and 5.69% at top-full-11) | 6.44% VDD, 5.83% VSS (6.36% and 5.67% at p2m-top-3) | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
 | top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-14 (commit e549f2d; the same placement and global route as top-full-11) | open |
 | flat setup and hold across the hierarchy | >= 0 | -232.3 / -1.3 ps on both levels' sign-off parasitics | -233.8 / -3.3 ps | make check-flat-top on top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
