@@ -107,12 +107,10 @@ both base levels at full size through the ECO, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. It was last run on a clean clone with an empty HOME at commit
-e2295e0 (15 of 15 steps in about 26 minutes on eight threads), before the
-top was placed from the netlist before the ready gates. The top's flow now
-runs the detailed route's 24 rounds and the ECO's two router calls, about 36
-and 12 minutes at eight threads (record top-full-14), so CI takes about an
-hour again; it has not been run on a clean clone since that change.
+last netlist. On a clean clone of commit e901151 with an empty HOME it
+passed 15 of 15 steps in about 54 minutes on eight threads, the top's flow
+taking 29 of them (the detailed route's 24 rounds and the ECO's two router
+calls), and rebuilt top-full-14's final DEF to the same file.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
