@@ -264,6 +264,66 @@ proc kvf_eco_unroute {before} {
 
 # End of an ECO stage on a routed database: antennas, fill, the database and
 # its figures on the extracted wires
+# Violations in a detailed router report: the total and the shorts
+proc kvf_drc_counts {report} {
+  set total 0
+  set shorts 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.*\S)\s*$} $line -> type]} {
+      incr total
+      if {$type eq "Short"} {
+        incr shorts
+      }
+    }
+  }
+  close $handle
+  return [list $total $shorts]
+}
+
+# Further calls of the detailed router on a routed design, one for each seed,
+# each kept only if it leaves neither more violations nor more shorts than
+# the best so far, and taken back otherwise; the router's report of the best
+# stands in report. A call needs a way to be taken back (hook route_trial):
+# without it the calls are left out, and said so. Returns the best counts
+# and the seeds kept.
+proc kvf_route_trials {report seeds args} {
+  kvf_hook route_trial
+  set best [kvf_drc_counts $report]
+  if {[lindex $best 0] != [detailed_route_num_drvs]} {
+    error "route trials: $report lists [lindex $best 0] violations, the router counted [detailed_route_num_drvs]"
+  }
+  set kept {}
+  if {[info procs kvf_trial_begin] eq ""} {
+    puts "route trials: the router has no way to take a call back, so the seeded calls are left out"
+    return [list $best $kept]
+  }
+  set trial_report [file rootname $report]_trial.rpt
+  foreach seed $seeds {
+    if {[lindex $best 0] == 0} {
+      break
+    }
+    kvf_trial_begin
+    detailed_route -output_drc $trial_report {*}$args -or_seed $seed
+    set counts [kvf_drc_counts $trial_report]
+    if {[lindex $counts 0] != [detailed_route_num_drvs]} {
+      error "route trials: $trial_report lists [lindex $counts 0] violations, the router counted [detailed_route_num_drvs]"
+    }
+    set keep [expr {[lindex $counts 0] <= [lindex $best 0] && [lindex $counts 1] <= [lindex $best 1] &&
+      $counts ne $best}]
+    kvf_trial_end $keep
+    puts "route trials: seed $seed left [lindex $counts 0] violations, [lindex $counts 1] shorts,\
+      [expr {$keep ? "kept" : "taken back"}]"
+    if {$keep} {
+      file copy -force $trial_report $report
+      set best $counts
+      lappend kept $seed
+    }
+  }
+  file delete $trial_report
+  return [list $best $kept]
+}
+
 proc kvf_eco_finish {stage figures} {
   check_antennas -report_file $::reports_dir/eco_antenna.rpt
   filler_placement $::fill_cells

@@ -1,7 +1,9 @@
 # ECO of the base top on its routed database. The detailed route stops with
 # violations left in the crowded south channel, and each further call goes
 # on from the wires of the last: on the layout of record top-full-14 one call
-# took them from 565 to 421 and a second to 290. Ahead of the route, hold
+# took them from 565 to 421 and a second to 290. Further calls with other
+# seeds are then tried one at a time, each kept only if it leaves neither
+# more violations nor more shorts. Ahead of the route, hold
 # repair pads only the ends that miss its margin, since a detailed route moves
 # hold by a few ps either way; no other repair runs, because on a route with
 # hundreds of violations left repairs buffer against shorted wires (record
@@ -46,6 +48,9 @@ for {set call 2} {$call <= $route_on_calls && $drc > 0} {incr call} {
   lappend route_counts $drc
 }
 puts "eco: router violations after each call: $route_counts"
-set eco_figures [list drc $drc unrouted [kvf_unrouted_nets] eco_nets $changed \
-  route_calls [llength $route_counts] {*}$start_figures]
+set trials [kvf_route_trials $reports_dir/eco_drc.rpt $route_on_seeds {*}$eco_route_args {*}$route_on_args]
+set drc [lindex $trials 0 0]
+puts "eco: [lindex $trials 0 0] violations and [lindex $trials 0 1] shorts after the trials, seeds kept: [lindex $trials 1]"
+set eco_figures [list drc $drc shorts [lindex $trials 0 1] unrouted [kvf_unrouted_nets] eco_nets $changed \
+  route_calls [llength $route_counts] seeds_kept [llength [lindex $trials 1]] {*}$start_figures]
 kvf_eco_finish 5_3_eco $eco_figures

@@ -307,7 +307,9 @@ set unwired [kvf_unrouted_nets]
 puts "p2m: $added cells added, $resized resized, $changed nets changed, $unwired without wires"
 if {$changed > 0 || $unwired > 0} {
   detailed_route -output_drc $reports_dir/eco_drc.rpt {*}$eco_route_args
-  set drc [detailed_route_num_drvs]
+  set trials [kvf_route_trials $reports_dir/eco_drc.rpt $route_on_seeds {*}$eco_route_args {*}$route_on_args]
+  set drc [lindex $trials 0 0]
+  lappend repair_figures shorts [lindex $trials 0 1] seeds_kept [llength [lindex $trials 1]]
 } else {
   set handle [open $::env(ECO_START_METRICS)]
   if {![regexp {drc (\d+)} [read $handle] -> drc]} {

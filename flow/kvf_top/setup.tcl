@@ -142,6 +142,12 @@ set eco_route_args [list -droute_end_iter $detail_route_iterations]
 set route_on_hold_margin 8
 set route_on_args [list -droute_time_limit 1200]
 set route_on_calls 2
+# Seeds of the further calls that are kept only where they leave neither more
+# violations nor more shorts (kvf_route_trials). At four threads, trials on
+# the database of record top-full-14 after its two calls went from 290
+# violations and 136 shorts to 101 and 77 in three such calls (record
+# top-full-15).
+set route_on_seeds {7 11 13 17 19 23}
 
 # Functional patch of the base top (patch.tcl). Setup repair reaches only the
 # paths that the patch made, and only those that miss by more than the margin,
