@@ -56,14 +56,14 @@ kvf_top-base,die_area_um2,161712
 kvf_top-base,die_aspect,2
 kvf_top-base,excepted_endpoints,430
 kvf_top-base,exceptions,10
-kvf_top-base,hold_slack_ns,-0.001545
+kvf_top-base,hold_slack_ns,-0.002479
 kvf_top-base,max_delays_ns,12.083
 kvf_top-base,period_ns,0.833
-kvf_top-base,power_mw,554.615
-kvf_top-base,setup_slack_ns,-0.232479
+kvf_top-base,power_mw,554.619
+kvf_top-base,setup_slack_ns,-0.235231
 kvf_top-base,synth_cells,48918
 kvf_top-base,timed_endpoints,58116
-kvf_top-base,wire_length_um,1.66201e+06
+kvf_top-base,wire_length_um,1.66229e+06
 kvf_top-p2m,bench_cycles,8746
 kvf_top-p2m,bench_lookups_per_cycle,3
 kvf_top-p2m,bench_queue_lookups_per_cycle,2
