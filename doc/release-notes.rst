@@ -212,16 +212,20 @@ change, which rebuilds top-full-11's placement exactly, and the ready gates
 come in by a functional patch ahead of the detailed route (eco/README.rst);
 the sign-off's equivalence checks prove the patched netlist equal to the
 RTL's own. An ECO on the routed database pads hold and calls the router
-again (record top-full-14). Against top-full-11 the router stops at 290
-violations (417), the routing check lists 330 (439), setup is -232.5 ps at
-SS (-253.5) and met at TT, hold -1.5 ps at FF (-3.2) and met at SS, and the
-parasitics check passes; but the routing check's shorts (136 against 106),
-the LVS shorts (80 against 77), the deck's markers (98 in 7 rules against 96
-in 5) and the drop (6.43% against 6.35%) are worse, in the middle of the
-south channel where the route does not close. The base top's whole sign-off
-is SIGNOFF OPEN with 23 checks passing. The p2m top is the ECO of this
-layout, and its ECO now buffers the nets to the pins that only the p2m bank
-reads (record p2m-top-5). Both banks were signed off again with the new
+again, first twice and then with new seeds, keeping each such call only if
+it leaves neither more violations nor more shorts (records top-full-14 and
+top-full-15). Against top-full-11 the router stops at 150 violations (417),
+the routing check lists 160 with 85 shorts (439 with 106), LVS 74 shorts
+(77) and the deck 77 markers (96), setup is -235.2 ps at SS (-253.5) and
+met at TT, hold -2.5 ps at FF (-3.2) and met at SS, and the parasitics
+check passes; the deck's markers fall in six rules (five), and the drop is
+6.43% (6.35%), in the middle of the south channel where the route does not
+close. The base top's whole sign-off is SIGNOFF OPEN with 23 checks
+passing. The p2m top is the ECO of this layout, and its ECO buffers the
+nets to the pins that only the p2m bank reads (records p2m-top-5 and
+p2m-top-6): routing check 135 with 94 shorts (375 with 116 at p2m-top-3),
+LVS 71 (83), deck 61 markers (96), setup -238.3 ps (-325.6), hold -1.5 ps
+(-2.8); SIGNOFF OPEN with 24 checks passing. Both banks were signed off again with the new
 bench on layouts that rebuild to the same DEF (record bank-full-8).
 
 A hit is in its slot seven cycles after it enters the bank, one more than

@@ -176,3 +176,5 @@ p2m-top-5,b0aff89,kvf_top,eco,77345,10228.9,-212.4,-146840.3,6.0,,163
 p2m-top-5,3a46958,kvf_top,signoff,,,-234.0,,-2.7,,175
 top-full-15,d3417ba,kvf_top,eco,77261,10221.7,-215.6,-147517.3,6.0,,150
 top-full-15,d3417ba,kvf_top,signoff,,,-235.2,,-2.5,,160
+p2m-top-6,d3417ba,kvf_top,eco,77345,10228.9,-219.3,-146126.0,6.0,,123
+p2m-top-6,d3417ba,kvf_top,signoff,,,-238.3,,-1.5,,135

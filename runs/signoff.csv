@@ -79,11 +79,11 @@ kvf_top-p2m,die_area_um2,161712
 kvf_top-p2m,die_aspect,2
 kvf_top-p2m,excepted_endpoints,430
 kvf_top-p2m,exceptions,10
-kvf_top-p2m,hold_slack_ns,-0.002658
+kvf_top-p2m,hold_slack_ns,-0.00149
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
-kvf_top-p2m,power_mw,558.456
-kvf_top-p2m,setup_slack_ns,-0.234048
+kvf_top-p2m,power_mw,558.46
+kvf_top-p2m,setup_slack_ns,-0.238289
 kvf_top-p2m,synth_cells,48918
 kvf_top-p2m,timed_endpoints,58132
-kvf_top-p2m,wire_length_um,1.6611e+06
+kvf_top-p2m,wire_length_um,1.66114e+06

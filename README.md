@@ -12,9 +12,9 @@ the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C). The p2m revision adds six fully
 associative 2 MB translations to each bank, in the same outlines and pins.
 
-![Routed top, run top-full-14](doc/layout-top-routed.png)
+![Routed top, run top-full-15](doc/layout-top-routed.png)
 
-The routed top of run top-full-14 (commit 5195b9a), drawn by `make
+The routed top of run top-full-15 (commit d3417ba), drawn by `make
 top-picture PICTURE_STAGE=6_final`: banks in two rows of four, the south row
 mirrored so that every bank's pins face the row channel, the top's cells in
 the 12 um channels, its M7 buses over the banks.
@@ -32,29 +32,29 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed; the ECO of the base top, its frozen check passing | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed; the ECO of the base top, its frozen check passing | top-full-15 and p2m-top-6 (commit d3417ba) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
 | hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | open: missed by one cycle |
-| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-14 (commit 5195b9a), bank-full-8 (p2m, commit 85175f7) and p2m-top-5 (commit 3a46958) | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-14 (commit 5195b9a), bank-full-8 (p2m) and p2m-top-5 (commit 3a46958) | met |
+| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-15 (commit d3417ba), bank-full-8 (p2m, commit 85175f7) and p2m-top-6 (commit d3417ba) | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-15 (commit d3417ba), bank-full-8 (p2m) and p2m-top-6 (commit d3417ba) | met |
 | bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be); the same on bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) and bank-full-8 (commit 85175f7) | met |
-| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-5 (commit 3a46958) | taken up at the top |
-| top setup at SS / hold, sign-off | >= 0 | -232.5 ps at SS, met at TT (+6.5 ps); hold -1.5 ps at FF, met at SS and TT; output setup -139.7 ps on gth_rsp_pa[0] | -234.0 ps at SS, met at TT (+4.3 ps); hold -2.7 ps at FF, met at SS and TT; output setup -139.5 ps on gth_rsp_pa[0]; the reset's max-delay budget to u_gth_ready_sync -73.9 ps | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
-| top router violations | 0 | 290 where the ECO's second router call stops (565 after the detailed route; 417 at top-full-11) | 163 where the ECO's route stops (328 at p2m-top-3) | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
-| top routing check, LVS and deck, sign-off | none | routing check 330 with 136 shorts, no open net; LVS 80 shorts; 98 deck markers in 7 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11: the shorts and the markers are worse) | routing check 175 with 89 shorts; LVS 71 shorts; 74 deck markers in 5 rules (375 / 116, 83 and 96 at p2m-top-3) | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
-| top static drop at the M8 landings | 2.0% | 6.43% VDD, 5.78% VSS (6.35% and 5.69% at top-full-11) | 6.44% VDD, 5.83% VSS (6.36% and 5.67% at p2m-top-3) | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
-| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-14 (commit e549f2d; the same placement and global route as top-full-11) | open |
-| flat setup and hold across the hierarchy | >= 0 | -232.3 / -1.3 ps on both levels' sign-off parasitics | -233.8 / -3.3 ps | make check-flat-top on top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | open |
-| top port skew at SS | at most 41.65 ps | 39.4 ps | 39.4 ps | top-full-14 (commit 5195b9a) and p2m-top-5 (commit 3a46958) | met |
-| SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-14's final database (commit 5195b9a) | met |
-| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-14's final database (commit 5195b9a) | met |
-| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-14 (commit 5195b9a) | met |
+| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-6 (commit d3417ba) | taken up at the top |
+| top setup at SS / hold, sign-off | >= 0 | -235.2 ps at SS, met at TT (+5.3 ps); hold -2.5 ps at FF, met at SS and TT; output setup -138.5 ps on gth_rsp_pa[0] | -238.3 ps at SS, met at TT (+6.5 ps); hold -1.5 ps at FF, met at SS and TT; output setup -140.2 ps on gth_rsp_pa[0] | top-full-15 and p2m-top-6 (commit d3417ba) | open |
+| top router violations | 0 | 150 where the ECO's router calls stop, 85 of them shorts (565 after the detailed route; 417 at top-full-11) | 123 where the ECO's route stops (328 at p2m-top-3) | top-full-15 and p2m-top-6 (commit d3417ba) | open |
+| top routing check, LVS and deck, sign-off | none | routing check 160 with 85 shorts, no open net; LVS 74 shorts; 77 deck markers in 6 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 135 with 94 shorts; LVS 71 shorts; 61 deck markers in 2 rules (375 / 116, 83 and 96 at p2m-top-3) | top-full-15 and p2m-top-6 (commit d3417ba) | open |
+| top static drop at the M8 landings | 2.0% | 6.43% VDD, 5.78% VSS (6.35% and 5.69% at top-full-11) | 6.44% VDD, 5.83% VSS (6.36% and 5.67% at p2m-top-3) | top-full-15 and p2m-top-6 (commit d3417ba) | open |
+| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-15 (commit e549f2d for the stages through the global route; the same placement and global route as top-full-11) | open |
+| flat setup and hold across the hierarchy | >= 0 | -235.0 / -3.2 ps on both levels' sign-off parasitics | -238.1 / -1.8 ps | make check-flat-top on top-full-15 and p2m-top-6 (commits d3417ba and 2591351) | open |
+| top port skew at SS | at most 41.65 ps | 39.5 ps | 39.3 ps | top-full-15 and p2m-top-6 (commit d3417ba) | met |
+| SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-15's final database (commit d3417ba) | met |
+| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-15's final database (commit d3417ba) | met |
+| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-15 (commit d3417ba) | met |
 | top cells at synthesis | 60,000 limit | 48,926 (the top is placed from the netlist before the ready gates, 46,214, and patched) | the base's | make synth-kvf_top and make placed-synth, commit 5195b9a | met |
-| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-14 (commit e549f2d) | met |
+| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-15 (commit e549f2d) | met |
 
 ## Open
 
@@ -63,18 +63,20 @@ notes give each one's cause. In short: the top's route does not close. Any
 change to the RTL redraws the whole top's placement, so the top is placed
 and routed globally from the netlist before the ready gates, the placement
 that routed best, and the gates come in by a functional patch ahead of the
-detailed route (eco/README.rst; record top-full-14). The router stops at 290
-violations, the routing check lists 330 with 136 shorts, and LVS 80 shorts,
-all in the middle of the south channel, which carries about 744 tracks of
-the scheduler's and the sequencer's own wiring across a width of about 410
-(record top-cut-1). Against the layout before the ready gates (top-full-11)
-the routing check's shorts (106), the LVS shorts (77), the deck's markers
-(96 in 5 rules, now 98 in 7) and the drop (6.35%, now 6.43%) are worse.
-Setup, hold, slew and the deck's items stay open with the route, and the
-p2m top misses setup on the fill dispatch's page-size register into the far
-banks. The top's drop at the M8 landings is over its 2% share. A hit reaches
-its slot one cycle later than the six that the specification asks for, so
-one queue streams at 0.67 lookups a cycle.
+detailed route (eco/README.rst; record top-full-14). The ECO then calls the
+router again, with new seeds, keeping each call only if it leaves neither
+more violations nor more shorts (record top-full-15). The router stops at
+150 violations, the routing check lists 160 with 85 shorts, LVS 74 shorts
+and the deck 77 markers, nearly all in the middle of the south channel just
+above the client pins, which carries about 744 tracks of the scheduler's
+and the sequencer's own wiring across a width of about 410 (record
+top-cut-1). Each of these is lower than at the layout before the ready
+gates (top-full-11: 417, 439 with 106 shorts, 77 and 96), but the deck's
+markers fall in six rules against five there, and the drop at the M8
+landings is 6.43% against 6.35%, over its 2% share in both. Setup, hold at
+FF and slew stay open with the route. A hit reaches its slot one cycle
+later than the six that the specification asks for, so one queue streams
+at 0.67 lookups a cycle.
 
 ## Layout
 
