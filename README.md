@@ -109,10 +109,12 @@ both base levels at full size through the ECO, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. On a clean clone of commit e901151 with an empty HOME it
-passed 15 of 15 steps in about 54 minutes on eight threads, the top's flow
-taking 29 of them (the detailed route's 24 rounds and the ECO's two router
-calls), and rebuilt top-full-14's final DEF to the same file.
+last netlist. On a clean clone of commit 2591351 with an empty HOME it
+passed 15 of 15 steps in about 58 minutes on eight threads, the top's flow
+taking 48 of them (the detailed route's 24 rounds, the ECO's two router
+calls and its six seeded calls), and rebuilt top-full-15's final DEF to the
+same file. The commits after it change only documents, run records and the
+p2m rows of the open list.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
