@@ -109,12 +109,12 @@ both base levels at full size through the ECO, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. On a clean clone of commit 2591351 with an empty HOME it
-passed 15 of 15 steps in about 58 minutes on eight threads, the top's flow
-taking 48 of them (the detailed route's 24 rounds, the ECO's two router
-calls and its six seeded calls), and rebuilt top-full-15's final DEF to the
-same file. The commits after it change only documents, run records and the
-p2m rows of the open list.
+last netlist. On clean clones of commits 2591351 and ac9003f with an empty
+HOME it passed 15 of 15 steps in about an hour each on eight threads, the
+top's flow taking 48 to 50 minutes (the detailed route's 24 rounds, the
+ECO's two router calls and its six seeded calls), and rebuilt top-full-15's
+final DEF to the same file each time. The commit after ac9003f changes only
+this sentence.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
