@@ -75,7 +75,7 @@ $(BANK_DIR)/kvf_bank_fast.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT
 $(BANK_DIR)/kvf_bank_typical.lib: flow/kvf_bank/abstract.tcl $(BANK_DIR)/$(ABSTRACT_STAGE).odb $(BANK_SETUP) $(BANK_VIEWS_SDC)
 	$(call flow_stage,$(BANK_DIR),$<,abstract_typical,$(BANK_VIEWS_SDC),$(BANK_NETLIST),FLOW_CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-congestion top-check
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-rails top-final top-gds top-picture top-congestion top-check
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb
@@ -83,13 +83,15 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
+top-rails: $(TOP_DIR)/5_4_rails.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
 TOP_ENV = BANK_DIR=$(abspath $(BANK_DIR))
-# The stage that the base top's final takes: its ECO, which pads hold and
-# lets the router go on from the detailed route's wires
-TOP_FINAL_FROM = 5_3_eco
+# The stage that the base top's final takes: the rail stage, which moves the
+# cells listed in flow/kvf_top/rail_moves.tsv on the ECO's database (the ECO
+# pads hold and lets the router go on from the detailed route's wires)
+TOP_FINAL_FROM = 5_4_rails
 
 ifeq ($(REV),base)
 # The base top is placed and routed globally from the netlist of the RTL
@@ -131,6 +133,8 @@ $(TOP_DIR)/5_2_route.odb: flow/kvf_top/detail.tcl $(TOP_DIR)/5_1_patch.odb $(TOP
 	$(call flow_stage,$(TOP_DIR),$<,5_2_route,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV) ROUTE_FROM=5_1_patch)
 $(TOP_DIR)/5_3_eco.odb: flow/kvf_top/eco.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
+$(TOP_DIR)/5_4_rails.odb: flow/kvf_top/rails.tcl flow/kvf_top/rail_moves.tsv $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
+	$(call flow_stage,$(TOP_DIR),$<,5_4_rails,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV) FINAL_FROM=$(TOP_FINAL_FROM))
 
@@ -211,6 +215,15 @@ top-picture:
 	$(call flow_picture,$(TOP_DIR),$(abspath $(BANK_DIR))/kvf_bank.lef,false,0.25)
 	$(KLAYOUT) -zz -rd src=$(abspath $(TOP_DIR))/reports/$(PICTURE_STAGE).png \
 		-rd dst=$(abspath $(TOP_DIR))/reports/$(PICTURE_STAGE)-small.png -rd width=$(PICTURE_WIDTH) -r flow/common/picture_scale.py
+# The rail stage's moves, from the base top's ECO database and the drop tables
+# and instance power of a sign-off run on a layout with the same placement
+# (RAIL_RUN names that run in the table's header); not part of the build
+RAIL_SIGNOFF ?= $(BUILD)/signoff/kvf_top-base
+rail-moves:
+	@test -n "$(RAIL_RUN)" || { echo "rail-moves: RAIL_RUN names the sign-off run"; exit 1; }
+	$(PYTHON) scripts/rail_moves.py --def $(BUILD)/kvf_top-base/5_3_eco.def --lef $(CELL_LEFS) \
+		--power $(RAIL_SIGNOFF)/power/instances.tsv --ir $(RAIL_SIGNOFF)/ir --run $(RAIL_RUN) \
+		--goal-mv 34 --out flow/kvf_top/rail_moves.tsv
 top-congestion: $(TOP_DIR)/5_1_grt.odb
 	$(PYTHON) scripts/congestion_map.py --def $(TOP_DIR)/5_1_grt.def --lef $(BANK_DIR)/kvf_bank.lef \
 		--report $(TOP_DIR)/reports/congestion.rpt --png $(TOP_DIR)/reports/congestion.png

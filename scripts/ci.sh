@@ -92,8 +92,11 @@ step flow-kvf_top make top-final REV="$REV" THREADS="$JOBS"
 step check-kvf_top make top-check REV="$REV"
 step early-kvf_top signoff_early kvf_top "build/kvf_top-$REV/3_3_place.def"
 step checks-kvf_top make checks-top REV="$REV"
+# The base top's last stage is the rail stage
+top_last=()
+[ "$REV" = base ] && top_last=("build/kvf_top-$REV:5_4_rails")
 step flow-gate python3 scripts/flow_gate.py signoff/pending \
-  "build/kvf_bank-$REV:5_3_eco" "build/kvf_bank-$REV:6_final" "build/kvf_top-$REV:4_cts" "build/kvf_top-$REV:5_1_grt" "build/kvf_top-$REV:5_1_patch" "build/kvf_top-$REV:5_2_route" "build/kvf_top-$REV:5_3_eco"
+  "build/kvf_bank-$REV:5_3_eco" "build/kvf_bank-$REV:6_final" "build/kvf_top-$REV:4_cts" "build/kvf_top-$REV:5_1_grt" "build/kvf_top-$REV:5_1_patch" "build/kvf_top-$REV:5_2_route" "build/kvf_top-$REV:5_3_eco" "${top_last[@]}"
 
 # Equivalence of each level's last netlist with its synthesis netlist and RTL, by the sign-off's own checks
 step equiv-kvf_bank signoff_only kvf_bank equiv equiv,rtl

@@ -24,6 +24,7 @@ REQUIRED = {
     "5_1_grt": ("overflow",),
     "5_2_route": ("overflow", "drc", "unrouted"),
     "5_3_eco": ("drc", "unrouted"),
+    "5_4_rails": ("drc", "unrouted"),
 }
 
 

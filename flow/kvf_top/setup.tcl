@@ -149,6 +149,10 @@ set route_on_calls 2
 # top-full-15).
 set route_on_seeds {7 11 13 17 19 23}
 
+# Rail stage of the base top (rails.tcl): the cell moves that take current
+# off the most loaded M1 rails, written by scripts/rail_moves.py
+set rail_moves_file [file join $flow_dir kvf_top rail_moves.tsv]
+
 # Functional patch of the base top (patch.tcl). Setup repair reaches only the
 # paths that the patch made, and only those that miss by more than the margin,
 # so that they stay clear of the standing worst path (-239.7 ps after the
