@@ -25,14 +25,14 @@ level       revision  state                                           run
 ==========  ========  ==============================================  ===============================
 kvf_bank    base      SIGNOFF PASS, 29 checks pass, 5 not applicable  bank-full-8, commit 1746138
 kvf_bank    p2m       SIGNOFF PASS, 30 checks pass, 4 not applicable  bank-full-8, commit 85175f7
-kvf_top     base      SIGNOFF OPEN, 23 checks pass, 6 open            top-full-15, commit d3417ba
-kvf_top     p2m       SIGNOFF OPEN, 24 checks pass, 6 open            p2m-top-6, commit d3417ba
+kvf_top     base      SIGNOFF OPEN, 23 checks pass, 6 open            top-full-16, commit 837814f
+kvf_top     p2m       SIGNOFF OPEN, 24 checks pass, 6 open            p2m-top-7, commit 837814f
 ==========  ========  ==============================================  ===============================
 
-On the base top the sign-off reads a setup slack of -235.2 ps at SS, met
-hold at SS and -2.5 ps at FF, 160 routing violations with 85 shorts, 74
-LVS shorts and no open net, and a drop of 6.43% VDD at the M8 landings (run
-top-full-15). The top's list of open items (``signoff/pending``) gives each miss with its
+On the base top the sign-off reads a setup slack of -230.7 ps at SS, met
+hold at SS and -2.9 ps at FF, 97 routing violations with 71 shorts, 65
+LVS shorts and no open net, and a drop of 4.77% VDD at the M8 landings (run
+top-full-16). The top's list of open items (``signoff/pending``) gives each miss with its
 figure, and the release notes give each one's cause.
 
 Views
@@ -44,7 +44,7 @@ It takes each level's routed layout and the output of the level's own
 sign-off run, and first checks that every file that run read, layouts and
 bank views included, is unchanged in the build. A missing input stops the
 target, and it names each one. Both revisions' views were built so
-(build log of ``make handoff``, after runs top-full-15 and p2m-top-6 for
+(build log of ``make handoff``, after runs top-full-16 and p2m-top-7 for
 the tops, bank-full-8 for the banks).
 
 ========================  ==================================================================================
@@ -117,10 +117,10 @@ which give each register's clock path.
 ============================  ======  ============  ============  ================================
 pin                           corner  base          p2m           run
 ============================  ======  ============  ============  ================================
-top ``core_clk``              SS      563.0 ps      561.6 ps      top-full-15, p2m-top-6
-top ``core_clk``              FF      348.6 ps      347.8 ps      top-full-15, p2m-top-6
-top ``fabric_clk``            SS      63.4 ps       63.4 ps       top-full-15, p2m-top-6
-top ``fabric_clk``            FF      36.0 ps       36.0 ps       top-full-15, p2m-top-6
+top ``core_clk``              SS      562.7 ps      561.3 ps      top-full-16, p2m-top-7
+top ``core_clk``              FF      348.5 ps      347.6 ps      top-full-16, p2m-top-7
+top ``fabric_clk``            SS      63.4 ps       63.4 ps       top-full-16, p2m-top-7
+top ``fabric_clk``            FF      36.0 ps       36.0 ps       top-full-16, p2m-top-7
 bank ``core_clk``, inside     SS      242.4 ps      233.0 ps      bank-full-7, p2m-full-2
 bank ``core_clk``, inside     FF      144.3 ps      137.8 ps      bank-full-7, p2m-full-2
 ============================  ======  ============  ============  ================================
@@ -129,8 +129,8 @@ The p2m bank's clock reaches its registers up to 9.4 ps earlier than the
 base's, more than the specification's 5 ps, so the p2m top takes the
 difference up with one delay buffer in each bank clock chain (record
 p2m-top-1 and the p2m top's run). The port registers of ``core_clk`` at the
-top lie within 39.5 ps of their mean at SS, against a limit of 41.65 ps (5%
-of the period), and those of a bank within 6.1 ps (runs top-full-15 and
+top lie within 39.3 ps of their mean at SS, against a limit of 41.65 ps (5%
+of the period), and those of a bank within 6.1 ps (runs top-full-16 and
 bank-full-7). The top's figures are from its unclosed route.
 
 Port budgets
@@ -204,7 +204,7 @@ outside these figures.
 ===========================  =====  ========  ====================================  ==========================
 level                        share  at 0.7 V  measured                              run
 ===========================  =====  ========  ====================================  ==========================
-top, M8 landings to the      2.0%   14.0 mV   6.43% VDD, 5.78% VSS (not met)        top-full-15, commit d3417ba
+top, M8 landings to the      2.0%   14.0 mV   4.77% VDD, 4.67% VSS (not met)        top-full-16, commit 837814f
 banks' M6 pins
 bank, M6 pins to the cells   1.0%   7.0 mV    0.929% on the worse net, fed at the   bank-full-7, commit b0062be
                                               192 points of each net where the
@@ -213,9 +213,11 @@ bank, M6 pins to the cells   1.0%   7.0 mV    0.929% on the worse net, fed at th
 
 The top's drop is open. Its sign-off feeds each net at the 350 landing
 points above. The eight banks' M6 pins alone read 2.4 to 2.6%, through the
-M7 straps and their V6 cuts, and the worst cells are repair buffers where
-the row channel meets the middle column channel, which reach the straps
-only over M1 rails. A grid of M2 rails and column ties in the channels met
+M7 straps and their V6 cuts, and the worst cells are repair buffers on the
+row channel's rows east of the middle column channel, which reach the
+straps only over M1 rails of about 70 ohm for each um. The layout's rail
+stage moves the cells that loaded two such rails most to rows nearby
+(record top-full-16). A grid of M2 rails and column ties in the channels met
 the share when fed over the whole straps but raised the routing overflow
 and was not adopted (record top-ir-1).
 
@@ -227,8 +229,8 @@ what                                power                                   run
 one bank, base                      63.4 mW, of which the sign-off counts   bank-full-7
                                     48.8 mW in its seven SRAM macros
 one bank, p2m                       63.9 mW                                 p2m-full-2
-the whole block, base               554.6 mW, about 0.79 A at 0.7 V         top-full-15
-the whole block, p2m                558.5 mW                                p2m-top-6
+the whole block, base               554.6 mW, about 0.79 A at 0.7 V         top-full-16
+the whole block, p2m                558.4 mW                                p2m-top-7
 ==================================  ======================================  ==========================
 
 Test
@@ -241,7 +243,7 @@ flops. They shift at 100 MHz with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` also holds the clock gates enabled and takes the reset pins
 past the synchronisers that reset the logic. All 33 chains shift through the top's final
 netlist with the banks' final netlists, 86 to 3,195 flops long, in 3,259
-shift clocks (run top-full-15). A bank's four chains are 2,827 or 2,828
+shift clocks (run top-full-16). A bank's four chains are 2,827 or 2,828
 flops long in the base and 2,976 or 2,977 in p2m (runs bank-full-7 and
 p2m-full-2).
 

@@ -214,18 +214,25 @@ the sign-off's equivalence checks prove the patched netlist equal to the
 RTL's own. An ECO on the routed database pads hold and calls the router
 again, first twice and then with new seeds, keeping each such call only if
 it leaves neither more violations nor more shorts (records top-full-14 and
-top-full-15). Against top-full-11 the router stops at 150 violations (417),
-the routing check lists 160 with 85 shorts (439 with 106), LVS 74 shorts
-(77) and the deck 77 markers (96), setup is -235.2 ps at SS (-253.5) and
-met at TT, hold -2.5 ps at FF (-3.2) and met at SS, and the parasitics
-check passes; the deck's markers fall in six rules (five), and the drop is
-6.43% (6.35%), in the middle of the south channel where the route does not
-close. The base top's whole sign-off is SIGNOFF OPEN with 23 checks
+top-full-15). A rail stage then moves eleven cells off the two M1 rails
+that loaded the supply most, where the middle column channel meets the row
+channel: a VDD rail that the straps reach from one side only and a VSS rail
+between two stacks 16 um apart, each carrying over 110 uA on 70 ohm for
+each um. Its table of moves is generated from a sign-off run's drop tables
+and instance power, and the stage routes the moved cells' nets again and
+calls the router on (record top-full-16). Against top-full-11 the router
+stops at 98 violations (417), the routing check lists 97 with 71 shorts
+(439 with 106), LVS 65 shorts (77) and the deck 62 markers in three rules
+(96 in five), setup is -230.7 ps at SS (-253.5) and met at TT, hold -2.9 ps
+at FF (-3.2) and met at SS, the parasitics check passes, and the drop at
+the M8 landings is 4.77% VDD and 4.67% VSS (6.35% and 5.69%), on the row
+channel's rows east of the middle column channel, still over the top's 2%
+share. The base top's whole sign-off is SIGNOFF OPEN with 23 checks
 passing. The p2m top is the ECO of this layout, and its ECO buffers the
 nets to the pins that only the p2m bank reads (records p2m-top-5 and
-p2m-top-6): routing check 135 with 94 shorts (375 with 116 at p2m-top-3),
-LVS 71 (83), deck 61 markers (96), setup -238.3 ps (-325.6), hold -1.5 ps
-(-2.8); SIGNOFF OPEN with 24 checks passing. Both banks were signed off again with the new
+p2m-top-7): routing check 109 with 56 shorts (375 with 116 at p2m-top-3), LVS 49
+(83), deck 66 markers in four rules (96), setup -230.7 ps (-325.6), hold -2.1 ps
+(-2.8), drop 4.79% VDD and 4.67% VSS (6.36% and 5.67%); SIGNOFF OPEN with 24 checks passing. Both banks were signed off again with the new
 bench on layouts that rebuild to the same DEF (record bank-full-8).
 
 A hit is in its slot seven cycles after it enters the bank, one more than

@@ -687,13 +687,14 @@ banks' measured 63.4 mW each (run bank-full-4) the same span drops about
 6.7 mV.
 
 The top's sign-off feeds each net at the landings (ten pairs, 27.4 um apart
-from 13.7 um, 350 points a net). On the routed top of run top-full-15 it
-reads 6.43% on VDD and 5.78% on VSS (5.49% and 5.12% on top-full-10, whose
-stacks had their cuts 0.34 um apart). The banks' M6 pins alone sit at 2.4
+from 13.7 um, 350 points a net). On the routed top of run top-full-16 it
+reads 4.77% on VDD and 4.67% on VSS. The banks' M6 pins alone sit at 2.4
 to 2.6%, through the M7 straps and their V6 cuts, and the worst cells are
-where the row channel meets the middle column channel, whose rails reach
-the straps from one side. That is over the top's 2.0% share, and stays
-open.
+on the row channel's rows east of the middle column channel, whose cells
+reach the straps only over M1 rails of about 70 ohm for each um. The
+layout's rail stage moves the cells that load such a rail most, far from
+its via stacks, to rows nearby. The drop is over the top's 2.0% share, and
+stays open.
 
 Revisions
 =========

@@ -178,3 +178,7 @@ top-full-15,d3417ba,kvf_top,eco,77261,10221.7,-215.6,-147517.3,6.0,,150
 top-full-15,d3417ba,kvf_top,signoff,,,-235.2,,-2.5,,160
 p2m-top-6,d3417ba,kvf_top,eco,77345,10228.9,-219.3,-146126.0,6.0,,123
 p2m-top-6,d3417ba,kvf_top,signoff,,,-238.3,,-1.5,,135
+top-full-16,837814f,kvf_top,rails,77261,10221.7,-210.7,-147159.5,6.0,,98
+top-full-16,837814f,kvf_top,signoff,,,-230.7,,-2.9,,97
+p2m-top-7,837814f,kvf_top,eco,77344,10228.9,-210.4,-144580.7,6.0,,96
+p2m-top-7,837814f,kvf_top,signoff,,,-230.7,,-2.1,,109

@@ -56,14 +56,14 @@ kvf_top-base,die_area_um2,161712
 kvf_top-base,die_aspect,2
 kvf_top-base,excepted_endpoints,430
 kvf_top-base,exceptions,10
-kvf_top-base,hold_slack_ns,-0.002479
+kvf_top-base,hold_slack_ns,-0.002851
 kvf_top-base,max_delays_ns,12.083
 kvf_top-base,period_ns,0.833
-kvf_top-base,power_mw,554.619
-kvf_top-base,setup_slack_ns,-0.235231
+kvf_top-base,power_mw,554.589
+kvf_top-base,setup_slack_ns,-0.230728
 kvf_top-base,synth_cells,48918
 kvf_top-base,timed_endpoints,58116
-kvf_top-base,wire_length_um,1.66229e+06
+kvf_top-base,wire_length_um,1.66114e+06
 kvf_top-p2m,bench_cycles,8746
 kvf_top-p2m,bench_lookups_per_cycle,3
 kvf_top-p2m,bench_queue_lookups_per_cycle,2
@@ -79,11 +79,11 @@ kvf_top-p2m,die_area_um2,161712
 kvf_top-p2m,die_aspect,2
 kvf_top-p2m,excepted_endpoints,430
 kvf_top-p2m,exceptions,10
-kvf_top-p2m,hold_slack_ns,-0.00149
+kvf_top-p2m,hold_slack_ns,-0.002076
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
-kvf_top-p2m,power_mw,558.46
-kvf_top-p2m,setup_slack_ns,-0.238289
+kvf_top-p2m,power_mw,558.434
+kvf_top-p2m,setup_slack_ns,-0.230706
 kvf_top-p2m,synth_cells,48918
 kvf_top-p2m,timed_endpoints,58132
-kvf_top-p2m,wire_length_um,1.66114e+06
+kvf_top-p2m,wire_length_um,1.66e+06

@@ -12,17 +12,18 @@ the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C). The p2m revision adds six fully
 associative 2 MB translations to each bank, in the same outlines and pins.
 
-![Routed top, run top-full-15](doc/layout-top-routed.png)
+![Routed top, run top-full-16](doc/layout-top-routed.png)
 
-The routed top of run top-full-15 (commit d3417ba), drawn by `make
+The routed top of run top-full-16 (commit 837814f), drawn by `make
 top-picture PICTURE_STAGE=6_final`: banks in two rows of four, the south row
 mirrored so that every bank's pins face the row channel, the top's cells in
 the 12 um channels, its M7 buses over the banks.
 
 **Version 1.0, with the reset-entry mend. Both revisions of the bank are
 signed off (SIGNOFF PASS); the top is not, in either revision.** The top's
-detailed route does not close, and it misses setup, hold at FF, its drop
-share and the deck's rules in the middle of its south channel. The release notes (doc/release-notes.rst) list every
+detailed route does not close, and it misses setup, hold at FF and the
+deck's rules in the middle of its south channel, and its drop share on the
+row channel's rows. The release notes (doc/release-notes.rst) list every
 open item with its figure and cause.
 
 ## Targets and measured results
@@ -32,29 +33,29 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed; the ECO of the base top, its frozen check passing | top-full-15 and p2m-top-6 (commit d3417ba) | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed; the ECO of the base top, its frozen check passing | top-full-16 and p2m-top-7 (commit 837814f) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
 | hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | open: missed by one cycle |
-| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-15 (commit d3417ba), bank-full-8 (p2m, commit 85175f7) and p2m-top-6 (commit d3417ba) | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-15 (commit d3417ba), bank-full-8 (p2m) and p2m-top-6 (commit d3417ba) | met |
+| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-16 (commit 837814f), bank-full-8 (p2m, commit 85175f7) and p2m-top-7 (commit 837814f) | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-16 (commit 837814f), bank-full-8 (p2m) and p2m-top-7 (commit 837814f) | met |
 | bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be); the same on bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) and bank-full-8 (commit 85175f7) | met |
-| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-6 (commit d3417ba) | taken up at the top |
-| top setup at SS / hold, sign-off | >= 0 | -235.2 ps at SS, met at TT (+5.3 ps); hold -2.5 ps at FF, met at SS and TT; output setup -138.5 ps on gth_rsp_pa[0] | -238.3 ps at SS, met at TT (+6.5 ps); hold -1.5 ps at FF, met at SS and TT; output setup -140.2 ps on gth_rsp_pa[0] | top-full-15 and p2m-top-6 (commit d3417ba) | open |
-| top router violations | 0 | 150 where the ECO's router calls stop, 85 of them shorts (565 after the detailed route; 417 at top-full-11) | 123 where the ECO's route stops (328 at p2m-top-3) | top-full-15 and p2m-top-6 (commit d3417ba) | open |
-| top routing check, LVS and deck, sign-off | none | routing check 160 with 85 shorts, no open net; LVS 74 shorts; 77 deck markers in 6 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 135 with 94 shorts; LVS 71 shorts; 61 deck markers in 2 rules (375 / 116, 83 and 96 at p2m-top-3) | top-full-15 and p2m-top-6 (commit d3417ba) | open |
-| top static drop at the M8 landings | 2.0% | 6.43% VDD, 5.78% VSS (6.35% and 5.69% at top-full-11) | 6.44% VDD, 5.83% VSS (6.36% and 5.67% at p2m-top-3) | top-full-15 and p2m-top-6 (commit d3417ba) | open |
-| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-15 (commit e549f2d for the stages through the global route; the same placement and global route as top-full-11) | open |
-| flat setup and hold across the hierarchy | >= 0 | -235.0 / -3.2 ps on both levels' sign-off parasitics | -238.1 / -1.8 ps | make check-flat-top on top-full-15 and p2m-top-6 (commits d3417ba and 2591351) | open |
-| top port skew at SS | at most 41.65 ps | 39.5 ps | 39.3 ps | top-full-15 and p2m-top-6 (commit d3417ba) | met |
-| SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-15's final database (commit d3417ba) | met |
-| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-15's final database (commit d3417ba) | met |
-| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-15 (commit d3417ba) | met |
+| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-7 (commit 837814f) | taken up at the top |
+| top setup at SS / hold, sign-off | >= 0 | -230.7 ps at SS, met at TT (+12.6 ps); hold -2.9 ps at FF, met at SS and TT; output setup -141.0 ps on gth_rsp_pa[0] | -230.7 ps at SS, met at TT (+13.7 ps); hold -2.1 ps at FF, met at SS and TT; output setup -142.4 ps on gth_rsp_pa[0] | top-full-16 and p2m-top-7 (commit 837814f) | open |
+| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 96 where the ECO's route stops, 56 of them shorts (328 at p2m-top-3) | top-full-16 and p2m-top-7 (commit 837814f) | open |
+| top routing check, LVS and deck, sign-off | none | routing check 97 with 71 shorts, no open net; LVS 65 shorts; 62 deck markers in 3 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 109 with 56 shorts, no open net; LVS 49 shorts; 66 deck markers in 4 rules (375 / 116, 83 and 96 at p2m-top-3) | top-full-16 and p2m-top-7 (commit 837814f) | open |
+| top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-16 and p2m-top-7 (commit 837814f) | open |
+| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-16 (commit e549f2d for the stages through the global route; the same placement and global route as top-full-11) | open |
+| flat setup and hold across the hierarchy | >= 0 | -230.5 / -3.0 ps on both levels' sign-off parasitics | -230.5 / -2.0 ps | make check-flat-top on top-full-16 and p2m-top-7 (commit 837814f) | open |
+| top port skew at SS | at most 41.65 ps | 39.3 ps | 39.1 ps | top-full-16 and p2m-top-7 (commit 837814f) | met |
+| SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-16's final database (commit 837814f) | met |
+| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-16's final database (commit 837814f) | met |
+| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-16 (commit 837814f) | met |
 | top cells at synthesis | 60,000 limit | 48,926 (the top is placed from the netlist before the ready gates, 46,214, and patched) | the base's | make synth-kvf_top and make placed-synth, commit 5195b9a | met |
-| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-15 (commit e549f2d) | met |
+| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-16 (commit e549f2d) | met |
 
 ## Open
 
@@ -65,16 +66,20 @@ and routed globally from the netlist before the ready gates, the placement
 that routed best, and the gates come in by a functional patch ahead of the
 detailed route (eco/README.rst; record top-full-14). The ECO then calls the
 router again, with new seeds, keeping each call only if it leaves neither
-more violations nor more shorts (record top-full-15). The router stops at
-150 violations, the routing check lists 160 with 85 shorts, LVS 74 shorts
-and the deck 77 markers, nearly all in the middle of the south channel just
-above the client pins, which carries about 744 tracks of the scheduler's
-and the sequencer's own wiring across a width of about 410 (record
-top-cut-1). Each of these is lower than at the layout before the ready
-gates (top-full-11: 417, 439 with 106 shorts, 77 and 96), but the deck's
-markers fall in six rules against five there, and the drop at the M8
-landings is 6.43% against 6.35%, over its 2% share in both. Setup, hold at
-FF and slew stay open with the route. A hit reaches its slot one cycle
+more violations nor more shorts (record top-full-15), and a rail stage
+moves eleven cells off the two M1 rails that loaded the supply most, where
+the middle column channel meets the row channel, and routes their nets
+again (record top-full-16). The router stops at 98 violations, the routing
+check lists 97 with 71 shorts, LVS 65 shorts and the deck 62 markers in
+three rules, nearly all in the middle of the south channel just above the
+client pins, which carries about 744 tracks of the scheduler's and the
+sequencer's own wiring across a width of about 410 (record top-cut-1).
+Each of these is lower than at the layout before the ready gates
+(top-full-11: 417, 439 with 106 shorts, 77 and 96 in five rules). The drop
+at the M8 landings is 4.77% on VDD and 4.67% on VSS (6.35% and 5.69% there),
+on the row channel's rows east of the middle column channel, still over its
+2% share, since the channels' cells reach the straps only over M1 rails.
+Setup, hold at FF and slew stay open with the route. A hit reaches its slot one cycle
 later than the six that the specification asks for, so one queue streams
 at 0.67 lookups a cycle.
 
@@ -89,9 +94,10 @@ model/          reference model (SystemVerilog) and murphi/ (protocol models, ma
 tb/             self-checking top-level testbench, twelve runs for each revision
 constraints/    SDC by level and mode (func, shift), and the layout's own copies
 flow/           layout flow: setup, floorplan, power grid, placement, clock, route, the top's
-                functional patch, ECO, abstract
+                functional patch, ECO, the top's rail stage and its table of cell moves, abstract
 scripts/        project checks (scan, SLVT, utilization, channels, clock, macros, flat timing),
-                flow gate, hand-off checks, report excerpt, pin map and the functional patch
+                flow gate, hand-off checks, report excerpt, pin map, the functional patch and the
+                rail stage's moves (`make rail-moves`)
 signoff/        sign-off configurations of both revisions, locked limits, open items (pending)
 designs/        design descriptions of both levels and revisions
 doc/            specification, interface, design review, integration notes, pin map, release notes
@@ -105,16 +111,17 @@ tools/          everything that names the project's synthesis, layout, simulatio
 
 The test command, which CI runs, is `make ci` (scripts/ci.sh): the bench,
 mutants and coverage through the sign-off command, synthesis and the flow of
-both base levels at full size through the ECO, the floorplan and
+both base levels at full size through the top's rail stage, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. On clean clones of commits 2591351 and ac9003f with an empty
-HOME it passed 15 of 15 steps in about an hour each on eight threads, the
-top's flow taking 48 to 50 minutes (the detailed route's 24 rounds, the
-ECO's two router calls and its six seeded calls), and rebuilt top-full-15's
-final DEF to the same file each time. The commit after ac9003f changes only
-this sentence.
+last netlist. On clean clones of commits 2591351 and ac9003f, before the
+rail stage, with an empty HOME it passed 15 of 15 steps in about an hour
+each on eight threads, the top's flow taking 48 to 50 minutes (the detailed
+route's 24 rounds, the ECO's two router calls and its six seeded calls), and
+rebuilt top-full-15's final DEF to the same file each time. The rail stage
+adds about half an hour (its router call and six seeded calls, record
+top-full-16), and CI has not yet run with it.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
