@@ -115,13 +115,13 @@ both base levels at full size through the top's rail stage, the floorplan and
 scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. On clean clones of commits 2591351 and ac9003f, before the
-rail stage, with an empty HOME it passed 15 of 15 steps in about an hour
-each on eight threads, the top's flow taking 48 to 50 minutes (the detailed
-route's 24 rounds, the ECO's two router calls and its six seeded calls), and
-rebuilt top-full-15's final DEF to the same file each time. The rail stage
-adds about half an hour (its router call and six seeded calls, record
-top-full-16), and CI has not yet run with it.
+last netlist. On a clean clone of commit 85e1b21 with an empty HOME it
+passed 15 of 15 steps in 114 minutes on eight threads, the top's flow taking
+103 minutes (the detailed route's 24 rounds, the ECO's two router calls and
+its six seeded calls, the rail stage's call and its six seeded calls), while
+the handoff views were being written beside it, and it rebuilt top-full-16's
+final DEF to the same file. The commit after 85e1b21 changes only this
+sentence.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
