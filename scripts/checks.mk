@@ -1,5 +1,5 @@
 # Targets that the sign-off command does not measure: scan shift, SLVT share, utilization and
-# channels, clock insertion, the p2m bank's macros. Each prints a PASS or FAIL line and fails when it
+# channels, clock insertion, the p2m bank's macros, metal spacing over the whole layout. Each prints a PASS or FAIL line and fails when it
 # cannot run.
 
 -include tools/scan.mk
@@ -22,9 +22,10 @@ SCAN_MODELS = $(foreach macro,$(CHECKS_MACROS),models/$(macro).sv)
 
 .PHONY: checks checks-bank checks-top
 .PHONY: check-scan-bank check-scan-top check-slvt-bank check-slvt-top check-utilization-bank
-.PHONY: check-channels-top check-clock-bank check-clock-top check-macros-p2m
+.PHONY: check-channels-top check-clock-bank check-clock-top check-macros-p2m check-spacing-bank check-spacing-top
 checks: checks-bank checks-top
-checks-bank: check-scan-bank check-slvt-bank check-utilization-bank check-clock-bank $(if $(filter p2m,$(REV)),check-macros-p2m)
+checks-bank: check-scan-bank check-slvt-bank check-utilization-bank check-clock-bank check-spacing-bank \
+	$(if $(filter p2m,$(REV)),check-macros-p2m)
 checks-top: check-scan-top check-slvt-top check-channels-top check-clock-top
 
 # Scan shift: $(call scan_check,LEVEL,NETLISTS)
@@ -158,3 +159,22 @@ check-flat-top-views:
 	if [ -z "$$failed" ]; then $(call flat_timing,views-,BANK_VIEW=$(FLAT_BANK_VIEWS)/kvf_bank_$$corner.lib); fi; \
 	if [ -n "$$failed" ]; then echo "FAIL flat kvf_top views:$$failed"; exit 1; fi; \
 	echo "PASS flat kvf_top views: setup at the slow and hold at the fast corner, modes func and shift"
+
+# Metal spacing on each level's GDS, over the whole die and on every edge: each layer's least spacing,
+# and the kit's rules by edge length on the 18 nm layers (the sign-off's deck reads some windows of a
+# large die, and drops a gap whose marker touches a short edge). The top's is not in checks-top: its
+# misses are listed in signoff/pending.
+SPACING_LAYERS ?= M1,M2,M3,M4,M5,M6,M7,M8,M9
+SPACING_EDGE_LAYERS ?= M1,M2,M3
+SPACING_THREADS ?= 4
+SPACING_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# $(call spacing_check,LEVEL,GDS)
+define spacing_check
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/metal_spacing.py --gds $(2) --top $(1) --lef $(SPACING_LEF) --layers $(SPACING_LAYERS) \
+		--edge-layers $(SPACING_EDGE_LAYERS) --threads $(SPACING_THREADS) --table $(CHECKS_DIR)/spacing-$(1).tsv
+endef
+check-spacing-bank:
+	$(call spacing_check,kvf_bank,$(BANK_DIR)/6_final.gds)
+check-spacing-top:
+	$(call spacing_check,kvf_top,$(TOP_DIR)/6_final.gds)

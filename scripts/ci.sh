@@ -84,7 +84,7 @@ step reset-check make reset-check
 
 # Flow at full size
 step synth make synth REV="$REV"
-step flow-kvf_bank make bank-route bank-abstract REV="$REV" THREADS="$JOBS"
+step flow-kvf_bank make bank-route bank-abstract bank-gds REV="$REV" THREADS="$JOBS"
 step check-kvf_bank make bank-check REV="$REV"
 step early-kvf_bank signoff_early kvf_bank "build/kvf_bank-$REV/3_3_place.def"
 step checks-kvf_bank make checks-bank REV="$REV"

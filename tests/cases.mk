@@ -5,7 +5,7 @@ CASES_THREADS ?= 1
 CASES ?= scan-bank-enable scan-bank-input scan-top-swap slvt-bank slvt-top utilization-bank channels-top \
 	clock-bank clock-top floorplan-bank-macro floorplan-bank-clock floorplan-bank-chain floorplan-top-orient \
 	floorplan-top-chain flow-gate-unlisted flow-gate-unparsed flow-gate-no-hold flow-gate-no-drc reset-stat-inv-busy \
-	flat-bank-parasitics inputs-bank-moved excerpt-unknown-status macros-p2m
+	flat-bank-parasitics inputs-bank-moved excerpt-unknown-status macros-p2m spacing-bank-side spacing-bank-end
 
 .PHONY: check-cases
 

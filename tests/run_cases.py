@@ -15,7 +15,7 @@ CHECKOUT = Path(__file__).resolve().parent.parent
 CASES = CHECKOUT / "tests" / "cases"
 LEVELS = ("kvf_bank", "kvf_top")
 # Only these files of a level folder are linked, so that no check can write through a link into the build
-LINKED = {".def", ".v", ".odb", ".lef", ".lib"}
+LINKED = {".def", ".v", ".odb", ".lef", ".lib", ".gds"}
 
 
 def load(path):
