@@ -642,6 +642,15 @@ pass between them. With the cuts spread 0.34 um apart, as the grid first
 had them, the pads were 0.37 um wide and the columns held 87% of the
 detailed router's violations (record top-route-1).
 
+The stack's M3 pad lies across the vertical layer, 108 nm wide and 34 nm
+tall, and its two 34 nm sides face the next M3 tracks. The kit's rules ask
+25 nm between an M3 edge of 36 nm or less and an edge over 36 nm, and the
+technology LEF gives the router only 18 nm there. The final stage therefore
+lays a box of the pad's own net over each such pad, 37 or 38 nm tall, so
+that its sides are edges over 36 nm, to which 18 nm applies. Each side grows
+by at most 2 nm and only as far as the line ends of vias on the nearby M2
+and M4 tracks stay 25 nm away (flow/kvf_top/pads.tcl; record top-full-17).
+
 The 3% static drop is shared between the levels because their drops add.
 
 =========================  =====  =========  ===============

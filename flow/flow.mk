@@ -135,7 +135,7 @@ $(TOP_DIR)/5_3_eco.odb: flow/kvf_top/eco.tcl $(TOP_DIR)/5_2_route.odb $(TOP_SETU
 	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
 $(TOP_DIR)/5_4_rails.odb: flow/kvf_top/rails.tcl flow/kvf_top/rail_moves.tsv $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,5_4_rails,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV))
-$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_SETUP)
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl flow/kvf_top/pads.tcl $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(TOP_NETLIST),$(TOP_ENV) FINAL_FROM=$(TOP_FINAL_FROM))
 
 else
@@ -155,7 +155,7 @@ $(TOP_DIR)/5_3_eco.odb: flow/kvf_top/p2m.tcl flow/kvf_top/p2m_base.tcl $(ECO_STA
 		$(BASE_BANK_DIR)/kvf_bank_slow.lib $(BASE_BANK_DIR)/kvf_bank_fast.lib $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),flow/kvf_top/p2m_base.tcl,5_3_base,$(TOP_SDC),$(ECO_NETLIST),$(ECO_ENV) BANK_DIR=$(abspath $(BASE_BANK_DIR)))
 	$(call flow_stage,$(TOP_DIR),$<,5_3_eco,$(TOP_SDC),$(ECO_NETLIST),$(ECO_ENV) $(TOP_ENV))
-$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
+$(TOP_DIR)/6_final.odb: flow/kvf_top/final.tcl flow/kvf_top/pads.tcl $(TOP_DIR)/5_3_eco.odb $(TOP_SETUP)
 	$(call flow_stage,$(TOP_DIR),$<,6_final,$(TOP_SDC),$(ECO_NETLIST),$(TOP_ENV) FINAL_FROM=5_3_eco)
 endif
 
