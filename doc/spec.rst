@@ -648,8 +648,9 @@ tall, and its two 34 nm sides face the next M3 tracks. The kit's rules ask
 technology LEF gives the router only 18 nm there. The final stage therefore
 lays a box of the pad's own net over each such pad, 37 or 38 nm tall, so
 that its sides are edges over 36 nm, to which 18 nm applies. Each side grows
-by at most 2 nm and only as far as the line ends of vias on the nearby M2
-and M4 tracks stay 25 nm away (flow/kvf_top/pads.tcl; record top-full-17).
+only as far as the line ends that vias on the nearby M2 and M4 tracks leave
+keep the 20, 25 and 31 nm that they keep from the pad now, the kit's and the
+router's (flow/kvf_top/pads.tcl; record top-full-17).
 
 The 3% static drop is shared between the levels because their drops add.
 

@@ -9,14 +9,16 @@
 # its own net over it, 37 or 38 nm tall, so that its sides are edges over
 # 36 nm, to which 18 nm applies.
 #
-# A taller pad comes nearer to the signal wires that end above or below it on
-# its own tracks, and the router, which keeps 25 nm only at a line end's
-# corners, leaves a wire end 26 nm from a pad where a VIA34 sits on the M4
-# track 60 nm from the rail: 2 nm more pad there gave 49 line ends at 24 nm
-# (against 25) on the routed top. So each pad grows on each side only as far
-# as the line ends that a via on a nearby M2 or M4 track could leave on that
-# side stay 25 nm or more away, up to 2 nm; a pad that cannot reach 37 nm so
-# is left as it is, and counted. With these sides no line end of the route
+# A taller pad comes nearer to the signal wires that end above or below it,
+# on its own tracks or the next ones, where a via on an M2 or M4 track leaves
+# the line end. Growing every pad 2 nm each way gave 49 line ends at 24 nm
+# from a pad (the kit asks 25), and 44 items of the router's own rules, which
+# the routing check lists: line ends 30 nm from a pad's corner (its keep-out
+# is 31 nm there) and wire corners 18 nm from a pad's corner on the next
+# track (20 nm). So each side grows only as far as every such line end keeps
+# each of those spacings that it keeps now; a pad grows 4 nm in all, or 3
+# where the sides leave no more, and one that cannot reach 37 nm so is left
+# as it is, and counted. With these sides no line end of the route
 # comes nearer than 25 nm, so the boxes go onto the routed database in the
 # final stage, with no router call after them. Drawn before the detailed
 # route, they changed its outcome in the crowded south channel (565
@@ -28,7 +30,11 @@
 set pad_layer_name M3
 set pad_short_edge 36
 set pad_height 38
-set pad_end_space 25
+# Spacings that a line end keeps from a pad and must go on keeping: the
+# router's corner spacing (20 nm, at a line end on the next track), the kit's
+# 25 nm from a line end to a longer edge, and the 31 nm of the router's keep-out
+# at a line end's corners
+set pad_end_spaces {20 25 31}
 # Tracks on which a via leaves an M3 line end: {layer via} pairs
 set pad_end_vias {{M2 VIA23} {M4 VIA34}}
 
@@ -78,13 +84,14 @@ proc kvf_covered {boxes x0 y0 x1 y1} {
   return 0
 }
 
-# How far a pad side may grow: up to LIMIT, while no gap in GAPS that is at
-# least SPACE now comes under it
-proc kvf_pad_room {gaps space limit} {
+# How far a pad side may grow: up to LIMIT, while no gap in GAPS crosses a
+# spacing in SPACES that it keeps now
+proc kvf_pad_room {gaps spaces limit} {
   set room $limit
   foreach gap $gaps {
-    if {$gap >= $space} {
-      set room [expr {min($room, $gap - $space)}]
+    set kept [lmap space $spaces {expr {$space <= $gap ? $space : [continue]}}]
+    if {[llength $kept] > 0} {
+      set room [expr {min($room, $gap - [tcl::mathfunc::max {*}$kept])}]
     }
   }
   return $room
@@ -94,7 +101,7 @@ proc kvf_pad_room {gaps space limit} {
 # are SHORT_EDGE or shorter, HEIGHT tall where the line ends leave room, and
 # at least one over SHORT_EDGE; returns the number of boxes added
 proc kvf_long_pads {nets layer_name short_edge height} {
-  global pad_end_space pad_end_vias
+  global pad_end_spaces pad_end_vias
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set layer [$tech findLayer $layer_name]
@@ -104,7 +111,7 @@ proc kvf_long_pads {nets layer_name short_edge height} {
   set nm [expr {[$block getDefUnits] / 1000.0}]
   set short [expr {round($short_edge * $nm)}]
   set tall [expr {round($height * $nm)}]
-  set space [expr {round($pad_end_space * $nm)}]
+  set spaces [lmap space $pad_end_spaces {expr {round($space * $nm)}}]
   set ends {}
   foreach pair $pad_end_vias {
     lassign $pair track_layer via_name
@@ -174,8 +181,8 @@ proc kvf_long_pads {nets layer_name short_edge height} {
       set grow [expr {$tall - ($y1 - $y0)}]
       set least [expr {$short + 1 - ($y1 - $y0)}]
       lassign [kvf_pad_end_gaps $ends $y0 $y1 [expr {2 * $tall}]] above below
-      set up_room [kvf_pad_room $above $space [expr {($grow + 1) / 2}]]
-      set down_room [kvf_pad_room $below $space [expr {($grow + 1) / 2}]]
+      set up_room [kvf_pad_room $above $spaces $grow]
+      set down_room [kvf_pad_room $below $spaces $grow]
       set up [expr {min($up_room, $grow / 2)}]
       set down [expr {min($down_room, $grow - $up)}]
       set up [expr {min($up_room, $grow - $down)}]
