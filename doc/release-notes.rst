@@ -113,9 +113,15 @@ top-release-1, top-cut-1 and the top-full records).
 Known weaknesses
 ================
 
-- The DRC deck runs on a draw of windows at each level. The bank's own draw
-  missed the M4 width class that the top's draw then found (record
-  bank-full-7).
+- The DRC deck runs on a draw of windows at each level, a fifth of a large
+  die's. The bank's own draw missed the M4 width class that the top's draw
+  then found (record bank-full-7). Its M1 to M3 spacing rules also drop
+  every gap whose marker touches an edge of 36 nm or less, so a line end or a
+  short pad side too near a wire is never counted. The project's spacing
+  check (``make check-spacing-bank``, ``make check-spacing-top``) reads the
+  whole die and every edge and stands in for the deck there (record
+  top-full-17); it measures M4 to M9 against each layer's least spacing
+  only.
 - The SDC files read the sign-off command's helper that finds the port
   registers' mean clock arrival, so a chip team without it must set those
   reference pins itself (integration notes, section Views).
@@ -238,3 +244,21 @@ bench on layouts that rebuild to the same DEF (record bank-full-8).
 A hit is in its slot seven cycles after it enters the bank, one more than
 the specification asks for, so one queue streams at 0.67 lookups a cycle.
 It stays an open item.
+
+Metal spacing over the whole die
+--------------------------------
+
+The sign-off's deck left out two kinds of fault: gaps outside its draw of
+windows, and M1 to M3 gaps at edges of 36 nm or less. The project's spacing
+check reads the whole GDS and every edge. On the base top of top-full-16 it
+found one M2 gap of 8 nm at (248.967, 5.481) um and three M2 line ends
+26 nm apart, all router violations of the route that does not close in the
+south channel, and 1,248 M3 gaps of 18 nm where 25 nm is asked, between the
+34 nm sides of the supply stacks' M3 pads and the signal wires on the next
+tracks. The final stage now lays a box of the pad's own net over each such
+pad, 37 or 38 nm tall, growing each side only as far as the nearby line ends
+keep the kit's and the router's spacings, so that its sides come under the
+18 nm rule. The route is unchanged; the M3 gaps are gone, and the four M2
+places stay open with the route (record top-full-17; p2m: record
+p2m-top-8). Both banks pass the check.
+

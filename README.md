@@ -33,7 +33,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed; the ECO of the base top, its frozen check passing | top-full-16 and p2m-top-7 (commit 837814f) | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed, on p2m-top-7's layout; on p2m-top-8's, the ECO of top-full-17, only the routing, LVS and frozen checks were run (SIGNOFF PARTIAL: frozen passes, routing and LVS open) | top-full-17 (commit 2b962a4); p2m-top-7 (commit 837814f) and p2m-top-8 (commit 2b962a4) | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
 | hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | open: missed by one cycle |
@@ -44,12 +44,13 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) and bank-full-8 (commit 85175f7) | met |
 | bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-7 (commit 837814f) | taken up at the top |
-| top setup at SS / hold, sign-off | >= 0 | -230.7 ps at SS, met at TT (+12.6 ps); hold -2.9 ps at FF, met at SS and TT; output setup -141.0 ps on gth_rsp_pa[0] | -230.7 ps at SS, met at TT (+13.7 ps); hold -2.1 ps at FF, met at SS and TT; output setup -142.4 ps on gth_rsp_pa[0] | top-full-16 and p2m-top-7 (commit 837814f) | open |
-| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 96 where the ECO's route stops, 56 of them shorts (328 at p2m-top-3) | top-full-16 and p2m-top-7 (commit 837814f) | open |
-| top routing check, LVS and deck, sign-off | none | routing check 97 with 71 shorts, no open net; LVS 65 shorts; 62 deck markers in 3 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 109 with 56 shorts, no open net; LVS 49 shorts; 66 deck markers in 4 rules (375 / 116, 83 and 96 at p2m-top-3) | top-full-16 and p2m-top-7 (commit 837814f) | open |
-| top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-16 and p2m-top-7 (commit 837814f) | open |
+| top setup at SS / hold, sign-off | >= 0 | -230.7 ps at SS, met at TT (+5.0 ps; +12.6 ps at top-full-16); hold -2.9 ps at FF, met at SS and TT; output setup -141.0 ps on gth_rsp_pa[0] | -230.7 ps at SS, met at TT (+13.7 ps); hold -2.1 ps at FF, met at SS and TT; output setup -142.4 ps on gth_rsp_pa[0] (p2m-top-7's layout; not run on p2m-top-8's) | top-full-17 (commit 2b962a4), p2m-top-7 (commit 837814f) | open |
+| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 90 where the ECO's route stops, 57 of them shorts (96 at p2m-top-7, 328 at p2m-top-3) | top-full-16 and top-full-17 (the same route); p2m-top-8 (commit 2b962a4) | open |
+| top routing check, LVS and deck, sign-off | none | routing check 97 with 71 shorts, no open net; LVS 65 shorts; 62 deck markers in 3 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 101 with 57 shorts, no open net; LVS 55 shorts (p2m-top-8); 66 deck markers in 4 rules on p2m-top-7's layout, not run on p2m-top-8's (375 / 116, 83 and 96 at p2m-top-3) | top-full-17 (commit 2b962a4); p2m-top-8 (commit 2b962a4) and p2m-top-7 (commit 837814f) | open |
+| top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-17 (commit 2b962a4); p2m-top-7 (commit 837814f) | open |
 | top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-16 (commit e549f2d for the stages through the global route; the same placement and global route as top-full-11) | open |
 | flat setup and hold across the hierarchy | >= 0 | -230.5 / -3.0 ps on both levels' sign-off parasitics | -230.5 / -2.0 ps | make check-flat-top on top-full-16 and p2m-top-7 (commit 837814f) | open |
+| metal spacing over the whole die, every edge (project check where the deck does not read) | no gap under the kit's spacing | bank: none; top: 5 gaps at four M2 places of the unclosed route in the south channel, one of 8 nm at (248.967, 5.481) um against 18 nm and three pairs of line ends 26 nm apart against 31 nm; no M3 gap (1,248 beside the supply pads at top-full-16) | bank: none; top: 10 gaps in the south channel (one M2 gap of 8 nm, seven M2 and one M3 line-end pairs) | make check-spacing-bank on bank-full-8's layouts, rebuilt; make check-spacing-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
 | top port skew at SS | at most 41.65 ps | 39.3 ps | 39.1 ps | top-full-16 and p2m-top-7 (commit 837814f) | met |
 | SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-16's final database (commit 837814f) | met |
 | scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-16's final database (commit 837814f) | met |
@@ -79,6 +80,11 @@ Each of these is lower than at the layout before the ready gates
 at the M8 landings is 4.77% on VDD and 4.67% on VSS (6.35% and 5.69% there),
 on the row channel's rows east of the middle column channel, still over its
 2% share, since the channels' cells reach the straps only over M1 rails.
+The project's spacing check, which reads the whole die and every edge where
+the sign-off's deck does not, finds five gaps at four M2 places of that
+route in the base top and ten gaps in the p2m top, all in the south
+channel; the 1,248 M3 gaps beside the supply stacks' pads are gone, since
+the final stage makes those pads 37 or 38 nm tall (record top-full-17).
 Setup, hold at FF and slew stay open with the route. A hit reaches its slot one cycle
 later than the six that the specification asks for, so one queue streams
 at 0.67 lookups a cycle.
@@ -95,7 +101,8 @@ tb/             self-checking top-level testbench, twelve runs for each revision
 constraints/    SDC by level and mode (func, shift), and the layout's own copies
 flow/           layout flow: setup, floorplan, power grid, placement, clock, route, the top's
                 functional patch, ECO, the top's rail stage and its table of cell moves, abstract
-scripts/        project checks (scan, SLVT, utilization, channels, clock, macros, flat timing),
+scripts/        project checks (scan, SLVT, utilization, channels, clock, macros, flat timing,
+                metal spacing),
                 flow gate, hand-off checks, report excerpt, pin map, the functional patch and the
                 rail stage's moves (`make rail-moves`)
 signoff/        sign-off configurations of both revisions, locked limits, open items (pending)
@@ -120,8 +127,11 @@ passed 15 of 15 steps in 114 minutes on eight threads, the top's flow taking
 103 minutes (the detailed route's 24 rounds, the ECO's two router calls and
 its six seeded calls, the rail stage's call and its six seeded calls), while
 the handoff views were being written beside it, and it rebuilt top-full-16's
-final DEF to the same file. The commit after 85e1b21 changes only this
-sentence.
+final DEF to the same file. Since then the flow step also streams the
+bank's GDS, and checks-bank runs the spacing check on it (about 1.5 minutes);
+CI was not run on a clean clone after that change: its new steps were run in
+the build (`make checks-bank` for both revisions, and `make top-final` of
+the base from the same stages).
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
@@ -130,9 +140,16 @@ build/handoff (GDS, LEF, Liberty at three corners, netlist, DEF and database,
 the sign-off run's SPEF, report and excerpt, and the SDC of both modes). It
 lays nothing out again and stops on any missing or changed input. Other
 targets: `make bench` (`REV=p2m` too), `make synth`, `make bank-gds
-bank-abstract`, `make top-gds`, `make checks`, `make check-cases`, `make
-model` (Murphi, needs Debian's rumur) and `make pin-map`.
+bank-abstract`, `make top-gds`, `make checks`, `make check-spacing-top`,
+`make check-cases`, `make model` (Murphi, needs Debian's rumur) and `make
+pin-map`.
 
 The project needs the machine's `signoff` command, which is the project's
-sign-off; only SIGNOFF PASS counts as signed off. The tools of each step are
-listed in tools/README.rst.
+sign-off; only SIGNOFF PASS counts as signed off. Its DRC check runs the
+flow's KLayout deck on a draw of windows, a fifth of a large die's, and that
+deck's M1 to M3 spacing rules drop every gap whose marker touches an edge of
+36 nm or less. There the project's spacing check stands in (`make
+check-spacing-bank`, part of `make checks-bank` and CI, and `make
+check-spacing-top`, which reads the top's GDS and is left out of CI while the
+top misses it): it reads the whole die and every edge (record top-full-17).
+The tools of each step are listed in tools/README.rst.
