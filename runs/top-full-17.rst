@@ -123,6 +123,13 @@ record gives +12.6 ps. The taller pads add supply metal beside signal wires;
 whether they alone moved the TT figure was not looked into, and it stays
 met. The flat timing check was not run on this layout.
 
+The deck on another draw of windows, ``--only drc --seed 1`` (eight jobs,
+commit caf902f, the same layout): 331 of the die's 1,653 windows, OPEN, 57
+markers in 3 rules (V1 corner 54, M4 spacing 2, V6 1), and no M2 marker,
+though one of its markers lies at (249.74, 4.84) um, beside the M2 places
+below: the 8 nm gap at (248.967, 5.481) um lies between two line ends, so
+each of the deck's M2 spacing rules drops it.
+
 Project checks
 --------------
 
