@@ -45,7 +45,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) and bank-full-8 (commit 85175f7) | met |
 | bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-7 (commit 837814f) | taken up at the top |
 | top setup at SS / hold, sign-off | >= 0 | -230.7 ps at SS, met at TT (+5.0 ps; +12.6 ps at top-full-16); hold -2.9 ps at FF, met at SS and TT; output setup -141.0 ps on gth_rsp_pa[0] | -230.7 ps at SS, met at TT (+13.7 ps); hold -2.1 ps at FF, met at SS and TT; output setup -142.4 ps on gth_rsp_pa[0] (p2m-top-7's layout; not run on p2m-top-8's) | top-full-17 (commit 2b962a4), p2m-top-7 (commit 837814f) | open |
-| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 90 where the ECO's route stops, 57 of them shorts (96 at p2m-top-7, 328 at p2m-top-3) | top-full-16 and top-full-17 (the same route); p2m-top-8 (commit 2b962a4) | open |
+| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 90 where the ECO's route stops, 57 of them shorts (96 at p2m-top-7, 328 at p2m-top-3) | top-full-16 (commit 837814f) and top-full-17 (commit 2b962a4), the same route; p2m-top-8 (commit 2b962a4) | open |
 | top routing check, LVS and deck, sign-off | none | routing check 97 with 71 shorts, no open net; LVS 65 shorts; 62 deck markers in 3 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 101 with 57 shorts, no open net; LVS 55 shorts (p2m-top-8); 66 deck markers in 4 rules on p2m-top-7's layout, not run on p2m-top-8's (375 / 116, 83 and 96 at p2m-top-3) | top-full-17 (commit 2b962a4); p2m-top-8 (commit 2b962a4) and p2m-top-7 (commit 837814f) | open |
 | top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-17 (commit 2b962a4); p2m-top-7 (commit 837814f) | open |
 | top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-16 (commit e549f2d for the stages through the global route; the same placement and global route as top-full-11) | open |
