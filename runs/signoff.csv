@@ -79,11 +79,11 @@ kvf_top-p2m,die_area_um2,161712
 kvf_top-p2m,die_aspect,2
 kvf_top-p2m,excepted_endpoints,430
 kvf_top-p2m,exceptions,10
-kvf_top-p2m,hold_slack_ns,-0.002076
+kvf_top-p2m,hold_slack_ns,-0.001909
 kvf_top-p2m,max_delays_ns,12.083
 kvf_top-p2m,period_ns,0.833
-kvf_top-p2m,power_mw,558.434
-kvf_top-p2m,setup_slack_ns,-0.230706
+kvf_top-p2m,power_mw,558.436
+kvf_top-p2m,setup_slack_ns,-0.238037
 kvf_top-p2m,synth_cells,48918
 kvf_top-p2m,timed_endpoints,58132
-kvf_top-p2m,wire_length_um,1.66e+06
+kvf_top-p2m,wire_length_um,1.65979e+06
