@@ -184,5 +184,7 @@ p2m-top-7,837814f,kvf_top,eco,77344,10228.9,-210.4,-144580.7,6.0,,96
 p2m-top-7,837814f,kvf_top,signoff,,,-230.7,,-2.1,,109
 top-full-17,2b962a4,kvf_top,final,77261,10221.7,-210.7,-147160.8,6.0,,
 top-full-17,2b962a4,kvf_top,signoff,,,-230.7,,-2.9,,97
+top-full-17,2b962a4,kvf_top+kvf_bank,flat,,,-230.5,,-3.0,,
 p2m-top-8,2b962a4,kvf_top,eco,77344,10228.9,-217.6,-145610.3,6.0,,90
-p2m-top-8,2b962a4,kvf_top,signoff,,,,,,,101
+p2m-top-8,2b962a4,kvf_top,signoff,,,-238.0,,-1.9,,101
+p2m-top-8,2b962a4,kvf_top+kvf_bank,flat,,,-237.8,,-2.3,,

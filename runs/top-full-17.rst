@@ -1,5 +1,5 @@
 top-full-17: metal spacing over the whole die, and taller supply pads on M3
-==========================================================================
+===========================================================================
 
 The base top rebuilt from a clean build on a new machine with the flow of
 commit e3f307b (eight threads), which gave top-full-16's final DEF again,
@@ -121,7 +121,16 @@ mutants, all / control              29 / 18              29 / 18
 Every figure is top-full-16's but setup at TT, +5.0 ps where top-full-16's
 record gives +12.6 ps. The taller pads add supply metal beside signal wires;
 whether they alone moved the TT figure was not looked into, and it stays
-met. The flat timing check was not run on this layout.
+met.
+
+The whole run was made again, seven jobs and ``--record``, on the same
+build at commit 1943cdb, whose open list gives the rows of this layout and
+of p2m-top-8 without the comparisons with earlier layouts: the same verdict,
+the same 23 passes and the same figures (``runs/signoff.csv`` unchanged, the
+excerpt the same line for line), in 59 minutes. Its parasitics were written anew (their date line
+differs; the rest was not compared), and the flat check below gives the
+same figures on them. ``runs/excerpts/kvf_top-base.txt`` is from this run,
+and the hand-off views below were built from it.
 
 The deck on another draw of windows, ``--only drc --seed 1`` (eight jobs,
 commit caf902f, the same layout): 331 of the die's 1,653 windows, OPEN, 57
@@ -146,6 +155,42 @@ The five gaps are the four places above (the 8 nm gap counts once against
 the least spacing and once against the edge-length rules). ``make
 checks-bank`` passes the spacing check on both banks (bank-full-8's
 layouts, rebuilt).
+
+``make checks-top check-flat-top REV=base FLAT_TOP_STAGE=6_final`` with the
+parasitics of this run and of the base bank's (bank-full-8), as ``make
+signoff`` runs them after the sign-off (a later session, on the same build,
+commit 3dcb65b; ``check-flat-top`` again on the second run's parasitics,
+with the same figures):
+
+==========================  ==============================================
+check                       result
+==========================  ==============================================
+scan                        PASS, 33 of 33 chains shift, 86 to 3,195 flops,
+                            3,259 shift clocks
+SLVT share                  PASS, 22.2% (limit 32%)
+channels                    PASS, widest 11.904 um
+clock                       PASS, report only
+flat timing                 FAIL: setup -230.5 ps at SS (the release
+                            scheduler's own paths; -101.5 ps across a bank
+                            boundary, u_sequencer.asg_va[6] into u_bank7's
+                            drop-off register); hold -3.0 ps at FF in both
+                            modes (atm_req_len[20] into its skid register;
+                            +33.4 ps across a bank boundary); shift setup
+                            met
+==========================  ==============================================
+
+These are top-full-16's flat figures, and at most as bad as top-full-11's
+(-295.1 / -3.7 ps).
+
+Views
+-----
+
+``make handoff REV=base`` (four threads), after the second whole run, wrote
+``build/handoff/kvf_bank-base`` and ``build/handoff/kvf_top-base``, 17 files
+each, after checking that every file that the bank's and the top's sign-off
+runs read is unchanged in the build (PASS inputs: 45 and 51 files); the
+top's views were written again from that run's parasitics. A build of the
+views from the first run, earlier in the session, was replaced by it.
 
 What was not done
 -----------------
