@@ -12,10 +12,10 @@ logic, and its top is an ECO of the base's routed top. What the ports do is
 specified in Ashford-KVF interface, and the design itself in Ashford-KVF
 specification.
 
-The base bank is signed off, and the top is not. The top's detailed route
-does not close, so every top figure below comes from an unclosed route, and
-the top's timing, power and drop will change before it is signed off. Each
-figure names the run that made it.
+Both revisions' banks are signed off, and the tops are not. The top's
+detailed route does not close, so every top figure below comes from an
+unclosed route, and the top's timing, power and drop will change before it
+is signed off. Each figure names the run that made it.
 
 Sign-off state
 ==============
@@ -25,15 +25,27 @@ level       revision  state                                           run
 ==========  ========  ==============================================  ===============================
 kvf_bank    base      SIGNOFF PASS, 29 checks pass, 5 not applicable  bank-full-8, commit 1746138
 kvf_bank    p2m       SIGNOFF PASS, 30 checks pass, 4 not applicable  bank-full-8, commit 85175f7
-kvf_top     base      SIGNOFF OPEN, 23 checks pass, 6 open            top-full-16, commit 837814f
-kvf_top     p2m       SIGNOFF OPEN, 24 checks pass, 6 open            p2m-top-7, commit 837814f
+kvf_top     base      SIGNOFF OPEN, 23 checks pass, 6 open            top-full-17, commit 2b962a4
+kvf_top     p2m       SIGNOFF OPEN, 24 checks pass, 6 open            p2m-top-8, commit 2b962a4
 ==========  ========  ==============================================  ===============================
 
-On the base top the sign-off reads a setup slack of -230.7 ps at SS, met
-hold at SS and -2.9 ps at FF, 97 routing violations with 71 shorts, 65
-LVS shorts and no open net, and a drop of 4.77% VDD at the M8 landings (run
-top-full-16). The top's list of open items (``signoff/pending``) gives each miss with its
-figure, and the release notes give each one's cause.
+The p2m top is the ECO of the base top's routed database, so both tops
+share one unclosed route. Their sign-off reads, base first and p2m after:
+
+==============================  ============================  ============================
+figure                          base, top-full-17             p2m, p2m-top-8
+==============================  ============================  ============================
+setup at SS                     -230.7 ps, met at TT          -238.0 ps, met at TT
+hold at FF                      -2.9 ps, met at SS and TT     -1.9 ps, met at SS and TT
+routing check                   97 items, 71 shorts, no open  101 items, 57 shorts, no
+                                net                           open net
+LVS                             65 shorts, no open net        55 shorts, no open net
+static drop at the M8 landings  4.77% VDD, 4.67% VSS          4.79% VDD, 4.67% VSS
+==============================  ============================  ============================
+
+Both layouts are of commit 2b962a4. The top's list of open items
+(``signoff/pending``) gives each miss with its figure, and the release notes
+give each one's cause.
 
 Views
 =====
@@ -44,7 +56,7 @@ It takes each level's routed layout and the output of the level's own
 sign-off run, and first checks that every file that run read, layouts and
 bank views included, is unchanged in the build. A missing input stops the
 target, and it names each one. Both revisions' views were built so
-(build log of ``make handoff``, after runs top-full-16 and p2m-top-7 for
+(build log of ``make handoff``, from runs top-full-17 and p2m-top-8 for
 the tops, bank-full-8 for the banks).
 
 ========================  ==================================================================================
@@ -117,10 +129,10 @@ which give each register's clock path.
 ============================  ======  ============  ============  ================================
 pin                           corner  base          p2m           run
 ============================  ======  ============  ============  ================================
-top ``core_clk``              SS      562.7 ps      561.3 ps      top-full-16, p2m-top-7
-top ``core_clk``              FF      348.5 ps      347.6 ps      top-full-16, p2m-top-7
-top ``fabric_clk``            SS      63.4 ps       63.4 ps       top-full-16, p2m-top-7
-top ``fabric_clk``            FF      36.0 ps       36.0 ps       top-full-16, p2m-top-7
+top ``core_clk``              SS      562.7 ps      561.3 ps      top-full-17, p2m-top-8
+top ``core_clk``              FF      348.5 ps      347.6 ps      top-full-17, p2m-top-8
+top ``fabric_clk``            SS      63.4 ps       63.4 ps       top-full-17, p2m-top-8
+top ``fabric_clk``            FF      36.0 ps       36.0 ps       top-full-17, p2m-top-8
 bank ``core_clk``, inside     SS      242.4 ps      233.0 ps      bank-full-7, p2m-full-2
 bank ``core_clk``, inside     FF      144.3 ps      137.8 ps      bank-full-7, p2m-full-2
 ============================  ======  ============  ============  ================================
@@ -129,9 +141,9 @@ The p2m bank's clock reaches its registers up to 9.4 ps earlier than the
 base's, more than the specification's 5 ps, so the p2m top takes the
 difference up with one delay buffer in each bank clock chain (record
 p2m-top-1 and the p2m top's run). The port registers of ``core_clk`` at the
-top lie within 39.3 ps of their mean at SS, against a limit of 41.65 ps (5%
-of the period), and those of a bank within 6.1 ps (runs top-full-16 and
-bank-full-7). The top's figures are from its unclosed route.
+top lie within 39.3 ps of their mean at SS in the base and 39.1 ps in p2m,
+against a limit of 41.65 ps (5% of the period), and those of a bank within
+6.1 ps (runs top-full-17, p2m-top-8 and bank-full-7). The top's figures are from its unclosed route.
 
 Port budgets
 ============
@@ -204,8 +216,8 @@ outside these figures.
 ===========================  =====  ========  ====================================  ==========================
 level                        share  at 0.7 V  measured                              run
 ===========================  =====  ========  ====================================  ==========================
-top, M8 landings to the      2.0%   14.0 mV   4.77% VDD, 4.67% VSS (not met)        top-full-16, commit 837814f
-banks' M6 pins
+top, M8 landings to the      2.0%   14.0 mV   base 4.77% VDD, 4.67% VSS; p2m        top-full-17 and p2m-top-8,
+banks' M6 pins                                4.79% VDD, 4.67% VSS (not met)        commit 2b962a4
 bank, M6 pins to the cells   1.0%   7.0 mV    0.929% on the worse net, fed at the   bank-full-7, commit b0062be
                                               192 points of each net where the
                                               top's M7 straps cross the bank's M6
@@ -229,8 +241,8 @@ what                                power                                   run
 one bank, base                      63.4 mW, of which the sign-off counts   bank-full-7
                                     48.8 mW in its seven SRAM macros
 one bank, p2m                       63.9 mW                                 p2m-full-2
-the whole block, base               554.6 mW, about 0.79 A at 0.7 V         top-full-16
-the whole block, p2m                558.4 mW                                p2m-top-7
+the whole block, base               554.6 mW, about 0.79 A at 0.7 V         top-full-17
+the whole block, p2m                558.4 mW                                p2m-top-8
 ==================================  ======================================  ==========================
 
 Test
@@ -242,8 +254,9 @@ of the top's own core-domain flops, and chain 32 holds the fabric-domain
 flops. They shift at 100 MHz with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` also holds the clock gates enabled and takes the reset pins
 past the synchronisers that reset the logic. All 33 chains shift through the top's final
-netlist with the banks' final netlists, 86 to 3,195 flops long, in 3,259
-shift clocks (run top-full-16). A bank's four chains are 2,827 or 2,828
+netlist with the banks' final netlists, 86 to 3,195 flops long in the base
+and 86 to 3,344 in p2m, in 3,259 and 3,408 shift clocks (runs top-full-17
+and p2m-top-8). A bank's four chains are 2,827 or 2,828
 flops long in the base and 2,976 or 2,977 in p2m (runs bank-full-7 and
 p2m-full-2).
 

@@ -57,10 +57,11 @@ run after that (frozen, slack, electrical, lvs and routing, commit
 Open items
 ==========
 
-Each stands in signoff/pending with its figure. The tops' items share one
-cause, the route in the middle of the south channel, and were not closed
-by the attempts recorded in runs/ (top-mirror-1, top-plan-1, top-ir-1,
-top-release-1, top-cut-1 and the top-full records).
+The figures below are those of the release (the runs that they name); the
+section After the release and signoff/pending give the current ones. The
+tops' items share one cause, the route in the middle of the south channel,
+and were not closed by the attempts recorded in runs/ (top-mirror-1,
+top-plan-1, top-ir-1, top-release-1, top-cut-1 and the top-full records).
 
 .. list-table::
    :header-rows: 1
@@ -226,19 +227,34 @@ channel: a VDD rail that the straps reach from one side only and a VSS rail
 between two stacks 16 um apart, each carrying over 110 uA on 70 ohm for
 each um. Its table of moves is generated from a sign-off run's drop tables
 and instance power, and the stage routes the moved cells' nets again and
-calls the router on (record top-full-16). Against top-full-11 the router
-stops at 98 violations (417), the routing check lists 97 with 71 shorts
-(439 with 106), LVS 65 shorts (77) and the deck 62 markers in three rules
-(96 in five), setup is -230.7 ps at SS (-253.5) and met at TT, hold -2.9 ps
-at FF (-3.2) and met at SS, the parasitics check passes, and the drop at
-the M8 landings is 4.77% VDD and 4.67% VSS (6.35% and 5.69%), on the row
-channel's rows east of the middle column channel, still over the top's 2%
-share. The base top's whole sign-off is SIGNOFF OPEN with 23 checks
-passing. The p2m top is the ECO of this layout, and its ECO buffers the
-nets to the pins that only the p2m bank reads (records p2m-top-5 and
-p2m-top-7): routing check 109 with 56 shorts (375 with 116 at p2m-top-3), LVS 49
-(83), deck 66 markers in four rules (96), setup -230.7 ps (-325.6), hold -2.1 ps
-(-2.8), drop 4.79% VDD and 4.67% VSS (6.36% and 5.67%); SIGNOFF OPEN with 24 checks passing. Both banks were signed off again with the new
+calls the router on (record top-full-16). The final stage makes the supply
+stacks' M3 pads taller (below). The p2m top is the ECO of this layout, and
+its ECO buffers the nets to the pins that only the p2m bank reads (records
+p2m-top-5 and p2m-top-7). Both tops' whole sign-off runs are SIGNOFF OPEN,
+the base with 23 checks passing and p2m with 24, and every figure is at
+most as bad as before the change:
+
+==============================  ======================  ======================
+figure                          base: top-full-17       p2m: p2m-top-8
+                                (top-full-11)           (p2m-top-3)
+==============================  ======================  ======================
+router violations at the end    98 (417)                90 (328)
+routing check, shorts           97, 71 (439, 106)       101, 57 (375, 116)
+LVS shorts                      65 (77)                 55 (83)
+deck markers, rules             62 in 3 (96 in 5)       59 in 1 (96 in 7)
+setup at SS                     -230.7 ps (-253.5)      -238.0 ps (-325.6)
+hold at FF                      -2.9 ps (-3.2)          -1.9 ps (-2.8)
+slew over 0.32 ns at SS         78 pins (94)            80 pins (96)
+drop, VDD / VSS                 4.77% / 4.67%           4.79% / 4.67%
+                                (6.35% / 5.69%)         (6.36% / 5.67%)
+flat setup / hold               -230.5 / -3.0 ps        -237.8 / -2.3 ps
+                                (-295.1 / -3.7)         (not run)
+==============================  ======================  ======================
+
+Setup is met at TT and hold at SS and TT in both, and the parasitics check
+passes; the drop is still over the top's 2% share, on the row channel's
+rows east of the middle column channel (commit 2b962a4 for both runs).
+Both banks were signed off again with the new
 bench on layouts that rebuild to the same DEF (record bank-full-8).
 
 A hit is in its slot seven cycles after it enters the bank, one more than
@@ -248,17 +264,14 @@ It stays an open item.
 Metal spacing over the whole die
 --------------------------------
 
-The sign-off's deck left out two kinds of fault: gaps outside its draw of
-windows, and M1 to M3 gaps at edges of 36 nm or less. The project's spacing
-check reads the whole GDS and every edge. On the base top of top-full-16 it
-found one M2 gap of 8 nm at (248.967, 5.481) um and three M2 line ends
-26 nm apart, all router violations of the route that does not close in the
-south channel, and 1,248 M3 gaps of 18 nm where 25 nm is asked, between the
-34 nm sides of the supply stacks' M3 pads and the signal wires on the next
-tracks. The final stage now lays a box of the pad's own net over each such
-pad, 37 or 38 nm tall, growing each side only as far as the nearby line ends
-keep the kit's and the router's spacings, so that its sides come under the
-18 nm rule. The route is unchanged; the M3 gaps are gone, and the four M2
-places stay open with the route (record top-full-17; p2m: record
-p2m-top-8). Both banks pass the check.
-
+The sign-off's deck reads a draw of windows, and its M1 to M3 rules drop
+gaps at edges of 36 nm or less. The project's spacing check reads the whole
+GDS and every edge, and stands in for it there. The supply stacks' M3 pads
+(108 x 34 nm) would face the next tracks' signal wires with short sides 18
+nm away, where the kit asks 25 nm, so the final stage lays a box of the
+pad's own net over each one, 37 or 38 nm tall, growing each side only as
+far as the nearby line ends keep the kit's and the router's spacings. The
+check finds no gap beside the pads, five gaps at four M2 places in the base
+top and ten gaps in the p2m top, all router violations of the route that
+does not close in the south channel (records top-full-17 and p2m-top-8).
+Both banks pass the check.

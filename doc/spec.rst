@@ -697,8 +697,8 @@ banks' measured 63.4 mW each (run bank-full-4) the same span drops about
 6.7 mV.
 
 The top's sign-off feeds each net at the landings (ten pairs, 27.4 um apart
-from 13.7 um, 350 points a net). On the routed top of run top-full-16 it
-reads 4.77% on VDD and 4.67% on VSS. The banks' M6 pins alone sit at 2.4
+from 13.7 um, 350 points a net). On the routed tops of runs top-full-17
+and p2m-top-8 it reads 4.77% and 4.79% on VDD and 4.67% on VSS. The banks' M6 pins alone sit at 2.4
 to 2.6%, through the M7 straps and their V6 cuts, and the worst cells are
 on the row channel's rows east of the middle column channel, whose cells
 reach the straps only over M1 rails of about 70 ohm for each um. The

@@ -12,19 +12,20 @@ the host-table fetch engine and holds the AHB-Lite registers. The kit is
 ASAP7, at 1.2 GHz (SS, 0.63 V, 100 C). The p2m revision adds six fully
 associative 2 MB translations to each bank, in the same outlines and pins.
 
-![Routed top, run top-full-16](doc/layout-top-routed.png)
+![Routed top, run top-full-17](doc/layout-top-routed.png)
 
-The routed top of run top-full-16 (commit 837814f), drawn by `make
+The routed top of run top-full-17 (commit 2b962a4), drawn by `make
 top-picture PICTURE_STAGE=6_final`: banks in two rows of four, the south row
 mirrored so that every bank's pins face the row channel, the top's cells in
 the 12 um channels, its M7 buses over the banks.
 
 **Version 1.0, with the reset-entry mend. Both revisions of the bank are
 signed off (SIGNOFF PASS); the top is not, in either revision.** The top's
-detailed route does not close, and it misses setup, hold at FF and the
-deck's rules in the middle of its south channel, and its drop share on the
-row channel's rows. The release notes (doc/release-notes.rst) list every
-open item with its figure and cause.
+detailed route does not close in the middle of its south channel; it
+misses setup, hold at FF, slew and the deck's rules, and its drop share on
+the row channel's rows. `signoff/pending` lists every open item with its
+figure, and the release notes (doc/release-notes.rst) give each one's
+cause.
 
 ## Targets and measured results
 
@@ -33,30 +34,31 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | target | specification | base | p2m | run and commit | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of the ready gates; bank-full-7's layout, rebuilt to the same DEF | SIGNOFF PASS, 30 checks, with the same bench; p2m-full-2's layout, rebuilt to the same DEF | bank-full-8 (commit 1746138); bank-full-8 (commit 85175f7) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed, on p2m-top-7's layout; on p2m-top-8's, the ECO of top-full-17, only the routing, LVS and frozen checks were run (SIGNOFF PARTIAL: frozen passes, routing and LVS open) | top-full-17 (commit 2b962a4); p2m-top-7 (commit 837814f) and p2m-top-8 (commit 2b962a4) | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 6 open, each listed | SIGNOFF OPEN, 24 pass, 6 open, each listed | top-full-17 and p2m-top-8 (commit 2b962a4), the ECO of top-full-17's layout | open |
 | sustained lookups a cycle, keys spread evenly | 3.0 | 3.000 | 3.000 | bench `workload` in bank-full-8, base and p2m (commits 1746138 and 85175f7) | met |
 | lookups a cycle, random bank / one queue a client | reported | 2.640 / 2.000 | 2.640 / 2.000 | the same runs, bank-full-8, base and p2m (commits 1746138 and 85175f7) | reported |
 | hit in its slot, cycles after it enters the bank | 6 | 7 (done_valid 6 cycles after the lane send); one queue streams at 8/12 = 0.67 lookups a cycle | 7 | 48 hits timed at bank 0 in the workload runs of record tb-bench-6 (commit c2bd952); that probe reached inside the design, which the sign-off refuses, and was taken out, so no check measures it now | open: missed by one cycle |
-| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), top-full-16 (commit 837814f), bank-full-8 (p2m, commit 85175f7) and p2m-top-7 (commit 837814f) | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), top-full-16 (commit 837814f), bank-full-8 (p2m) and p2m-top-7 (commit 837814f) | met |
+| line and branch coverage | 90% each | bank 100% / 100%, top 100% / 99.8% | bank 100% / 100%, top 100% / 99.8% | bank-full-8 (commit 1746138), bank-full-8 (p2m, commit 85175f7), top-full-17 and p2m-top-8 (commit 2b962a4) | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 18 | bank 29 / 19, top 29 / 17 | bank-full-8 (commit 1746138), bank-full-8 (p2m, commit 85175f7), top-full-17 and p2m-top-8 (commit 2b962a4) | met |
 | bank setup at SS / hold at FF | >= 0 | +18.8 / +5.3 ps | +23.2 / +11.8 ps | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank partition utilization | base about 59%, p2m at most 64% | 60.1% | 62.7% | make checks-bank on bank-full-7 and p2m-full-2 (commit b0062be); the same on bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank static drop | 1.0% | 0.929% | 0.931% | bank-full-7 and p2m-full-2 (commit b0062be); the same in bank-full-8 (commits 1746138 and 85175f7) | met |
 | bank macros against the base | every macro in place | reference | 7 of 7 | make check-macros-p2m on p2m-full-2 (commit b0062be) and bank-full-8 (commit 85175f7) | met |
-| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-7 (commit 837814f) | taken up at the top |
-| top setup at SS / hold, sign-off | >= 0 | -230.7 ps at SS, met at TT (+5.0 ps; +12.6 ps at top-full-16); hold -2.9 ps at FF, met at SS and TT; output setup -141.0 ps on gth_rsp_pa[0] | -230.7 ps at SS, met at TT (+13.7 ps); hold -2.1 ps at FF, met at SS and TT; output setup -142.4 ps on gth_rsp_pa[0] (p2m-top-7's layout; not run on p2m-top-8's) | top-full-17 (commit 2b962a4), p2m-top-7 (commit 837814f) | open |
-| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 90 where the ECO's route stops, 57 of them shorts (96 at p2m-top-7, 328 at p2m-top-3) | top-full-16 (commit 837814f) and top-full-17 (commit 2b962a4), the same route; p2m-top-8 (commit 2b962a4) | open |
-| top routing check, LVS and deck, sign-off | none | routing check 97 with 71 shorts, no open net; LVS 65 shorts; 62 deck markers in 3 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 101 with 57 shorts, no open net; LVS 55 shorts (p2m-top-8); 66 deck markers in 4 rules on p2m-top-7's layout, not run on p2m-top-8's (375 / 116, 83 and 96 at p2m-top-3) | top-full-17 (commit 2b962a4); p2m-top-8 (commit 2b962a4) and p2m-top-7 (commit 837814f) | open |
-| top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-17 (commit 2b962a4); p2m-top-7 (commit 837814f) | open |
-| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-16 (commit e549f2d for the stages through the global route; the same placement and global route as top-full-11) | open |
-| flat setup and hold across the hierarchy | >= 0 | -230.5 / -3.0 ps on both levels' sign-off parasitics | -230.5 / -2.0 ps | make check-flat-top on top-full-16 and p2m-top-7 (commit 837814f) | open |
-| metal spacing over the whole die, every edge (project check where the deck does not read) | no gap under the kit's spacing | bank: none; top: 5 gaps at four M2 places of the unclosed route in the south channel, one of 8 nm at (248.967, 5.481) um against 18 nm and three pairs of line ends 26 nm apart against 31 nm; no M3 gap (1,248 beside the supply pads at top-full-16) | bank: none; top: 10 gaps in the south channel (one M2 gap of 8 nm, seven M2 and one M3 line-end pairs) | make check-spacing-bank on bank-full-8's layouts, rebuilt; make check-spacing-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
-| top port skew at SS | at most 41.65 ps | 39.3 ps | 39.1 ps | top-full-16 and p2m-top-7 (commit 837814f) | met |
-| SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7) and top-full-16's final database (commit 837814f) | met |
-| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and top-full-16's final database (commit 837814f) | met |
-| top channels | at most 12 um | 11.904 um | the base's | make check-channels-top on top-full-16 (commit 837814f) | met |
+| bank clock at its port registers, SS / FF | p2m within 5 ps of base, or taken up at the top | 242.4 / 144.3 ps | 233.0 / 137.8 ps; the p2m top adds one delay buffer to each bank clock chain (within 1.3 ps) | bank-full-7 and p2m-full-2 (commit b0062be), p2m-top-8 (commit 2b962a4) | taken up at the top |
+| top setup at SS / hold, sign-off | >= 0 | -230.7 ps at SS, met at TT (+5.0 ps); hold -2.9 ps at FF, met at SS and TT; output setup -141.0 ps on gth_rsp_pa[0] (setup -253.5 ps, hold at FF -3.2 ps and output setup -235.5 ps at top-full-11) | -238.0 ps at SS, met at TT (+5.6 ps); hold -1.9 ps at FF, met at SS and TT; output setup -143.0 ps on gth_rsp_pa[0] (setup -325.6 ps and hold at FF -2.8 ps at p2m-top-3) | top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| top slew at SS | at most 0.32 ns at every pin | over at 78 pins, worst 0.594 ns (94 pins at top-full-11) | over at 80 pins, worst 0.594 ns (96 at p2m-top-3) | top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| top router violations | 0 | 98 where the rail stage's router calls stop, 71 of them shorts (565 after the detailed route, 150 after the ECO; 417 at top-full-11) | 90 where the ECO's route stops, 57 of them shorts (328 at p2m-top-3) | top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| top routing check, LVS and deck, sign-off | none | routing check 97 with 71 shorts, no open net; LVS 65 shorts; 62 deck markers in 3 rules on the sampled windows (439 / 106, 77 and 96 in 5 at top-full-11) | routing check 101 with 57 shorts, no open net; LVS 55 shorts; 59 deck markers in 1 rule (375 / 116, 83 and 96 in 7 at p2m-top-3) | top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-17 (commit 2b962a4; the same placement and global route as top-full-11) | open |
+| flat setup and hold across the hierarchy | >= 0 | -230.5 / -3.0 ps on both levels' sign-off parasitics (-295.1 / -3.7 ps at top-full-11) | -237.8 / -2.3 ps | make check-flat-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| metal spacing over the whole die, every edge (project check where the deck does not read) | no gap under the kit's spacing | bank: none; top: 5 gaps at four M2 places of the unclosed route in the south channel, one of 8 nm at (248.967, 5.481) um against 18 nm and three pairs of line ends 26 nm apart against 31 nm | bank: none; top: 10 gaps in the south channel (one M2 gap of 8 nm, seven M2 and one M3 line-end pairs) | make check-spacing-bank on bank-full-8's layouts, rebuilt; make check-spacing-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| top port skew at SS | at most 41.65 ps | 39.3 ps | 39.1 ps | top-full-17 and p2m-top-8 (commit 2b962a4) | met |
+| SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8%, top 22.2% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7), and the final databases of top-full-17 and p2m-top-8 (commit 2b962a4) | met |
+| scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4, top 33 of 33 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and the final databases of top-full-17 and p2m-top-8 (commit 2b962a4) | met |
+| top channels | at most 12 um | 11.904 um | 11.904 um | make check-channels-top on top-full-17 and p2m-top-8 (commit 2b962a4) | met |
 | top cells at synthesis | 60,000 limit | 48,926 (the top is placed from the netlist before the ready gates, 46,214, and patched) | the base's | make synth-kvf_top and make placed-synth, commit 5195b9a | met |
-| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-16 (commit e549f2d) | met |
+| die | twice as wide as tall | 568.704 x 284.352 um | the same | floorplan of top-full-17 (commit 2b962a4) | met |
 
 ## Open
 
@@ -67,27 +69,24 @@ and routed globally from the netlist before the ready gates, the placement
 that routed best, and the gates come in by a functional patch ahead of the
 detailed route (eco/README.rst; record top-full-14). The ECO then calls the
 router again, with new seeds, keeping each call only if it leaves neither
-more violations nor more shorts (record top-full-15), and a rail stage
-moves eleven cells off the two M1 rails that loaded the supply most, where
-the middle column channel meets the row channel, and routes their nets
-again (record top-full-16). The router stops at 98 violations, the routing
-check lists 97 with 71 shorts, LVS 65 shorts and the deck 62 markers in
-three rules, nearly all in the middle of the south channel just above the
-client pins, which carries about 744 tracks of the scheduler's and the
-sequencer's own wiring across a width of about 410 (record top-cut-1).
-Each of these is lower than at the layout before the ready gates
-(top-full-11: 417, 439 with 106 shorts, 77 and 96 in five rules). The drop
-at the M8 landings is 4.77% on VDD and 4.67% on VSS (6.35% and 5.69% there),
-on the row channel's rows east of the middle column channel, still over its
-2% share, since the channels' cells reach the straps only over M1 rails.
-The project's spacing check, which reads the whole die and every edge where
-the sign-off's deck does not, finds five gaps at four M2 places of that
-route in the base top and ten gaps in the p2m top, all in the south
-channel; the 1,248 M3 gaps beside the supply stacks' pads are gone, since
-the final stage makes those pads 37 or 38 nm tall (record top-full-17).
-Setup, hold at FF and slew stay open with the route. A hit reaches its slot one cycle
-later than the six that the specification asks for, so one queue streams
-at 0.67 lookups a cycle.
+more violations nor more shorts (record top-full-15); a rail stage moves
+eleven cells off the two M1 rails that loaded the supply most, where the
+middle column channel meets the row channel, and routes their nets again
+(record top-full-16); and the final stage makes the supply stacks' M3 pads
+37 or 38 nm tall, so that their sides are long edges under the kit's
+spacing rules (record top-full-17). The router's violations, the routing
+check's items, the LVS shorts, the deck's M4 and V6 markers and the spacing
+check's gaps lie nearly all in the middle of the south channel just above
+the client pins, which carries about 744 tracks of the scheduler's and the
+sequencer's own wiring across a width of about 410 (record top-cut-1); the
+deck's V1 corner markers lie along the channels. Every top figure that the
+table gives in brackets for the layouts before the ready gates
+(top-full-11, and p2m-top-3 for p2m) is now at most as bad. The
+drop at the M8 landings is over the top's 2% share on the row channel's
+rows east of the middle column channel, since the channels' cells reach the
+straps only over M1 rails. Setup, hold at FF and slew stay open with the
+route. A hit reaches its slot one cycle later than the six that the
+specification asks for, so one queue streams at 0.67 lookups a cycle.
 
 ## Layout
 
@@ -118,20 +117,19 @@ tools/          everything that names the project's synthesis, layout, simulatio
 
 The test command, which CI runs, is `make ci` (scripts/ci.sh): the bench,
 mutants and coverage through the sign-off command, synthesis and the flow of
-both base levels at full size through the top's rail stage, the floorplan and
-scan checks, early sign-off on both placed designs, a gate that fails on
+both base levels at full size through the top's rail stage, the floorplan
+and scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
 last netlist. On a clean clone of commit 85e1b21 with an empty HOME it
 passed 15 of 15 steps in 114 minutes on eight threads, the top's flow taking
 103 minutes (the detailed route's 24 rounds, the ECO's two router calls and
 its six seeded calls, the rail stage's call and its six seeded calls), while
-the handoff views were being written beside it, and it rebuilt top-full-16's
-final DEF to the same file. Since then the flow step also streams the
-bank's GDS, and checks-bank runs the spacing check on it (about 1.5 minutes);
-CI was not run on a clean clone after that change: its new steps were run in
-the build (`make checks-bank` for both revisions, and `make top-final` of
-the base from the same stages).
+the handoff views were being written beside it, and it rebuilt the final DEF
+of top-full-16, the layout before the supply pads, to the same file. CI's
+own run on a clean checkout of commit 3dcb65b, whose flow step also streams
+the bank's GDS and whose checks-bank runs the spacing check on it, passed in
+99 minutes.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
