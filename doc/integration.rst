@@ -43,9 +43,9 @@ LVS                             65 shorts, no open net        55 shorts, no open
 static drop at the M8 landings  4.77% VDD, 4.67% VSS          4.79% VDD, 4.67% VSS
 ==============================  ============================  ============================
 
-Both layouts are of commit 2b962a4. The top's list of open items
-(``signoff/pending``) gives each miss with its figure, and the release notes
-give each one's cause.
+Both layouts are of commit 2b962a4, and both runs of commit 1943cdb. The
+top's list of open items (``signoff/pending``) gives each miss with its
+figure, and the release notes give each one's cause.
 
 Views
 =====
