@@ -117,19 +117,15 @@ tools/          everything that names the project's synthesis, layout, simulatio
 
 The test command, which CI runs, is `make ci` (scripts/ci.sh): the bench,
 mutants and coverage through the sign-off command, synthesis and the flow of
-both base levels at full size through the top's rail stage, the floorplan
+both base levels at full size through the top's final stage, the floorplan
 and scan checks, early sign-off on both placed designs, a gate that fails on
 negative slack, overflow or router violations that `signoff/pending` does
 not list, and the sign-off command's own equivalence checks on each level's
-last netlist. On a clean clone of commit 85e1b21 with an empty HOME it
-passed 15 of 15 steps in 114 minutes on eight threads, the top's flow taking
-103 minutes (the detailed route's 24 rounds, the ECO's two router calls and
-its six seeded calls, the rail stage's call and its six seeded calls), while
-the handoff views were being written beside it, and it rebuilt the final DEF
-of top-full-16, the layout before the supply pads, to the same file. CI's
-own run on a clean checkout of commit 3dcb65b, whose flow step also streams
-the bank's GDS and whose checks-bank runs the spacing check on it, passed in
-99 minutes.
+last netlist. On a clean clone of commit bed4472 with an empty HOME it
+passed 15 of 15 steps in 112 minutes on eight threads, most of them in the
+top's flow (the detailed route's 24 rounds, the ECO's two router calls and
+its six seeded calls, the rail stage's call and its six seeded calls, and
+the final stage), and it rebuilt top-full-17's final DEF to the same file.
 
 `make signoff` (with `REV=p2m` for the p2m revision) rebuilds each level to
 GDS and runs the sign-off command and the project's checks on it, the bank
