@@ -52,7 +52,7 @@ Slacks rest on typical-only SRAM timing views and are estimates.
 | top static drop at the M8 landings | 2.0% | 4.77% VDD, 4.67% VSS (6.35% and 5.69% at top-full-11) | 4.79% VDD, 4.67% VSS (6.36% and 5.67% at p2m-top-3) | top-full-17 and p2m-top-8 (commit 2b962a4) | open |
 | top global-route overflow | 0 | 9,441 first, 13,261 after the repair on it | the base's | top-full-17 (commit 2b962a4; the same placement and global route as top-full-11) | open |
 | flat setup and hold across the hierarchy | >= 0 | -230.5 / -3.0 ps on both levels' sign-off parasitics (-295.1 / -3.7 ps at top-full-11) | -237.8 / -2.3 ps | make check-flat-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
-| metal spacing over the whole die, every edge (project check where the deck does not read) | no gap under the kit's spacing | bank: none; top: 5 gaps at four M2 places of the unclosed route in the south channel, one of 8 nm at (248.967, 5.481) um against 18 nm and three pairs of line ends 26 nm apart against 31 nm | bank: none; top: 10 gaps in the south channel (one M2 gap of 8 nm, seven M2 and one M3 line-end pairs) | make check-spacing-bank on bank-full-8's layouts, rebuilt; make check-spacing-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
+| metal spacing over the whole die, every edge (project check where the deck does not read) | no gap under the kit's spacing | bank: none; top: 5 gaps at four M2 places of the unclosed route in the south channel, one of 8 nm at (248.967, 5.481) um against 18 nm and three pairs of line ends 26 nm apart against 31 nm | bank: none; top: 10 gaps in the south channel (one M2 gap of 8 nm, seven M2 and one M3 line-end pairs) | make check-spacing-bank on bank-full-8's layouts, rebuilt (commit bf078d6); make check-spacing-top on top-full-17 and p2m-top-8 (commit 2b962a4) | open |
 | top port skew at SS | at most 41.65 ps | 39.3 ps | 39.1 ps | top-full-17 and p2m-top-8 (commit 2b962a4) | met |
 | SLVT share | at most 32% | bank 1.1%, top 22.2% (final netlist) | bank 0.8%, top 22.2% | make checks on bank-full-8 (commit 1746138), bank-full-8 p2m (commit 85175f7), and the final databases of top-full-17 and p2m-top-8 (commit 2b962a4) | met |
 | scan shift through every chain | every chain | bank 4 of 4, top 33 of 33 (final netlist) | bank 4 of 4, top 33 of 33 | make checks on bank-full-8, base and p2m (commits 1746138 and 85175f7), and the final databases of top-full-17 and p2m-top-8 (commit 2b962a4) | met |
